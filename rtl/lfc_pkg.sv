@@ -1,0 +1,29 @@
+// -----------------------------------------------------------------------------
+// lfc_pkg.sv
+// Fabric sizes shared by every unit
+// -----------------------------------------------------------------------------
+package lfc_pkg;
+
+  // Quadrant fabric
+  localparam int ROWS        = 6;
+  localparam int COLUMNS     = 4;
+  localparam int SITES       = 5;
+  localparam int LANES       = 8;
+  localparam int TRACKS      = 32;
+  localparam int CFG_BITS    = 192;
+  localparam int QUAD_SRAMS  = 3 * ROWS;
+  localparam int GS_TRACKS   = 16 * ROWS;
+  localparam int FOLDS       = 64;
+
+  // Scan chains
+  localparam int QUAD_CHAINS     = 4;
+  localparam int TOP_FCLK_CHAINS = 4;
+  localparam int TOP_CCLK_CHAINS = 1;
+  localparam int SCAN_CHAINS     = 4 * QUAD_CHAINS + TOP_FCLK_CHAINS + TOP_CCLK_CHAINS;
+
+  // Global switch
+  localparam int TOP_SRAMS      = 8;
+  localparam int GS_SELECT_BITS = 2048;
+  localparam int LINK_CODE_BITS = (128 * ROWS + 1280 <= 2048) ? 3 : 2;
+
+endpackage
