@@ -10,7 +10,7 @@ module DHLx1_ASAP7_75t_L (
 
   always_latch begin
     if (CLK) begin
-      Q = D;
+      Q <= D;
     end
   end
 

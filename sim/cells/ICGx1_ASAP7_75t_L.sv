@@ -14,7 +14,7 @@ module ICGx1_ASAP7_75t_L (
   // Enable passes while the clock is low
   always_latch begin
     if (!CLK) begin
-      enable_latched = ENA | SE;
+      enable_latched <= ENA | SE;
     end
   end
 
