@@ -246,10 +246,10 @@ Broadcast and single writes to one word
 Request held across the configuration reset
    While ``crst_n`` holds the port in reset, ``rp_ack`` stays low and no request is taken.
    A request still held when the reset ends is taken then and acknowledged once.
-   A crossing write that was in flight when the reset was asserted may take effect before the reset and
-   again after it.
-   Every write is idempotent (a repeated lane n is accepted again with the same data, and a repeated lane 7
-   is dropped because the assembly cleared after the word was written), so the state is the same.
+   A crossing write that was in flight when the reset was asserted may also have taken effect before the
+   reset, in which case it is performed twice.
+   That leaves CTRL, FOLDS and a clear unchanged, but a repeated lane is dropped and empties its assembly
+   (section 3.4), so software rewrites every word that was being loaded across a configuration reset.
 
 Request held across the fold reset
    Reads and local writes are answered as usual.
@@ -289,18 +289,18 @@ W1C and set in one cycle
 3.4 Lane rule
 -------------
 
-A quadrant, and the top configuration, keep one assembly with a tag (SRAM, word) and the set of lanes
-accepted since the last restart.
+A quadrant, and the top configuration, keep one assembly with a tag (SRAM, word) and the number of lanes
+accepted in order since the last restart, which is the next lane expected.
 
-* Lane 0 always restarts the assembly with its tag.
-* Lane n > 0 is accepted if its tag equals the assembly's and lanes 0 to n-1 are in the set.
-  A lane accepted again replaces its data.
+* Lane 0 always restarts the assembly with its tag, so the next lane expected is 1.
+* Lane n > 0 is accepted if its tag equals the assembly's and n is the next lane expected.
 * Any other lane is dropped and empties the assembly.
 * Lane 7, when accepted, writes the 256-bit word into the SRAM and empties the assembly.
 
 For example, lanes 0, 1, 2, 4 drop lane 4 and empty the assembly, so lanes 5 to 7 that follow are dropped too.
 Lanes 0 to 3 of tag A followed by lane 4 of tag B drop lane 4 and empty the assembly.
-Lanes 0 to 5 followed by lane 3 again accept it and keep lanes 4 and 5.
+Lanes 0 to 5 followed by lane 3 again drop the repeated lane and empty the assembly.
+Lanes 0 to 7 followed by lane 7 again write the word once.
 
 
 4 Quadrant ports
