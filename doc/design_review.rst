@@ -1,0 +1,187 @@
+========================
+TARBES-LFC design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets.
+Each finding below is a case that failed, with the fix that the design took.
+A second review of the changed design added the cases R2-1 to R2-6.
+Covering runs marked "planned" have not run yet.
+Section numbers refer to the specification, and the interface description is named where it holds the rule.
+
+
+1 Plan review
+=============
+
+The findings of the plan review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - DR-1
+     - A value computed in fold 5 and needed in fold 7 is lost, because only the LUT latches were closed
+       across a rising edge and a track routed on from one high latch to the next races in one phase.
+     - critical
+     - Each incoming track has a high latch and a low latch behind it.
+       Input selects read only high latches and the switch box reads only low latches (section 2.4).
+     - Bench run ``routing`` with values that live 2 and 40 folds in switch boxes only, and a timing run
+       showing no path between two latches of one phase (planned).
+   * - DR-2
+     - The hop leg needed 374 ps against 417 ps to the high latch's closing before skew, and failed with
+       60 ps of skew or an 80 um north-south link.
+       The loop budget left out the bank and the repair mux.
+     - critical
+     - Switch-box bits load into falling-edge banks, so the hop leg has a full cycle.
+       The budget counts both legs with every item (section 6.2).
+       Loop cells are LVT, with SLVT only where a leg needs it.
+     - Placed timing at SS reported for both legs, with scan flops, clock gates, OCV and uncertainty in
+       (planned).
+   * - DR-3
+     - At FF the shortest hop, from a low latch opening on the falling edge to a neighbour's high latch closing
+       on the same edge, is 70 ps, and hold fails above 55 ps of skew, which 60 ps allowed.
+     - major
+     - Neighbouring tiles' latches and north-south links are held to 25 ps of skew, with each row on one leaf
+       group.
+       Hold delay cells are sized at FF and counted in the hop leg.
+     - Hold at FF after clock tree synthesis, and a skew report of neighbouring latches (planned).
+   * - DR-4
+     - In a 217 um quadrant, columns of four SRAMs give channels fed by 8, 8 and 2 SRAMs, so rows straddle
+       channels and north-south links detour 100 to 300 um.
+     - major
+     - The plan turned the SRAMs R90 into east-west strips, which R2-2 rules out.
+       The SRAMs stand in north-south columns in pairs facing two channels of three rows (columns of five
+       and four at R = 6), and the quadrant outline is derived from the columns (sections 13.1 and 14.2).
+     - First quadrant floorplan and global route, with every SRAM pin reached, no overflow, and the longest
+       north-south hop reported (planned).
+   * - DR-5
+     - A rising-edge ``gs_out`` register 200 um from a row end sampled an open low latch (1,015 ps of path
+       against 808 ps), and the next fold's value passed before the edge.
+     - major
+     - Each row-end track ends in a high latch beside the end tile, the ``gs_`` registers stand beside the
+       row ends, and the latencies are fixed in folds (section 4.2).
+     - Bench run ``latency`` checking quadrant-to-quadrant, link and neighbour latencies fold by fold, and
+       placed timing of the row-end paths (planned).
+   * - DR-6
+     - The fuse pins beside the keep-out reached the farthest row of the NW quadrant in about 1,025 ps,
+       against the 0.8 ns bound.
+     - major
+     - The fuse bits are registered on ``fclk`` beside the pins and carried by pipeline registers, with no
+       timing exception.
+     - Bench run ``repair`` with every bad column in every row, and a clean crossing check (planned).
+   * - DR-7
+     - ASAP7 scan flops have no asynchronous reset, so registers with one could not be in a chain and full
+       scan failed.
+     - major
+     - Resets are synchronous inside each domain.
+       Only the reset synchronizers use DFFASRHQNx1, outside the chains, and ``scan_en`` holds the resets
+       inactive.
+       Clocks run for 8 cycles during reset (section 11).
+     - Bench run ``resets`` with each domain's reset alone, and the scan shift simulation (planned).
+   * - DR-8
+     - A configuration reset cleared crossing data while the fold side loaded it.
+       A fold reset cleared a lane assembly after lanes 0 to 4 were acknowledged, or a short acknowledge
+       was missed and lane 7 written twice, corrupting a word with every access acknowledged.
+     - major
+     - Crossing data and SRAM pin registers take no reset.
+       Lanes are assembled in order under a tag (SRAM, word).
+       The four-phase handshake tolerates either side's reset, and STATUS.fold_reset_seen tells software to
+       rewrite words in flight.
+     - Bench run ``resets`` with each reset alone in mid-load, and an access in the first cycle after each
+       reset ends (planned).
+   * - DR-9
+     - The fold latches cannot be scanned, because ASAP7 has no scan latch, and forcing them open in test
+       closes loops.
+     - major
+     - The latches stay out of the chains and are listed (section 12.2).
+       The fabric is tested by configuration patterns from ``gs_in`` to ``gs_out``, and scan coverage is
+       stated without the latches.
+     - Scan shift simulation, a configuration-pattern bench run, and the coverage figure (planned).
+   * - DR-10
+     - In shift the SRAMs are clocked with enables from shifting flops, so random words are written.
+     - minor
+     - ``lfc_cfg_sram`` blocks writes while ``scan_en`` is high.
+     - Bench run ``shift`` showing the SRAM contents unchanged across a shift sequence (planned).
+   * - DR-11
+     - The first three folds after run evaluate the word held before the halt, or X after power-up, and send
+       it out, and a throughput window counted from run reads 15.3.
+     - minor
+     - Outputs stay 0 until fold 0's results reach them, and the workload counts from the first cycle of
+       fold 0.
+     - Bench runs ``load_run_halt`` (outputs in the first cycles after run) and ``workload`` (16 LUT
+       evaluations per row cycle), and the four-state simulation with no unknown control output after reset
+       (planned).
+   * - DR-12
+     - Revision A's BUFx4 leaves in the east band gain 23 fF in revision B, which adds 41 ps at SS and 94 to
+       128 ps of clock slew, failing port-register skew and the 60 ps slew check.
+     - minor
+     - The east-band leaves beside the keep-out are built from BUFx12f or stronger, so that revision B's load
+       shifts them by 15 ps at most and keeps their slew within 60 ps.
+     - Revision A clock-tree report with revision B's load, and revision B sign-off (planned).
+
+
+2 Second review
+===============
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R2-1
+     - A reset asserted asynchronously into synchronously cleared registers reaches them at an arbitrary
+       time, so some registers clear a cycle before others and the assertion is an untimed path.
+     - major
+     - Two ordinary flops follow the synchronizer, so assertion and release both reach the logic on a clock
+       edge as timed paths (section 11.1).
+     - Bench run ``resets`` asserting each reset at varied phases, and setup and hold of the reset paths in
+       the timing runs (planned).
+   * - R2-2
+     - SRAMs turned R90 are not manufacturable in a FinFET process, so the plan's east-west strips cannot be
+       built.
+     - critical
+     - Only R0, R180, MX and MY are used.
+       The SRAMs stand in north-south columns and the quadrant outline is derived from them (sections 13.1
+       and 14.2).
+     - The floorplan check of macro orientations, and the first quadrant floorplan (planned).
+   * - R2-3
+     - A configuration write while running is lost, or hangs the port.
+     - major
+     - A halt is acknowledged only after the pipeline has drained.
+       Writes while running are acknowledged, discarded and set the sticky bit STATUS.write_while_running
+       (interface description, section 3).
+     - Bench run ``load_run_halt`` with writes, FOLDS and clear while running (planned).
+   * - R2-4
+     - A stale lane left from before a fold reset completes a later word.
+     - major
+     - Lanes are accepted only in order under one tag, and the fold reset empties the assembly (interface
+       description, section 3.4).
+     - Bench runs ``lanes`` (out of order, repeated, mixed tags) and ``resets`` (planned).
+   * - R2-5
+     - Stored state is undefined when a run starts and after a halt.
+     - major
+     - The fabric has a zero state: the banks load zeros while halted, switch code 0 selects a LUT output,
+       and every run starts from zero (section 4.3).
+     - Bench run ``load_run_halt`` checking the outputs after halt and in the first cycles of a run, and the
+       four-state simulation (planned).
+   * - R2-6
+     - Revision A's frozen clock latency seemed to eat revision B's output budget, because the plan's
+       arithmetic counted output delay from the clock pin.
+     - major
+     - No change of structure is needed: the port budgets count from the mean clock arrival at the port
+       registers, so latency cancels.
+       What binds is written into section 15: port-register arrivals within 30 ps of their mean, and an
+       east-band register-to-pin delay of at most 833 - 417 - 25 = 391 ps, about 372 ps before derate, less
+       the 15 ps leaf shift.
+     - Check of that rule on revision A's clock tree with revision B's load, before the tree is frozen
+       (planned, the tree is not built yet).
