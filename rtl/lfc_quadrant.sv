@@ -21,10 +21,10 @@ module lfc_quadrant (
   output logic [lfc_pkg::QUAD_CHAINS-1:0]  scan_out
 );
 
-  localparam int ROWS  = lfc_pkg::ROWS;
-  localparam int SITES = lfc_pkg::SITES;
-  localparam int LANES = lfc_pkg::LANES;
-  localparam int EDGE  = SITES * LANES;
+  localparam int ROWS      = lfc_pkg::ROWS;
+  localparam int SITES     = lfc_pkg::SITES;
+  localparam int LANES     = lfc_pkg::LANES;
+  localparam int SIDE_BITS = SITES * LANES;
 
   logic                  rst;
   logic [ROWS-1:0]       bank_enable;
@@ -32,10 +32,10 @@ module lfc_quadrant (
   logic [3*ROWS*256-1:0] sram_data;
   logic [3*ROWS-1:0]     fuse_pin;
   logic [2:0]            fuse [ROWS];
-  logic [EDGE-1:0]       north_in [ROWS];
-  logic [EDGE-1:0]       north_out [ROWS];
-  logic [EDGE-1:0]       south_in [ROWS];
-  logic [EDGE-1:0]       south_out [ROWS];
+  logic [SIDE_BITS-1:0]  north_in [ROWS];
+  logic [SIDE_BITS-1:0]  north_out [ROWS];
+  logic [SIDE_BITS-1:0]  south_in [ROWS];
+  logic [SIDE_BITS-1:0]  south_out [ROWS];
 
   // Site of the other row that carries the same logical column, as an offset
   // (0 same site, 1 one to the west, 2 one to the east)
@@ -99,7 +99,10 @@ module lfc_quadrant (
   // Rows
   // ---------------------------------------------------------------------------
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    lfc_tile_row u_row (
+    lfc_tile_row #(
+      .NORTH_EDGE (r == 0),
+      .SOUTH_EDGE (r == ROWS - 1)
+    ) u_row (
       .fclk        (fclk),
       .rst         (rst),
       .scan_en     (scan_en),

@@ -3,7 +3,9 @@
 // Fabric tile: LUTs, input selects, switch box, latches
 // -----------------------------------------------------------------------------
 module lfc_tile #(
-  parameter bit HAS_BANK = 1'b1
+  parameter bit HAS_BANK    = 1'b1,
+  parameter bit NORTH_EDGE  = 1'b0,
+  parameter bit SOUTH_EDGE  = 1'b0
 ) (
   input  logic                          clk,
   input  logic                          bank_clk,
@@ -54,17 +56,25 @@ module lfc_tile #(
   // Track latches
   // ---------------------------------------------------------------------------
   for (genvar t = 0; t < TRACKS; t++) begin : g_track
-    lfc_latch_hi u_hi (
-      .clk (clk),
-      .d   (track_in[t]),
-      .q   (hi[t])
-    );
+    localparam int SIDE = t / LANES;
 
-    lfc_latch_lo u_lo (
-      .clk (clk),
-      .d   (hi[t]),
-      .q   (lo[t])
-    );
+    // Tracks from the fabric's north and south edges are constant zero
+    if ((NORTH_EDGE && SIDE == 0) || (SOUTH_EDGE && SIDE == 2)) begin : g_edge
+      assign hi[t] = 1'b0;
+      assign lo[t] = 1'b0;
+    end else begin : g_latch
+      lfc_latch_hi u_hi (
+        .clk (clk),
+        .d   (track_in[t]),
+        .q   (hi[t])
+      );
+
+      lfc_latch_lo u_lo (
+        .clk (clk),
+        .d   (hi[t]),
+        .q   (lo[t])
+      );
+    end
   end
 
   // ---------------------------------------------------------------------------

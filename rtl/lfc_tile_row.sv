@@ -2,7 +2,10 @@
 // lfc_tile_row.sv
 // Tile row with spare site, repair and row ends
 // -----------------------------------------------------------------------------
-module lfc_tile_row (
+module lfc_tile_row #(
+  parameter bit NORTH_EDGE = 1'b0,
+  parameter bit SOUTH_EDGE = 1'b0
+) (
   input  logic                                        fclk,
   input  logic                                        rst,
   input  logic                                        scan_en,
@@ -80,7 +83,9 @@ module lfc_tile_row (
 
     if (p < COLUMNS) begin : g_column
       lfc_tile #(
-        .HAS_BANK (1'b1)
+        .HAS_BANK   (1'b1),
+        .NORTH_EDGE (NORTH_EDGE),
+        .SOUTH_EDGE (SOUTH_EDGE)
       ) u_tile (
         .clk       (fclk),
         .bank_clk  (bank_clk),
@@ -93,7 +98,9 @@ module lfc_tile_row (
       );
     end else begin : g_spare
       lfc_tile #(
-        .HAS_BANK (1'b0)
+        .HAS_BANK   (1'b0),
+        .NORTH_EDGE (NORTH_EDGE),
+        .SOUTH_EDGE (SOUTH_EDGE)
       ) u_tile (
         .clk       (fclk),
         .bank_clk  (1'b0),
