@@ -96,7 +96,7 @@ It holds no cells and no signal wires of the block, and no pin lies along it.
 6 Views
 =======
 
-The Makefile builds the following views for the top and for the quadrant, for each revision.
+The Makefile builds the following views for the quadrant and for the top of each revision.
 
 =========  ===================================================
 View       Use

@@ -2,8 +2,10 @@
 TARBES-LFC interface
 ====================
 
-This document gives every port of ``lfc_cluster`` and of its hardened quadrant ``lfc_quadrant``, every
-register of the register port, and the outcome wherever two requests can meet on one address or resource.
+The cluster meets the chip through the chip link and the neighbour tracks on ``fclk``, fold sync, a register
+port on ``cclk``, static repair settings and scan.
+The hardened quadrant ``lfc_quadrant`` is given as well, for integration inside the top.
+Wherever two requests can meet on one address or resource, the outcome is stated in section 3.
 Fold numbering, latencies and the fabric's function are those of the specification.
 R is ``lfc_pkg::ROWS`` (6 unless the first synthesis moves it), and q is the quadrant index
 (0 NW, 1 NE, 2 SW, 3 SE).
