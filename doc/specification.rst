@@ -115,7 +115,9 @@ The fold loop uses transparent latches of both phases, instantiated through wrap
 
 Input selects read only hi[], and the switch box reads only lo[] and lut_lo[].
 Every path therefore crosses a latch of the other phase, and no configuration forms a transparent loop.
-A tile holds 68 latches and the spare site holds the same.
+Every site, the spare included, holds 68 latches.
+In row 0 the north tracks, and in row R - 1 the south tracks, are constant 0 and have no latches, so a site
+there holds 52.
 
 2.5 Configuration bank
 ----------------------
@@ -565,8 +567,9 @@ test would close loops.
 =================================  ============  =========================  ==============
 Cell                               Type          Per unit                   Cluster, R = 6
 =================================  ============  =========================  ==============
-``lfc_latch_hi`` incoming tracks   DHLx1         32 per site                3,840
-``lfc_latch_lo`` incoming tracks   DLLx1         32 per site                3,840
+``lfc_latch_hi`` incoming tracks   DHLx1         32 per site (24 in rows    3,520
+                                                 0 and R - 1)
+``lfc_latch_lo`` incoming tracks   DLLx1         as above                   3,520
 ``lfc_latch_lo`` LUT outputs       DLLx1         4 per site                 480
 ``lfc_latch_hi`` row ends          DHLx1         16 per row                 384
 ``lfc_reset_sync``                 DFFASRHQNx1   2 per domain               4
