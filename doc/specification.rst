@@ -13,7 +13,6 @@ the fold sequencer and the loader with its register port on the configuration cl
 (5.0 ns, asynchronous to ``fclk``).
 
 The ports and registers are specified bit by bit in the interface description.
-This document gives the function, the timing in cycles and the physical design.
 
 
 1 Function
@@ -76,7 +75,8 @@ Their layout is given below.
 Bits           Field               Meaning
 =============  ==================  =============================================================
 [63:0]         LUT contents        LUT j (0 to 3) is ``cfg[16j +: 16]``.
-                                   Its output is ``cfg[16j + {i3, i2, i1, i0}]``.
+                                   Its output is ``cfg[16j + {i3, i2, i1, i0}]``,
+                                   where i_n is the value of select 4j + n.
 [127:64]       Input selects       Select m = 4j + i drives input i of LUT j.
                                    Its code c is ``cfg[64 + 4m +: 4]``.
                                    It reads the high latch of incoming track 2c + (m mod 2).
@@ -122,7 +122,7 @@ there holds 52.
 2.5 Configuration bank
 ----------------------
 
-Each of the four logical columns of a row has a bank of 192 scan flip-flops clocked by the row's gated clock.
+Sites 0 to 3 of a row each hold a bank of 192 scan flip-flops, clocked by the row's gated clock.
 The spare site has no bank.
 LUT and select bits (``cfg[127:0]``) are held in rising-edge flip-flops and switch-box bits (``cfg[191:128]``)
 in falling-edge flip-flops.
