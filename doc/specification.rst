@@ -520,6 +520,7 @@ A fold reset (``frst_n`` low, ``crst_n`` high) does the following.
 * The sequencer is halted, with run = 0, sync disabled and a fold count of 64 (FOLDS = 63).
 * The banks are zeroed and the fabric's outputs go to 0 within the 8 cycles of the reset.
 * Lane assemblies are cleared.
+* The input pin registers hold 0, so ``link_in``, ``nbw_in``, ``nbe_in`` and ``fsync_in`` are ignored.
 * Fold-domain accesses of the register port are not acknowledged until the reset ends, so the ``cclk`` side
   waits. An access that meets the reset is performed after it ends and acknowledged once.
 * STATUS.fold_reset_seen (sticky, ``cclk`` domain) is set.
