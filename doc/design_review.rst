@@ -175,7 +175,7 @@ The cases of the second review are listed below.
      - Bench run ``load_run_halt`` checking the outputs after halt and in the first cycles of a run, and the
        four-state simulation (planned).
    * - R2-6
-     - Revision A's frozen clock latency seemed to eat revision B's output budget, because the plan's
+     - Revision A's frozen clock latency seemed to use up revision B's output budget, because the plan's
        arithmetic counted output delay from the clock pin.
      - major
      - No change of structure is needed: the port budgets count from the mean clock arrival at the port

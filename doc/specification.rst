@@ -297,7 +297,7 @@ Hold is fixed at FF with delay cells, which are counted in the hop leg.
 
 The budgets are at SS, 0.63 V, 100 C, with 25 ps setup uncertainty, 5% derate on cells and wires and 22 ps of
 latch setup.
-Cell figures are those of the plan (bank clock-to-output 112 ps, repair mux 53 ps, switch box 75 ps,
+Cell figures are the planning estimates (bank clock-to-output 112 ps, repair mux 53 ps, switch box 75 ps,
 bypass or realignment mux 53 ps, 20 ps of wire for a neighbour hop).
 The derivation is given below, and the bounds are the specification's.
 
