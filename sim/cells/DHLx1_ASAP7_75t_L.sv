@@ -8,7 +8,9 @@ module DHLx1_ASAP7_75t_L (
   output logic Q
 );
 
-  always_latch begin
+  // An event process rather than always_latch, so that a flop on the opening
+  // edge samples the old output in every simulator
+  always @(CLK or D) begin
     if (CLK) begin
       Q <= D;
     end

@@ -12,7 +12,7 @@ module ICGx1_ASAP7_75t_L (
   logic enable_latched;
 
   // Enable passes while the clock is low
-  always_latch begin
+  always @(CLK or ENA or SE) begin
     if (!CLK) begin
       enable_latched <= ENA | SE;
     end
