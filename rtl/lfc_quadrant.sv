@@ -31,34 +31,11 @@ module lfc_quadrant (
   logic [ROWS-1:0]       bank_load;
   logic [3*ROWS*256-1:0] sram_data;
   logic [3*ROWS-1:0]     fuse_pin;
-  logic [2:0]            fuse [ROWS];
+  logic [SITES-1:1]      site_shift [ROWS];
   logic [SIDE_BITS-1:0]  north_in [ROWS];
   logic [SIDE_BITS-1:0]  north_out [ROWS];
   logic [SIDE_BITS-1:0]  south_in [ROWS];
   logic [SIDE_BITS-1:0]  south_out [ROWS];
-
-  // Site of the other row that carries the same logical column, as an offset
-  // (0 same site, 1 one to the west, 2 one to the east)
-  function automatic logic [1:0] source_offset(input logic [2:0] own_fuse, input logic [2:0] other_fuse, input int site);
-    int column;
-    int source;
-    column = site;
-    if (!own_fuse[2] && site > int'(own_fuse[1:0])) begin
-      column = site - 1;
-    end
-    source = column;
-    if (!other_fuse[2] && column >= int'(other_fuse[1:0])) begin
-      source = column + 1;
-    end
-    if (source < site) begin
-      return 2'd1;
-    end
-    // An unused spare may point past the row end, so it keeps its own site
-    if (source > site && site < SITES - 1) begin
-      return 2'd2;
-    end
-    return 2'd0;
-  endfunction
 
   // ---------------------------------------------------------------------------
   // Scan tie-offs
@@ -112,7 +89,7 @@ module lfc_quadrant (
       .select_word (sram_data[256 * (3 * r + 1) +: 256]),
       .switch_word (sram_data[256 * (3 * r + 2) +: 256]),
       .fuse_pin    (fuse_pin[3 * r +: 3]),
-      .fuse        (fuse[r]),
+      .site_shift  (site_shift[r]),
       .gs_in       (gs_in[16 * r +: 16]),
       .gs_out      (gs_out[16 * r +: 16]),
       .north_in    (north_in[r]),
@@ -128,48 +105,57 @@ module lfc_quadrant (
   assign north_in[0] = '0;
   assign south_in[ROWS - 1] = '0;
 
+  // A receiving site that is shifted (it carries logical column p - 1) takes the
+  // west neighbour unless the sending row is shifted there too. An unshifted one
+  // takes the east neighbour where the sending row shifts at p + 1.
   for (genvar r = 0; r < ROWS - 1; r++) begin : g_link
+    logic [SITES:0] upper_shift;
+    logic [SITES:0] lower_shift;
+
+    assign upper_shift = {1'b0, site_shift[r], 1'b0};
+    assign lower_shift = {1'b0, site_shift[r + 1], 1'b0};
+
     for (genvar p = 0; p < SITES; p++) begin : g_site
-      logic [1:0]       down_offset;
-      logic [1:0]       up_offset;
-      logic [LANES-1:0] down_west;
-      logic [LANES-1:0] down_east;
-      logic [LANES-1:0] up_west;
-      logic [LANES-1:0] up_east;
+      logic             down_west;
+      logic             down_east;
+      logic             up_west;
+      logic             up_east;
+      logic [LANES-1:0] down_same;
+      logic [LANES-1:0] up_same;
 
-      assign down_offset = source_offset(fuse[r + 1], fuse[r], p);
-      assign up_offset = source_offset(fuse[r], fuse[r + 1], p);
+      assign down_west = lower_shift[p] && !upper_shift[p];
+      assign down_east = !lower_shift[p] && upper_shift[p + 1];
+      assign up_west = upper_shift[p] && !lower_shift[p];
+      assign up_east = !upper_shift[p] && lower_shift[p + 1];
+      assign down_same = south_out[r][LANES * p +: LANES];
+      assign up_same = north_out[r + 1][LANES * p +: LANES];
 
-      if (p > 0) begin : g_west
-        assign down_west = south_out[r][LANES * (p - 1) +: LANES];
-        assign up_west = north_out[r + 1][LANES * (p - 1) +: LANES];
-      end else begin : g_west_edge
-        assign down_west = south_out[r][LANES * p +: LANES];
-        assign up_west = north_out[r + 1][LANES * p +: LANES];
-      end
+      if (p == 0) begin : g_first
+        assign north_in[r + 1][LANES * p +: LANES] = down_east ? south_out[r][LANES * (p + 1) +: LANES] : down_same;
+        assign south_in[r][LANES * p +: LANES] = up_east ? north_out[r + 1][LANES * (p + 1) +: LANES] : up_same;
+      end else if (p == SITES - 1) begin : g_last
+        assign north_in[r + 1][LANES * p +: LANES] = down_west ? south_out[r][LANES * (p - 1) +: LANES] : down_same;
+        assign south_in[r][LANES * p +: LANES] = up_west ? north_out[r + 1][LANES * (p - 1) +: LANES] : up_same;
+      end else begin : g_middle
+        always_comb begin
+          if (down_west) begin
+            north_in[r + 1][LANES * p +: LANES] = south_out[r][LANES * (p - 1) +: LANES];
+          end else if (down_east) begin
+            north_in[r + 1][LANES * p +: LANES] = south_out[r][LANES * (p + 1) +: LANES];
+          end else begin
+            north_in[r + 1][LANES * p +: LANES] = down_same;
+          end
+        end
 
-      if (p < SITES - 1) begin : g_east
-        assign down_east = south_out[r][LANES * (p + 1) +: LANES];
-        assign up_east = north_out[r + 1][LANES * (p + 1) +: LANES];
-      end else begin : g_east_edge
-        assign down_east = south_out[r][LANES * p +: LANES];
-        assign up_east = north_out[r + 1][LANES * p +: LANES];
-      end
-
-      always_comb begin
-        case (down_offset)
-          2'd1:    north_in[r + 1][LANES * p +: LANES] = down_west;
-          2'd2:    north_in[r + 1][LANES * p +: LANES] = down_east;
-          default: north_in[r + 1][LANES * p +: LANES] = south_out[r][LANES * p +: LANES];
-        endcase
-      end
-
-      always_comb begin
-        case (up_offset)
-          2'd1:    south_in[r][LANES * p +: LANES] = up_west;
-          2'd2:    south_in[r][LANES * p +: LANES] = up_east;
-          default: south_in[r][LANES * p +: LANES] = north_out[r + 1][LANES * p +: LANES];
-        endcase
+        always_comb begin
+          if (up_west) begin
+            south_in[r][LANES * p +: LANES] = north_out[r + 1][LANES * (p - 1) +: LANES];
+          end else if (up_east) begin
+            south_in[r][LANES * p +: LANES] = north_out[r + 1][LANES * (p + 1) +: LANES];
+          end else begin
+            south_in[r][LANES * p +: LANES] = up_same;
+          end
+        end
       end
     end
   end

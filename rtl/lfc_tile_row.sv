@@ -15,7 +15,7 @@ module lfc_tile_row #(
   input  logic [255:0]                                select_word,
   input  logic [255:0]                                switch_word,
   input  logic [2:0]                                  fuse_pin,
-  output logic [2:0]                                  fuse,
+  output logic [lfc_pkg::SITES-1:1]                   site_shift,
   input  logic [15:0]                                 gs_in,
   output logic [15:0]                                 gs_out,
   input  logic [lfc_pkg::SITES*lfc_pkg::LANES-1:0]    north_in,
@@ -31,8 +31,7 @@ module lfc_tile_row #(
   localparam int CFG_BITS = lfc_pkg::CFG_BITS;
 
   logic                bank_clk;
-  logic                repair;
-  logic [1:0]          bad_site;
+  logic [SITES-1:0]    shift;
   logic [CFG_BITS-1:0] bank_data [COLUMNS];
   logic [CFG_BITS-1:0] bank_out [SITES];
   logic [CFG_BITS-1:0] cfg [SITES];
@@ -51,13 +50,16 @@ module lfc_tile_row #(
   // ---------------------------------------------------------------------------
   // Fuse pipeline and bank clock
   // ---------------------------------------------------------------------------
-  // Static setting, so no reset
-  always_ff @(posedge fclk) begin
-    fuse <= fuse_pin;
+  // The pipeline register holds the setting decoded per site (site p takes
+  // logical column p - 1), so every repair mux is driven straight from a flop.
+  // The setting is static, so no reset.
+  for (genvar p = 1; p < SITES; p++) begin : g_shift
+    always_ff @(posedge fclk) begin
+      site_shift[p] <= !fuse_pin[2] && (p > fuse_pin[1:0]);
+    end
   end
 
-  assign repair = ~fuse[2];
-  assign bad_site = fuse[1:0];
+  assign shift = {site_shift, 1'b0};
 
   lfc_clock_gate u_bank_gate (
     .clk     (fclk),
@@ -120,7 +122,7 @@ module lfc_tile_row #(
   assign cfg[0] = bank_out[0];
 
   for (genvar p = 1; p < COLUMNS; p++) begin : g_cfg_repair
-    assign cfg[p] = (repair && p >= bad_site) ? bank_out[p - 1] : bank_out[p];
+    assign cfg[p] = shift[p] ? bank_out[p - 1] : bank_out[p];
   end
 
   assign cfg[SITES - 1] = bank_out[COLUMNS - 1];
@@ -128,25 +130,26 @@ module lfc_tile_row #(
   // ---------------------------------------------------------------------------
   // East-west tracks with bypass wires
   // ---------------------------------------------------------------------------
+  // Site p - 1 is the bad site exactly where shift rises between p - 1 and p
   assign west_in[0] = gs_in_q[7:0];
-  assign west_in[1] = (repair && bad_site == 2'd0) ? gs_in_q[7:0] : east_out[0];
+  assign west_in[1] = shift[1] ? gs_in_q[7:0] : east_out[0];
 
   for (genvar p = 2; p < SITES; p++) begin : g_west_in
-    assign west_in[p] = (repair && bad_site == 2'(p - 1)) ? east_out[p - 2] : east_out[p - 1];
+    assign west_in[p] = (shift[p] && !shift[p - 1]) ? east_out[p - 2] : east_out[p - 1];
   end
 
   for (genvar p = 0; p < SITES - 2; p++) begin : g_east_in
-    assign east_in[p] = (repair && bad_site == 2'(p + 1)) ? west_out[p + 2] : west_out[p + 1];
+    assign east_in[p] = (shift[p + 2] && !shift[p + 1]) ? west_out[p + 2] : west_out[p + 1];
   end
 
-  assign east_in[SITES - 2] = repair ? west_out[SITES - 1] : gs_in_q[15:8];
+  assign east_in[SITES - 2] = shift[SITES - 1] ? west_out[SITES - 1] : gs_in_q[15:8];
   assign east_in[SITES - 1] = gs_in_q[15:8];
 
   // ---------------------------------------------------------------------------
   // Row ends
   // ---------------------------------------------------------------------------
-  assign west_end = (repair && bad_site == 2'd0) ? west_out[1] : west_out[0];
-  assign east_end = repair ? east_out[SITES - 1] : east_out[SITES - 2];
+  assign west_end = shift[1] ? west_out[1] : west_out[0];
+  assign east_end = shift[SITES - 1] ? east_out[SITES - 1] : east_out[SITES - 2];
   assign end_value = {east_end, west_end};
 
   // Hold the end value through the low phase for the gs_out register
