@@ -90,6 +90,7 @@ module lfc_quad_config (
   assign lane_accept = ld_valid_q && !ld_clear_q && ((ld_lane_q == 3'd0) || (tag_match && ld_lane_q == lane_count));
   assign word_done = lane_accept && (ld_lane_q == 3'd7);
 
+  // A clear step also drops a partly assembled word
   always_ff @(posedge fclk) begin
     if (rst) begin
       lane_count <= '0;

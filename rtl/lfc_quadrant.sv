@@ -21,21 +21,22 @@ module lfc_quadrant (
   output logic [lfc_pkg::QUAD_CHAINS-1:0]  scan_out
 );
 
-  localparam int ROWS      = lfc_pkg::ROWS;
-  localparam int SITES     = lfc_pkg::SITES;
-  localparam int LANES     = lfc_pkg::LANES;
-  localparam int SIDE_BITS = SITES * LANES;
+  localparam int ROWS       = lfc_pkg::ROWS;
+  localparam int SITES      = lfc_pkg::SITES;
+  localparam int LANES      = lfc_pkg::LANES;
+  localparam int QUAD_SRAMS = lfc_pkg::QUAD_SRAMS;
+  localparam int SIDE_BITS  = SITES * LANES;
 
-  logic                  rst;
-  logic [ROWS-1:0]       bank_enable;
-  logic [ROWS-1:0]       bank_load;
-  logic [3*ROWS*256-1:0] sram_data;
-  logic [3*ROWS-1:0]     fuse_pin;
-  logic [SITES-1:1]      site_shift [ROWS];
-  logic [SIDE_BITS-1:0]  north_in [ROWS];
-  logic [SIDE_BITS-1:0]  north_out [ROWS];
-  logic [SIDE_BITS-1:0]  south_in [ROWS];
-  logic [SIDE_BITS-1:0]  south_out [ROWS];
+  logic                      rst;
+  logic [ROWS-1:0]           bank_enable;
+  logic [ROWS-1:0]           bank_load;
+  logic [QUAD_SRAMS*256-1:0] sram_data;
+  logic [3*ROWS-1:0]         fuse_pin;
+  logic [SITES-1:1]          site_shift [ROWS];
+  logic [SIDE_BITS-1:0]      north_in [ROWS];
+  logic [SIDE_BITS-1:0]      north_out [ROWS];
+  logic [SIDE_BITS-1:0]      south_in [ROWS];
+  logic [SIDE_BITS-1:0]      south_out [ROWS];
 
   // ---------------------------------------------------------------------------
   // Scan tie-offs
