@@ -5,7 +5,7 @@
 package lfc_pkg;
 
   // Quadrant fabric
-  localparam int ROWS        = 6;
+  localparam int ROWS        = 7;
   localparam int COLUMNS     = 4;
   localparam int SITES       = 5;
   localparam int LANES       = 8;
