@@ -1,0 +1,34 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Build, layout, checks and sign-off of the TARBES-LFC cluster
+# -----------------------------------------------------------------------------
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include mk/flow.mk
+include $(wildcard mk/bench.mk mk/checks.mk mk/ci.mk)
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: help signoff-function signoff
+
+help:
+	@echo "make bench              every testbench run in the simulator"
+	@echo "make place-quadrant     quadrant through placement (also floorplan-, cts-, route-, finish-)"
+	@echo "make place-cluster      top level through placement"
+	@echo "make ci                 what continuous integration runs"
+	@echo "make signoff            both levels to GDS, then the sign-off command and own checks"
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+signoff-function:
+	signoff run signoff/lfc_quadrant.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out build/signoff/function-quadrant
+	signoff run signoff/lfc_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out build/signoff/function-cluster
+
+signoff: finish-quadrant abstract-quadrant finish-cluster
+	signoff run signoff/lfc_quadrant.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/lfc_cluster.toml -j $(SIGNOFF_JOBS)

@@ -1,0 +1,84 @@
+{
+  "top": "lfc_cluster",
+  "files": [
+    "rtl/lfc_pkg.sv",
+    "rtl/lfc_latch_hi.sv",
+    "rtl/lfc_latch_lo.sv",
+    "rtl/lfc_clock_gate.sv",
+    "rtl/lfc_sync.sv",
+    "rtl/lfc_reset_sync.sv",
+    "rtl/lfc_cfg_sram.sv",
+    "rtl/lfc_tile.sv",
+    "rtl/lfc_tile_row.sv",
+    "rtl/lfc_quad_config.sv",
+    "rtl/lfc_quadrant.sv",
+    "rtl/lfc_link_port.sv",
+    "rtl/lfc_neighbor_port.sv",
+    "rtl/lfc_global_switch.sv",
+    "rtl/lfc_fold_sequencer.sv",
+    "rtl/lfc_loader.sv",
+    "rtl/lfc_top_config.sv",
+    "rtl/lfc_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "fclk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "cclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "frst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "crst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lfc_cluster_tb",
+    "files": [
+      "tb/lfc_model_pkg.sv",
+      "tb/lfc_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/lfc_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "lfc_quadrant"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lfc_cluster.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lut_evals_per_row_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Fault-Tolerant FPGA Architecture for SoC IP Cores"
+    ]
+  }
+}

@@ -1,0 +1,59 @@
+# -----------------------------------------------------------------------------
+# lfc_cluster.toml
+# Sign-off configuration of the cluster top level
+# -----------------------------------------------------------------------------
+include = "signoff/lfc_cluster.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/lfc_cluster/synth.v"
+def   = "build/lfc_cluster/final.def"
+gds   = "build/lfc_cluster/final.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "lfc_quadrant"
+lef  = "build/lfc_quadrant/abstract/lfc_quadrant.lef"
+gds  = "build/lfc_quadrant/final.gds"
+lib  = { slow = "build/lfc_quadrant/abstract/lfc_quadrant_SS.lib", typical = "build/lfc_quadrant/abstract/lfc_quadrant_TT.lib", fast = "build/lfc_quadrant/abstract/lfc_quadrant_FF.lib" }
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lfc_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lfc_cluster.sdc"]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["frst_n", "crst_n"]
+modes  = ["func"]
+reason = "each reset pin drives its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["fuse_repair"]
+reason = "repair fuses are set before the fold reset is released and never change while the fabric runs"
+
+# -----------------------------------------------------------------------------
+# Scan and structure
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by location after the floorplan"
