@@ -42,6 +42,9 @@ module lfc_loader (
   localparam int          QUAD_SRAMS = lfc_pkg::QUAD_SRAMS;
   localparam logic [31:0] INFO       = {16'h4C46, 8'(QUAD_SRAMS), 4'h0, 4'(ROWS)};
 
+  // Read data bits that some register can set, the others are tied to 0
+  localparam logic [31:0] READ_BITS  = INFO | 32'h0000_003F;
+
   // Address decode
   logic [6:0]  index;
   logic [1:0]  quadrant;
@@ -177,10 +180,8 @@ module lfc_loader (
       busy <= 1'b0;
       req <= 1'b0;
       rp_ack <= 1'b0;
-      rp_rdata <= '0;
     end else begin
       rp_ack <= take_local || done;
-      rp_rdata <= (take_local && !rp_we) ? read_value : '0;
 
       if (take_crossing) begin
         busy <= 1'b1;
@@ -193,6 +194,20 @@ module lfc_loader (
       end else if ((take_crossing || busy) && !ack_sync) begin
         req <= 1'b1;
       end
+    end
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_read_data
+    if (READ_BITS[b]) begin : g_register
+      always_ff @(posedge cclk) begin
+        if (crst) begin
+          rp_rdata[b] <= 1'b0;
+        end else begin
+          rp_rdata[b] <= take_local && !rp_we && read_value[b];
+        end
+      end
+    end else begin : g_zero
+      assign rp_rdata[b] = 1'b0;
     end
   end
 
