@@ -9,12 +9,12 @@ and once with seven, to set the sizing parameter R against the estimate of
 
 The table below gives the mapped netlist of each run.
 
-==========  ========  ==================  ================  =====  =====
-Tile rows   Cells     Flops (rise+fall)   Latches (hi+lo)   ICG    SRAM
-==========  ========  ==================  ================  =====  =====
-6           32,097    5,083 (3,675+1,408) 1,976 (976+1,000) 6      18
-7           37,770    5,897 (4,233+1,664) 2,332 (1,152+1,180) 7    21
-==========  ========  ==================  ================  =====  =====
+=========  ======  ====================  ===================  ===  ====
+Tile rows  Cells   Flops (rise+fall)     Latches (hi+lo)      ICG  SRAM
+=========  ======  ====================  ===================  ===  ====
+6          32,097  5,083 (3,675+1,408)   1,976 (976+1,000)    6    18
+7          37,770  5,897 (4,233+1,664)   2,332 (1,152+1,180)  7    21
+=========  ======  ====================  ===================  ===  ====
 
 Both counts lie well under the estimate, because the 16:1 selects and LUTs
 map to a few wide multiplexer cells. Seven rows come nearest, so R was set to
