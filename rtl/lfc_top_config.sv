@@ -17,7 +17,11 @@ module lfc_top_config (
   output logic [lfc_pkg::GS_SELECT_BITS-1:0]  select
 );
 
-  localparam int SRAMS = lfc_pkg::TOP_SRAMS;
+  localparam int SRAMS       = lfc_pkg::TOP_SRAMS;
+  localparam int SELECT_BITS = lfc_pkg::GS_SELECT_BITS;
+
+  // Bits of the select word that the switch fields use, the rest stay 0
+  localparam int USED_BITS   = 8 * lfc_pkg::GS_TRACKS + 256 * lfc_pkg::LINK_CODE_BITS + 512;
 
   logic [2:0]           lane_count;
   logic [2:0]           tag_sram;
@@ -40,22 +44,18 @@ module lfc_top_config (
   // ---------------------------------------------------------------------------
   // Lane assembly
   // ---------------------------------------------------------------------------
-  // lane_count is the number of lanes held, always lanes 0 to lane_count - 1.
-  // Lane 0 restarts, lane n is accepted while lanes 0 to n-1 are held (a repeated
-  // lane replaces its data and keeps the later lanes), anything else empties it.
+  // Lane 0 restarts with its tag, lane n only follows lanes 0..n-1 of the same tag
   assign tag_match = (tag_sram == ld_sram) && (tag_word == ld_word);
   assign clear_step = ld_valid && ld_clear;
-  assign lane_accept = ld_valid && !ld_clear && ((ld_lane == 3'd0) || (tag_match && ld_lane <= lane_count));
+  assign lane_accept = ld_valid && !ld_clear && ((ld_lane == 3'd0) || (tag_match && ld_lane == lane_count));
   assign word_done = lane_accept && (ld_lane == 3'd7);
 
   always_ff @(posedge fclk) begin
     if (frst) begin
       lane_count <= '0;
-    end else if (word_done) begin
-      lane_count <= '0;
-    end else if (lane_accept && (ld_lane == 3'd0 || ld_lane == lane_count)) begin
+    end else if (lane_accept) begin
       lane_count <= ld_lane + 3'd1;
-    end else if (ld_valid && !lane_accept) begin
+    end else if (ld_valid) begin
       lane_count <= '0;
     end
   end
@@ -128,12 +128,16 @@ module lfc_top_config (
 
   always_ff @(posedge fclk) begin
     if (frst) begin
-      select <= '0;
+      select[USED_BITS-1:0] <= '0;
     end else if (read_valid) begin
-      select <= read_data;
+      select[USED_BITS-1:0] <= read_data[USED_BITS-1:0];
     end else begin
-      select <= '0;
+      select[USED_BITS-1:0] <= '0;
     end
+  end
+
+  if (USED_BITS < SELECT_BITS) begin : g_unused
+    assign select[SELECT_BITS-1:USED_BITS] = '0;
   end
 
 endmodule
