@@ -298,8 +298,8 @@ module lfc_loader (
     .q   (req_sync)
   );
 
-  // The configuration reset pin gates execution, because req is not yet cleared in
-  // the first cclk edges of a power-up and may then hold any value
+  // The configuration reset pin gates the fold side's use of cclk levels, because
+  // the cclk registers are cleared only from the third cclk edge of a power-up
   lfc_sync u_port_live_sync (
     .clk (fclk),
     .rst (frst),
@@ -411,11 +411,12 @@ module lfc_loader (
   end
 
   // The fold reset event stays set until the cclk side has recorded it, so that
-  // a fold reset that ends during a configuration reset (power-up) is still seen
+  // a fold reset that ends during a configuration reset (power-up) is still seen.
+  // As for the commands, the cclk side is heard only while crst_n is high.
   always_ff @(posedge fclk) begin
     if (frst) begin
       fold_reset_event <= 1'b1;
-    end else if (fold_reset_taken_sync) begin
+    end else if (fold_reset_taken_sync && port_live) begin
       fold_reset_event <= 1'b0;
     end
   end
