@@ -1,0 +1,85 @@
+# -----------------------------------------------------------------------------
+# settings.tcl
+# Quadrant layout settings, by stage of the flow
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Outline. The core holds a port band along the south edge and, above it, two
+# logic channels, each between a pair of SRAM columns:
+#
+#   | W_A (MY) | channel A | E_A (R0) | W_B (MY) | channel B | E_B (R0) |
+#
+# Each channel holds floor(R/2) rows, three SRAMs a row. The outer columns
+# take ceil(3 floor(R/2) / 2) of them and the middle columns the rest, hung
+# from the north edge, which leaves a gap above the port band where the rows
+# that link across the middle meet. With an odd R the middle row fills that
+# gap, with one more SRAM at the foot of W_A, E_A and E_B (R = 7: columns of
+# 6, 5, 4 and 6 SRAMs).
+#
+#   core height = port_band + macro_halo + slots x 46.8
+#   core area   = (SRAM area + cell area after the scan swap) / utilization
+#   core width  = core area / core height
+#   channel     = max(min_channel, (core width - 4 x 33.25) / 2)
+#
+# Utilization counts cells, taps and SRAMs over the core, as the sign-off
+# figure does. At 0.57 the logic fills about a fifth of the free rows, which
+# leaves the channels room for the 512 signal pins on each SRAM edge.
+# min_channel keeps room for those pins where the logic shrinks: 256 write
+# data wires along each column edge take about 10 um of M3 and M5.
+set sram_master   fakeram7_64x256
+set sram_pattern  {g_sram\\?\[([0-9]+)\\?\]}
+set utilization   0.57
+set port_band     20.0
+set min_channel   20.0
+set core_margin   1.08
+set macro_halo    2.0
+set site_name     asap7sc7p5t
+set x_grid        0.108
+set y_grid        0.54
+set macro_y_grid  0.048
+set tap_distance  25
+
+# Pins, all on the south edge: M5 for signals, M4 beside it where the edge
+# runs short
+set pin_layers_h  M4
+set pin_layers_v  M5
+set pin_spacing   0.192
+
+# Supply grid: M1 and M2 rails, M5 straps over rows and SRAMs (the SRAMs'
+# VDD and VSS are horizontal M4 bars), supply pins on M5
+set strap_width   0.12
+set strap_spacing 0.072
+set strap_pitch   5.4
+set strap_offset  1.5
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density 0.55
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+set cts_max_skew   60
+set cts_latch_skew 25
+set cts_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root       BUFx12f_ASAP7_75t_L
+set hold_margin    10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set signal_layers  M1-M5
+set clock_layers   M3-M5
+set layer_adjust   {M1 0.5 M2 0.4 M3 0.2 M4 0.2 M5 0.2}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+# Fold loop latches: high-phase on every incoming track and at the row ends,
+# low-phase behind them and at the LUT outputs
+set fold_hi_master   DHLx*
+set fold_lo_master   DLLx*
+set fold_lut_pattern *u_lut_lo*

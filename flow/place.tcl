@@ -1,0 +1,33 @@
+# -----------------------------------------------------------------------------
+# place.tcl
+# Placement stage: global placement, scan stitching, legalization, repair
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/reports.tcl
+
+load_stage 2_floorplan
+hook place_settings
+
+# First global placement, timing driven
+global_placement -timing_driven -density $place_density
+
+# Scan chains by location, then port buffers
+source flow/scan_stitch.tcl
+estimate_parasitics -placement
+buffer_ports
+
+# Legalize and repair
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1.0 [lindex $::env(TIE_CELLS) 0]/[lindex $::env(TIE_CELLS) 1]
+repair_tie_fanout -separation 1.0 [lindex $::env(TIE_CELLS) 2]/[lindex $::env(TIE_CELLS) 3]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_utilization
+report_design_area
+save_stage 3_place 1
