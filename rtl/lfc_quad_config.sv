@@ -84,10 +84,12 @@ module lfc_quad_config (
   // ---------------------------------------------------------------------------
   // Lane assembly
   // ---------------------------------------------------------------------------
-  // Lane 0 restarts with its tag, lane n only follows lanes 0..n-1 of the same tag
+  // Lane 0 restarts with its tag, lane n needs lanes 0..n-1 of the same tag held.
+  // A held lane sent again (a request repeated across a configuration reset)
+  // overwrites itself and keeps the count.
   assign tag_match = (tag_sram == ld_sram_q) && (tag_word == ld_word_q);
   assign clear_step = ld_valid_q && ld_clear_q;
-  assign lane_accept = ld_valid_q && !ld_clear_q && ((ld_lane_q == 3'd0) || (tag_match && ld_lane_q == lane_count));
+  assign lane_accept = ld_valid_q && !ld_clear_q && ((ld_lane_q == 3'd0) || (tag_match && lane_count != 3'd0 && ld_lane_q <= lane_count));
   assign word_done = lane_accept && (ld_lane_q == 3'd7);
 
   // A clear step also drops a partly assembled word
@@ -95,7 +97,9 @@ module lfc_quad_config (
     if (rst) begin
       lane_count <= '0;
     end else if (lane_accept) begin
-      lane_count <= ld_lane_q + 3'd1;
+      if (ld_lane_q == 3'd0 || ld_lane_q == lane_count) begin
+        lane_count <= ld_lane_q + 3'd1;
+      end
     end else if (ld_valid_q) begin
       lane_count <= '0;
     end

@@ -44,17 +44,21 @@ module lfc_top_config (
   // ---------------------------------------------------------------------------
   // Lane assembly
   // ---------------------------------------------------------------------------
-  // Lane 0 restarts with its tag, lane n only follows lanes 0..n-1 of the same tag
+  // Lane 0 restarts with its tag, lane n needs lanes 0..n-1 of the same tag held.
+  // A held lane sent again (a request repeated across a configuration reset)
+  // overwrites itself and keeps the count.
   assign tag_match = (tag_sram == ld_sram) && (tag_word == ld_word);
   assign clear_step = ld_valid && ld_clear;
-  assign lane_accept = ld_valid && !ld_clear && ((ld_lane == 3'd0) || (tag_match && ld_lane == lane_count));
+  assign lane_accept = ld_valid && !ld_clear && ((ld_lane == 3'd0) || (tag_match && lane_count != 3'd0 && ld_lane <= lane_count));
   assign word_done = lane_accept && (ld_lane == 3'd7);
 
   always_ff @(posedge fclk) begin
     if (frst) begin
       lane_count <= '0;
     end else if (lane_accept) begin
-      lane_count <= ld_lane + 3'd1;
+      if (ld_lane == 3'd0 || ld_lane == lane_count) begin
+        lane_count <= ld_lane + 3'd1;
+      end
     end else if (ld_valid) begin
       lane_count <= '0;
     end
