@@ -250,8 +250,8 @@ Request held across the configuration reset
    A request still held when the reset ends is taken then and acknowledged once.
    A crossing write that was in flight when the reset was asserted may also have taken effect before the
    reset, in which case it is performed twice.
-   That leaves CTRL, FOLDS and a clear unchanged, but a repeated lane is dropped and empties its assembly
-   (section 3.4), so software rewrites every word that was being loaded across a configuration reset.
+   That leaves CTRL, FOLDS and a clear unchanged, and a lane sent twice overwrites itself with the same
+   data (section 3.4), so the word completes as if it had been sent once.
 
 Request held across the fold reset
    Reads and local writes are answered as usual.
@@ -291,18 +291,21 @@ W1C and set in one cycle
 3.4 Lane rule
 -------------
 
-A quadrant, and the top configuration, keep one assembly with a tag (SRAM, word) and the number of lanes
-accepted in order since the last restart, which is the next lane expected.
+A quadrant, and the top configuration, keep one assembly with a tag (SRAM, word) and the count of lanes
+held, which is also the next lane expected.
 
-* Lane 0 always restarts the assembly with its tag, so the next lane expected is 1.
-* Lane n > 0 is accepted if its tag equals the assembly's and n is the next lane expected.
+* Lane 0 always restarts the assembly with its tag, so the count becomes 1.
+* Lane n > 0 is accepted if its tag equals the assembly's and lanes 0 to n-1 are held (n is at most the
+  count). The next lane expected raises the count by one, and a held lane sent again overwrites its data.
 * Any other lane is dropped and empties the assembly.
 * Lane 7, when accepted, writes the 256-bit word into the SRAM and empties the assembly.
 
 For example, lanes 0, 1, 2, 4 drop lane 4 and empty the assembly, so lanes 5 to 7 that follow are dropped too.
 Lanes 0 to 3 of tag A followed by lane 4 of tag B drop lane 4 and empty the assembly.
-Lanes 0 to 5 followed by lane 3 again drop the repeated lane and empty the assembly.
-Lanes 0 to 7 followed by lane 7 again write the word once.
+Lanes 0 to 5 followed by lane 3 again overwrite lane 3, and lanes 6 and 7 then complete the word.
+Lanes 0 to 7 followed by lane 7 again write the word once and drop the second lane 7.
+After a fold reset the assembly is empty, so a stale lane n > 0 that arrives then is dropped and cannot
+complete a later word of the same tag.
 
 
 4 Quadrant ports

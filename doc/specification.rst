@@ -463,8 +463,8 @@ A 256-bit SRAM word is written as eight 32-bit lanes (lane n = bits [32n +: 32])
 Each quadrant, and the top configuration, assembles lanes under one tag (SRAM, word).
 
 * Lane 0 always restarts the assembly with its own tag.
-* Lane n > 0 is accepted only if its tag equals the assembly's tag and lanes 0 to n-1 have been accepted, in
-  order, since the last restart, so n is the next lane expected.
+* Lane n > 0 is accepted only if its tag equals the assembly's tag and lanes 0 to n-1 are held since the
+  last restart. A held lane sent again (a request repeated across a configuration reset) overwrites itself.
 * Any other lane is dropped and clears the assembly.
 * Lane 7, when accepted, writes the word into the SRAM and clears the assembly.
 * The fold reset and every clear step clear the assembly.
