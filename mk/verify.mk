@@ -1,0 +1,97 @@
+# -----------------------------------------------------------------------------
+# verify.mk
+# Equivalence, four-state reset and scan shift checks
+# -----------------------------------------------------------------------------
+# The top Makefile includes this file after mk/flow.mk, whose level variables
+# (quadrant_rtl, cluster_rtl, corner_libs) it reads.
+
+include tools/eq/commands.mk
+
+VERIFY_DIR     := $(BUILD_ROOT)/verify
+VERIFY_THREADS ?= 4
+EQ_WALL        ?= 3600
+
+.PHONY: eq-quadrant eq-cluster reset-x scan-shift-quadrant scan-shift-cluster \
+        verify-bad-cases
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# EQ_NETLIST selects the netlist (synthesis by default). Scan outputs come off
+# both sides and scan_en is held 0, so a stitched netlist compares as well.
+# The top compares each quadrant at its pins.
+eq_clocks_quadrant := fclk
+eq_clocks_cluster  := fclk cclk
+eq_boxes_quadrant  :=
+eq_boxes_cluster   := lfc_quadrant
+
+# $(call eq_rules,SHORT,LEVEL)
+define eq_rules
+eq_netlist_$(1) = $$(or $$(EQ_NETLIST),$$(BUILD_ROOT)/$(2)/synth.v)
+eq_hints_$(1)   = $$(or $$(EQ_HINTS),$$(BUILD_ROOT)/$(2)/synth_stages)
+
+eq-$(1): $$(eq_netlist_$(1))
+	$$(equiv_command) --top $(2) --netlist $$(eq_netlist_$(1)) \
+	  --run $$(VERIFY_DIR)/eq/$(2)$$(EQ_SUFFIX) \
+	  --libs "$$(call corner_libs,SS,1)" --clocks "$$(eq_clocks_$(1))" \
+	  $$(addprefix --blackbox ,$$(eq_boxes_$(1))) --remove-port scan_out \
+	  --hints $$(eq_hints_$(1)) \
+	  --threads $$(VERIFY_THREADS) --wall $$(EQ_WALL) $$($(1)_rtl)
+endef
+
+$(foreach short,$(LEVELS),$(eval $(call eq_rules,$(short),$(level_$(short)))))
+
+# -----------------------------------------------------------------------------
+# Four-state reset simulation
+# -----------------------------------------------------------------------------
+# RESET_X_RTL replaces the RTL file list (the bad case passes a patched copy).
+# RESET_X_NETLIST runs the same bench on gate netlists instead, for example
+# "build/lfc_cluster/synth.v build/lfc_quadrant/synth.v".
+RESET_X_DIR   := $(VERIFY_DIR)/reset_x$(RESET_X_SUFFIX)
+RESET_X_RTL   ?= $(cluster_rtl)
+sim_models    := sim/fakeram7_64x256.sv $(sort $(wildcard sim/cells/*.sv))
+
+reset-x: $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST) $(VERIFY_DIR)/cells/cells.v)
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' $(if $(RESET_X_NETLIST), \
+	  rtl/lfc_pkg.sv $(abspath $(VERIFY_DIR)/cells/cells.v) sim/fakeram7_64x256.sv $(RESET_X_NETLIST), \
+	  $(RESET_X_RTL) $(sim_models)) verify/reset_x_tb.sv \
+	  | sed 's|^\([^/]\)|$(CURDIR)/\1|' > $(RESET_X_DIR)/files.f
+	@echo "reset-x: $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST),RTL) in $(RESET_X_DIR)"
+	@$(if $(RESET_X_NETLIST),$(call sim_check_gates,$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR)), \
+	  $(call sim_check,$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR))) \
+	  > $(RESET_X_DIR)/sim.log 2>&1 ; status=$$? ; \
+	  grep "^reset_x" $(RESET_X_DIR)/sim.log | head -20 ; \
+	  if [ $$status -ne 0 ] || ! grep -q "^reset_x: PASS" $(RESET_X_DIR)/sim.log ; then \
+	    grep -v "^reset_x" $(RESET_X_DIR)/sim.log | tail -5 ; echo "reset-x: FAIL (exit $$status)" ; exit 1 ; fi
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+# Each check must fail on its bad input, with the failure named below; a bad
+# case that passes, or fails for another reason, fails this target.
+CASES_DIR      := $(VERIFY_DIR)/cases
+bad_rtl_dir    := $(CASES_DIR)/rtl_no_ack_reset
+bad_gate_v     := $(CASES_DIR)/lfc_quadrant_bad_gate.v
+verify_make     = $(MAKE) --no-print-directory -f Makefile \
+                  $(if $(shell grep -l mk/verify.mk Makefile),,-f mk/verify.mk)
+
+# $(call expect_failure,NAME,COMMAND,PATTERN,LOG)
+define expect_failure
+	@echo "bad case $(1)"
+	@$(2) > $(4) 2>&1 ; status=$$? ; cat $(4) | grep -v "^tools/eq" ; \
+	  if [ $$status -eq 0 ] ; then echo "bad case $(1): the check passed" ; exit 1 ; fi ; \
+	  if ! grep -q $(3) $(4) ; then echo "bad case $(1): failed without the expected message" ; exit 1 ; fi ; \
+	  echo "bad case $(1): failed as expected"
+endef
+
+verify-bad-cases: $(eq_netlist_quadrant)
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/verify/eq_bad_gate.py $(eq_netlist_quadrant) $(bad_gate_v)
+	$(call expect_failure,eq-quadrant,$(verify_make) -o $(eq_netlist_quadrant) \
+	  eq-quadrant EQ_NETLIST=$(bad_gate_v) EQ_SUFFIX=_bad_gate,"NOT-EQUIVALENT (exit 1)",$(CASES_DIR)/eq.log)
+	@rm -rf $(bad_rtl_dir) && mkdir -p $(bad_rtl_dir)/rtl
+	cp $(filter rtl/%,$(cluster_rtl)) $(bad_rtl_dir)/rtl/
+	patch -s -d $(bad_rtl_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/reset_x_no_ack_reset.patch
+	$(call expect_failure,reset-x,$(verify_make) reset-x RESET_X_SUFFIX=_bad \
+	  RESET_X_RTL="$(addprefix $(bad_rtl_dir)/,$(cluster_rtl))","unknown output: rp_ack x",$(CASES_DIR)/reset_x.log)
