@@ -79,7 +79,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # vertical arm to the far quadrant's global-switch choice in the worst case,
 # so half the period stays outside for outputs. In shift mode every port
 # leaves 40% of the 10 ns period outside, as the top does.
-source $::env(SIGNOFF_DIR)/sdc.tcl
+source /opt/signoff/sdc.tcl
 set fclk_outside [at_mean_arrival fclk]
 
 set data_inputs  [get_ports {frst_n seq_valid seq_fold* ld_* gs_in*}]

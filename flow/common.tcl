@@ -31,7 +31,9 @@ proc hook {name args} {
 }
 
 # Level settings
-source $level_dir/settings.tcl
+if {[file exists $level_dir/settings.tcl]} {
+  source $level_dir/settings.tcl
+}
 
 # -----------------------------------------------------------------------------
 # Loading and saving
@@ -55,6 +57,9 @@ proc read_constraints {} {
 
 proc set_wire_values {} {
   source $::env(RC_FILE)
+  if {[info exists ::clock_rc_layer]} {
+    set_wire_rc -clock -layer $::clock_rc_layer
+  }
   set_dont_use $::env(DONT_USE)
 }
 

@@ -35,34 +35,77 @@ proc report_fold_legs {} {
     puts "\n=== Fold loop, $leg: hold"
     report_checks -path_delay min -from $from -to $to -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1
-    report_leg_skew $leg $from $to
   }
 }
 
-# Clock skew between launching and capturing latches on the worst paths of a
-# leg, read from the clock network delays of each path
-proc report_leg_skew {leg from to} {
-  if {!$::clock_tree_built} {
+# Skew between neighbour latches, with the derates taken off so that it shows
+# the tree alone; run last, since the derates stay off
+proc report_fold_skew {} {
+  global fold_hi_master fold_lo_master fold_lut_pattern
+  if {![info exists fold_hi_master] || !$::clock_tree_built} {
     return
   }
-  set worst 0.0
-  set count 0
-  with_output_to_variable text {
-    report_checks -path_delay max -from $from -to $to -group_path_count 200 \
-      -endpoint_path_count 1 -format full_clock -digits 2
-  }
-  set latencies {}
-  foreach line [split $text "\n"] {
-    if {[regexp {clock network delay \(propagated\)\s+(-?[0-9.]+)} $line -> delay]} {
-      lappend latencies $delay
+  set hi  [cells_of_master $fold_hi_master]
+  set lo  [cells_of_master $fold_lo_master]
+  set lut {}
+  foreach cell $lo {
+    if {[string match $fold_lut_pattern [get_full_name $cell]]} {
+      lappend lut $cell
     }
   }
-  foreach {launch capture} $latencies {
-    set skew [expr {abs($capture - $launch)}]
-    set worst [expr {max($worst, $skew)}]
-    incr count
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early 1.0 $kind
+    set_timing_derate -late  1.0 $kind
   }
-  puts [format "%s: clock skew between neighbour latches, worst of %d paths: %.1f ps" $leg $count $worst]
+  puts "\n=== Fold loop, clock skew between neighbour latches, without derates"
+  report_leg_skew "LUT leg" $hi $lut
+  report_leg_skew "hop leg" $lo $hi
+}
+
+# Rising-edge clock arrival at a cell's clock pin, midway between early and
+# late
+proc clock_pin_arrival {cell} {
+  with_output_to_variable text {
+    report_arrival [get_pins $cell/CLK]
+  }
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Clock skew between launching and capturing latches on the worst paths of a
+# leg, from the rising-edge arrivals at both clock pins
+proc report_leg_skew {leg from to} {
+  with_output_to_variable text {
+    report_checks -path_delay max -from $from -to $to -group_path_count 200 \
+      -endpoint_path_count 1 -digits 2
+  }
+  set pairs {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+      set launch $start
+    } elseif {[regexp {^Endpoint: (\S+)} $line -> end]} {
+      lappend pairs $launch $end
+    }
+  }
+  set worst 0.0
+  set worst_pair {}
+  set count 0
+  foreach {launch capture} $pairs {
+    set a [clock_pin_arrival $launch]
+    set b [clock_pin_arrival $capture]
+    if {$a eq "" || $b eq ""} {
+      continue
+    }
+    incr count
+    if {abs($a - $b) > $worst} {
+      set worst [expr {abs($a - $b)}]
+      set worst_pair [list $launch $capture]
+    }
+  }
+  puts [format "%s: clock skew between neighbour latches, worst of %d pairs: %.1f ps (%s)" \
+    $leg $count $worst [join $worst_pair " -> "]]
 }
 
 proc report_utilization {} {
@@ -91,14 +134,17 @@ proc report_utilization {} {
 
 proc report_stage {stage mode} {
   global report_dir
-  set file $report_dir/${stage}_$mode.rpt
-  set summary {}
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  set tns   [sta::total_negative_slack_cmd max]
+  set line [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $stage $mode [expr {min(0, $setup * 1e12)}] [expr {$tns * 1e12}] [expr {min(0, $hold * 1e12)}]]
+
   with_output_to_variable text {
     puts "=== $stage, mode $mode, corner SS, derates 5% (SRAM 10%), uncertainty 25/8 ps"
     report_units
     puts "\n=== Summary"
-    report_wns
-    report_tns
+    puts $line
     report_worst_slack -max
     report_worst_slack -min
     report_tns -min
@@ -113,16 +159,12 @@ proc report_stage {stage mode} {
     report_fold_legs
     puts "\n=== Limits"
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_fold_skew
   }
-  set handle [open $file w]
+  set handle [open $report_dir/${stage}_$mode.rpt w]
   puts $handle $text
   close $handle
 
-  set setup [sta::worst_slack_cmd max]
-  set hold  [sta::worst_slack_cmd min]
-  set tns   [sta::total_negative_slack_cmd max]
-  set line [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-    $stage $mode [expr {min(0, $setup * 1e12)}] [expr {$tns * 1e12}] [expr {min(0, $hold * 1e12)}]]
   puts $line
   set handle [open $report_dir/summary.txt a]
   puts $handle $line

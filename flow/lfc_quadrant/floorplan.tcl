@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-set column_height [expr {$slot_count * $sram_height}]
+set column_height [expr {$slot_count * $sram_height + ($slot_count - 1) * $sram_gap}]
 set band          [snap_up $port_band $y_grid]
 set core_height   [snap_up [expr {$band + $macro_halo + $column_height}] $y_grid]
 set core_width    [expr {$cell_area / $utilization / $core_height}]
@@ -106,10 +106,10 @@ set channels [list \
   [list [expr {[lindex $column_x 2] + $sram_width}] [lindex $column_x 3]]]
 set middle_span [list [lindex $column_x 1] [expr {[lindex $column_x 2] + $sram_width}]]
 
-# Slot k of a column lies k SRAMs below the north edge
+# Slot k of a column lies k SRAMs and gaps below the north edge
 proc slot_y {k} {
-  global core_top sram_height
-  return [expr {$core_top - ($k + 1) * $sram_height}]
+  global core_top sram_height sram_gap
+  return [expr {$core_top - ($k + 1) * $sram_height - $k * $sram_gap}]
 }
 
 # Slots {column k} of a channel from north to south, the outer column first
@@ -154,6 +154,16 @@ dict for {row slots} $row_slots {
     lappend placement [format "%2d  row %d  kind %d  column %d  %s  %8.3f %8.3f" \
       $index $row $kind $column [lindex $column_orient $column] $x $y]
   }
+}
+
+# The margin above the middle pair is no way across: the channels meet
+# through the gaps between SRAMs and over the port band
+set middle_left  [lindex $column_x 1]
+set middle_right [expr {[lindex $column_x 2] + $sram_width}]
+set tech [[ord::get_db] getTech]
+foreach layer $crossing_layers {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [dbu $middle_left] [dbu $core_top] [dbu $middle_right] [dbu $die_height]
 }
 
 set report [open $report_dir/2_floorplan_srams.txt w]

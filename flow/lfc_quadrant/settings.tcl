@@ -18,7 +18,12 @@
 # gap, with one more SRAM at the foot of W_A, E_A and E_B (R = 7: columns of
 # 6, 5, 4 and 6 SRAMs).
 #
-#   core height = port_band + macro_halo + slots x 46.8
+# SRAMs of a column stand sram_gap apart: the gaps are the only ways for
+# horizontal wires (M2, M4) across the middle pair above the port band, whose
+# SRAMs block M1 to M4. The margin above the middle pair is blocked on those
+# layers, so that the router does not crowd into it.
+#
+#   core height = port_band + macro_halo + slots x 46.8 + (slots - 1) x sram_gap
 #   core area   = (SRAM area + cell area after the scan swap) / utilization
 #   core width  = core area / core height
 #   channel     = max(min_channel, (core width - 4 x 33.25) / 2)
@@ -35,6 +40,8 @@ set port_band     20.0
 set min_channel   20.0
 set core_margin   1.08
 set macro_halo    2.0
+set sram_gap      4.32
+set crossing_layers {M1 M2 M3 M4}
 set site_name     asap7sc7p5t
 set x_grid        0.108
 set y_grid        0.54
@@ -67,6 +74,15 @@ set cts_latch_skew 25
 set cts_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root       BUFx12f_ASAP7_75t_L
 set hold_margin    10
+
+# Clock wires are estimated as M4, where the router takes most of them, in
+# place of the kit's generic clock values (about 2.5 times the resistance)
+set clock_rc_layer M4
+
+# The SRAMs' clock pins hang on leaves of the register tree after it is
+# built; leaves count where they clock these cells
+set sram_clock_pin     clk
+set clock_sink_masters {^(SDF[HL]|DFF|DHL|DLL)}
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -1,0 +1,109 @@
+# -----------------------------------------------------------------------------
+# cts.tcl
+# Clock tree stage: tree, SRAM clock pins, timing repair
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/reports.tcl
+
+load_stage 3_place
+estimate_parasitics -placement
+
+# SRAM clock pins come off the clock before the tree: built with them, the
+# tree gives the SRAMs a branch of their own that arrives apart from the
+# registers that they feed.
+set sram_clock_pins {}
+foreach inst [insts_of_master $sram_master] {
+  set iterm [$inst findITerm $sram_clock_pin]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# Tree
+if {![hook clock_tree $cts_buffers $cts_root $cts_max_skew]} {
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root
+}
+
+# Leaf nets of the tree that no clock gate feeds: nets on the clock pins of
+# flops and latches whose drivers trace back to the clock port through
+# buffers and inverters alone
+proc ungated_leaf {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp $clock_sink_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      if {[ungated_leaf $net]} {
+        dict set leaves [$net getName] [list $net [$box xCenter] [$box yCenter]]
+      }
+    }
+  }
+}
+
+# Each SRAM clock pin joins the nearest such leaf
+foreach iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  dict for {name leaf} $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    $sram_clock_pin [$best getName] [microns $best_distance]]
+}
+
+# Timing repair behind the tree, with port budgets from the mean arrival
+clock_tree_done
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_utilization
+report_clock_skew
+save_stage 4_cts 1
