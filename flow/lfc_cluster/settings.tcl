@@ -1,0 +1,144 @@
+# -----------------------------------------------------------------------------
+# settings.tcl
+# Cluster top layout settings, by stage of the flow
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Views of the quadrant
+# -----------------------------------------------------------------------------
+# The quadrant is a hard macro from its abstract: its LEF, and the timing
+# view of the corner whose cell libraries this session reads.
+set quadrant_master   lfc_quadrant
+set quadrant_abstract build/lfc_quadrant/abstract
+
+if {[info exists ::env(MACRO_LEFS)] && [lsearch -glob $::env(MACRO_LEFS) *$quadrant_master.lef] < 0} {
+  append ::env(MACRO_LEFS) " $quadrant_abstract/$quadrant_master.lef"
+}
+if {[info exists ::env(LIB_FILES)] && [lsearch -glob $::env(LIB_FILES) *${quadrant_master}_*.lib] < 0} {
+  if {![regexp {_(SS|TT|FF)_nldm} $::env(LIB_FILES) -> corner]} {
+    error "settings: no corner in the cell libraries"
+  }
+  append ::env(LIB_FILES) " $quadrant_abstract/${quadrant_master}_[string tolower $corner].lib"
+}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The die follows from the quadrant outline Wq x Hq:
+#
+#   width  = 2 Wq + arm + 2 band
+#   height = 2 Hq + arm + band + south band,  south band = height / 8
+#
+# so height = 8/7 (2 Hq + arm + band), and the die is square when
+# Hq = 7/8 Wq + 3.75 um (with 12 um arm and bands).
+#
+# Quadrants (instance, corner, orientation) turn so that every port edge
+# faces the horizontal arm, where the global switch sits.
+set quadrants {
+  u_quad_nw  nw  R0
+  u_quad_ne  ne  MY
+  u_quad_sw  sw  MX
+  u_quad_se  se  R180
+}
+set arm           12.0
+set band          12.0
+set south_share   0.125
+set keepout_share 0.125
+set site_name     asap7sc7p5t
+
+# South band: the eight SRAMs stand on the die's south edge in two blocks of
+# two pairs, one block each side of the clock gap under the vertical arm.
+# Each pair faces a channel with its pins (R180 west of the channel, MX east
+# of it), which puts the read data pins at the top of the SRAM, next to the
+# select pipeline rows above it. Slots west to east follow the select fields:
+# west neighbour, quadrant fields, chip link thirds, east neighbour. Pairs
+# keep a small gap back to back. The fuse pins take the edge from the east
+# block to the keep-out, at least fuse_zone_min (84 pins at two tracks need
+# 8 um); the other south pins take the edge west of the west block.
+set sram_master   fakeram7_64x256
+set sram_order    {6 0 3 1 4 2 5 7}
+set sram_channel  14.04
+set sram_gap      1.08
+set clock_gap     16.2
+set fuse_zone_min 10.0
+set pin_zone_min  20.0
+
+# Track grid that the macro pins must meet: M5 across the quadrants' port
+# edges, M4 along the SRAMs' pin edges (offset and pitch of the kit's tracks)
+set track_m4      {0.012 0.048}
+set track_m5      {0.012 0.048}
+
+# East band beside the SE quadrant: low density, so that revision B's chip
+# link registers and clock leaves fit in it
+set east_reserve_density 40
+
+# Taps; rows stop two rows short of a macro, so that the rail beside it can
+# be joined from the straps that the macro ends
+set tap_distance  25
+set macro_halo    0.54
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set pin_layers_h     M4
+set pin_layers_v     M5
+set corner_avoidance 14.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+# Rails in the bands and arms, M5 straps beside the quadrants, M6 and M7
+# straps over the whole die, supply pins on M7
+set rail_width    0.018
+set rail_pitch    0.54
+set m5_width      0.12
+set m5_pitch      5.4
+set m6_width      0.288
+set m6_pitch      5.4
+set m7_width      0.544
+set m7_pitch      10.8
+set v6_cut_pitch  {0.08 0.08}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density 0.60
+
+# Scan: chains 0 to 15 belong to the quadrants and pass through their pins;
+# the top's own flops form chains of one clock domain each. No chain ends on
+# a synchronizer's first stage.
+set scan_domains     {fclk {16 17 18 19} cclk {20}}
+set sync_first_stage {*sync.meta*}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+set cts_max_skew       60
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root           BUFx12f_ASAP7_75t_L
+set hold_margin        10
+set sram_clock_pin     clk
+set clock_sink_masters {^(SDF[HL]|DFF|DHL|DLL)}
+
+# Leaves in the east band beside the keep-out, sized for revision B's 512
+# more link registers
+set east_leaf_buffer   BUFx12f_ASAP7_75t_L
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# Over the quadrants only M6 and M7 are free: the abstract blocks M1 to M5
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set layer_adjust   {M2 0.4 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set quadrant_layer M5
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+# Utilization over the die with the quadrants' cells and SRAMs counted, as the
+# specification's starting figure of 57% is
+set utilization_target 0.57
+set utilization_band   0.10
+set die_aspect_max     1.10
+set max_channel        12.0
