@@ -5,7 +5,7 @@
 # -----------------------------------------------------------------------------
 # Usage: equiv.sh --top T --netlist NET --run DIR --libs "L.." --clocks "C.."
 #                 [--blackbox M].. [--remove-port P].. [--hints DIR]
-#                 [--threads N] [--wall S] RTL_FILES..
+#                 [--control-rule on|off] [--threads N] [--wall S] RTL_FILES..
 # Only exit 0 of eqcheck is a pass. Its other codes (1 not equivalent, 2 no
 # answer, 3..5 refused or could not run) come back unchanged.
 set -euo pipefail
@@ -13,7 +13,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
 
-top= netlist= run= libs= clocks= hints= threads=4 wall=1800
+top= netlist= run= libs= clocks= hints= threads=4 wall=1800 control_rule=
 boxes=() removed=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -25,6 +25,7 @@ while [ $# -gt 0 ]; do
     --blackbox)    boxes+=("$2") ; shift 2 ;;
     --remove-port) removed+=("$2") ; shift 2 ;;
     --hints)       hints=$2 ; shift 2 ;;
+    --control-rule) control_rule=$2 ; shift 2 ;;
     --threads)     threads=$2 ; shift 2 ;;
     --wall)        wall=$2 ; shift 2 ;;
     --*)           echo "equiv: unknown option $1" >&2 ; exit 5 ;;
@@ -85,9 +86,12 @@ quote_list() {
   done
   echo "$out"
 }
-control_rule=on
-if [ $(wc -w <<< "$clocks") -gt 1 ]; then
-  control_rule=off
+# The control rule only where one clock is listed, unless the caller decides
+if [ -z "$control_rule" ]; then
+  control_rule=on
+  if [ $(wc -w <<< "$clocks") -gt 1 ]; then
+    control_rule=off
+  fi
 fi
 sed -e "s|@TOP@|$top|g" \
     -e "s|@LIBS@|$(quote_list $libs)|" \
