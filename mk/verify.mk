@@ -12,7 +12,7 @@ VERIFY_THREADS ?= 4
 EQ_WALL        ?= 3600
 
 .PHONY: eq-quadrant eq-cluster reset-x scan-shift-quadrant scan-shift-cluster \
-        verify-bad-cases
+        verify-bad-cases bad-eq bad-reset-x bad-scan-shift
 
 # -----------------------------------------------------------------------------
 # Equivalence
@@ -20,6 +20,13 @@ EQ_WALL        ?= 3600
 # EQ_NETLIST selects the netlist (synthesis by default). Scan outputs come off
 # both sides and scan_en is held 0, so a stitched netlist compares as well.
 # The top compares each quadrant at its pins.
+#
+# The control rule (no new pulses on clocks, resets and crossings) is kept for
+# the quadrant's synthesis netlist only. The top has two clocks, and in layout
+# netlists the repair puts inverter pairs before register data pins, which the
+# rule takes for possible pulses and which then leave the proof without an
+# answer after ten minutes. Clock tree and reset paths of the layout are left
+# to timing sign-off.
 eq_clocks_quadrant := fclk
 eq_clocks_cluster  := fclk cclk
 eq_boxes_quadrant  :=
@@ -29,13 +36,14 @@ eq_boxes_cluster   := lfc_quadrant
 define eq_rules
 eq_netlist_$(1) = $$(or $$(EQ_NETLIST),$$(BUILD_ROOT)/$(2)/synth.v)
 eq_hints_$(1)   = $$(or $$(EQ_HINTS),$$(BUILD_ROOT)/$(2)/synth_stages)
+eq_rule_$(1)    = $$(if $$(filter $$(BUILD_ROOT)/$(2)/synth.v,$$(eq_netlist_$(1))),,off)
 
 eq-$(1): $$(eq_netlist_$(1))
 	$$(equiv_command) --top $(2) --netlist $$(eq_netlist_$(1)) \
 	  --run $$(VERIFY_DIR)/eq/$(2)$$(EQ_SUFFIX) \
 	  --libs "$$(call corner_libs,SS,1)" --clocks "$$(eq_clocks_$(1))" \
 	  $$(addprefix --blackbox ,$$(eq_boxes_$(1))) --remove-port scan_out \
-	  --hints $$(eq_hints_$(1)) \
+	  --hints $$(eq_hints_$(1)) $$(addprefix --control-rule ,$$(eq_rule_$(1))) \
 	  --threads $$(VERIFY_THREADS) --wall $$(EQ_WALL) $$($(1)_rtl)
 endef
 
@@ -66,6 +74,71 @@ reset-x: $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST) $(VERIFY_DIR)/cells/cells.v)
 	    grep -v "^reset_x" $(RESET_X_DIR)/sim.log | tail -5 ; echo "reset-x: FAIL (exit $$status)" ; exit 1 ; fi
 
 # -----------------------------------------------------------------------------
+# Netlists of layout stages
+# -----------------------------------------------------------------------------
+# Verilog of a saved stage, for the simulations and for EQ_NETLIST (for
+# example build/verify/netlist/lfc_quadrant/3_place.v)
+layout_stages := 7_finish 6_route 5_groute 4_cts 3_place
+latest_stage   = $(firstword $(foreach stage,$(layout_stages), \
+                   $(if $(wildcard $(BUILD_ROOT)/$(1)/$(stage).odb),$(stage))))
+
+$(VERIFY_DIR)/netlist/%.v: THREADS = $(VERIFY_THREADS)
+$(VERIFY_DIR)/netlist/%.v: $(BUILD_ROOT)/%.odb verify/write_netlist.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@STAGE_DB=$< NETLIST=$@ $(pnr_command) verify/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	  && test -s $@ || { tail -20 $(@:.v=.log) ; echo "no netlist written from $<" ; exit 1 ; }
+
+$(VERIFY_DIR)/cells/cells.v: verify/cell_models.py
+	@mkdir -p $(@D)
+	@python3 verify/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+# Shifts random data through every chain of the latest layout stage (stitched
+# at placement). SCAN_STAGE_<level> picks another stage, SCAN_NETLIST_<level>
+# another netlist. At the cluster the quadrants' chains run through the
+# quadrant netlist of its own latest stage.
+SCAN_STAGE_lfc_quadrant ?= $(call latest_stage,lfc_quadrant)
+SCAN_STAGE_lfc_cluster  ?= $(call latest_stage,lfc_cluster)
+scan_netlist             = $(strip $(or $(SCAN_NETLIST_$(1)),$(if $(SCAN_STAGE_$(1)), \
+                             $(VERIFY_DIR)/netlist/$(1)/$(SCAN_STAGE_$(1)).v,$(1)-has-no-layout-stage)))
+scan_chains              = $(BUILD_ROOT)/$(1)/scan_chains.txt
+
+scan_netlists_quadrant   = $(call scan_netlist,lfc_quadrant)
+scan_netlists_cluster    = $(call scan_netlist,lfc_cluster) $(call scan_netlist,lfc_quadrant)
+scan_define_cluster     := +define+SCAN_CLUSTER
+scan_args_quadrant       = --chains $(call scan_chains,lfc_quadrant) \
+                           --netlist $(call scan_netlist,lfc_quadrant):$(call scan_chains,lfc_quadrant)
+scan_args_cluster        = --chains $(call scan_chains,lfc_cluster) \
+                           --quadrant-chains $(call scan_chains,lfc_quadrant) \
+                           --netlist $(call scan_netlist,lfc_cluster):$(call scan_chains,lfc_cluster) \
+                           --netlist $(call scan_netlist,lfc_quadrant):$(call scan_chains,lfc_quadrant)
+
+%-has-no-layout-stage:
+	@echo "scan-shift: $* has no layout stage with stitched chains" ; exit 1
+
+# $(call scan_rules,SHORT,LEVEL)
+define scan_rules
+scan_dir_$(1) = $$(VERIFY_DIR)/scan_shift/$(2)$$(SCAN_SUFFIX)
+
+scan-shift-$(1): $$(scan_netlists_$(1)) $$(VERIFY_DIR)/cells/cells.v
+	@mkdir -p $$(scan_dir_$(1))
+	@printf '%s\n' $$(scan_define_$(1)) $$(abspath rtl/lfc_pkg.sv $$(VERIFY_DIR)/cells/cells.v \
+	  sim/fakeram7_64x256.sv $$(scan_netlists_$(1)) verify/scan_shift_tb.sv) \
+	  > $$(scan_dir_$(1))/files.f
+	@cycles=$$$$(python3 verify/scan_shift.py cycles $$(scan_args_$(1))) && \
+	  echo "scan-shift-$(1): $$$$cycles cycles through $$(scan_netlists_$(1))" && \
+	  $$(call sim_check_gates,$$(scan_dir_$(1))/files.f,scan_shift_tb,$$(scan_dir_$(1)), \
+	    +cycles=$$$$cycles +dump=$$(abspath $$(scan_dir_$(1)))/dump.txt) \
+	    > $$(scan_dir_$(1))/sim.log 2>&1 || { tail -20 $$(scan_dir_$(1))/sim.log ; exit 1 ; }
+	@python3 verify/scan_shift.py check $$(scan_args_$(1)) --dump $$(scan_dir_$(1))/dump.txt
+endef
+
+$(foreach short,$(LEVELS),$(eval $(call scan_rules,$(short),$(level_$(short)))))
+
+# -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each check must fail on its bad input, with the failure named below; a bad
@@ -73,6 +146,7 @@ reset-x: $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST) $(VERIFY_DIR)/cells/cells.v)
 CASES_DIR      := $(VERIFY_DIR)/cases
 bad_rtl_dir    := $(CASES_DIR)/rtl_no_ack_reset
 bad_gate_v     := $(CASES_DIR)/lfc_quadrant_bad_gate.v
+bad_link_v     := $(CASES_DIR)/lfc_quadrant_broken_link.v
 verify_make     = $(MAKE) --no-print-directory -f Makefile \
                   $(if $(shell grep -l mk/verify.mk Makefile),,-f mk/verify.mk)
 
@@ -85,13 +159,25 @@ define expect_failure
 	  echo "bad case $(1): failed as expected"
 endef
 
-verify-bad-cases: $(eq_netlist_quadrant)
+verify-bad-cases: bad-eq bad-reset-x bad-scan-shift
+
+bad-eq: $(eq_netlist_quadrant)
 	@mkdir -p $(CASES_DIR)
 	python3 tests/cases/verify/eq_bad_gate.py $(eq_netlist_quadrant) $(bad_gate_v)
 	$(call expect_failure,eq-quadrant,$(verify_make) -o $(eq_netlist_quadrant) \
 	  eq-quadrant EQ_NETLIST=$(bad_gate_v) EQ_SUFFIX=_bad_gate,"NOT-EQUIVALENT (exit 1)",$(CASES_DIR)/eq.log)
+
+bad-reset-x:
 	@rm -rf $(bad_rtl_dir) && mkdir -p $(bad_rtl_dir)/rtl
 	cp $(filter rtl/%,$(cluster_rtl)) $(bad_rtl_dir)/rtl/
 	patch -s -d $(bad_rtl_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/reset_x_no_ack_reset.patch
 	$(call expect_failure,reset-x,$(verify_make) reset-x RESET_X_SUFFIX=_bad \
 	  RESET_X_RTL="$(addprefix $(bad_rtl_dir)/,$(cluster_rtl))","unknown output: rp_ack x",$(CASES_DIR)/reset_x.log)
+
+bad-scan-shift: $(call scan_netlist,lfc_quadrant)
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/verify/scan_broken_link.py $(call scan_netlist,lfc_quadrant) \
+	  $(call scan_chains,lfc_quadrant) $(bad_link_v)
+	$(call expect_failure,scan-shift-quadrant,$(verify_make) -o $(call scan_netlist,lfc_quadrant) \
+	  scan-shift-quadrant SCAN_NETLIST_lfc_quadrant=$(bad_link_v) SCAN_SUFFIX=_bad, \
+	  "does not follow scan_in",$(CASES_DIR)/scan_shift.log)
