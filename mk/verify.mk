@@ -3,7 +3,7 @@
 # Equivalence, four-state reset and scan shift checks
 # -----------------------------------------------------------------------------
 # The top Makefile includes this file after mk/flow.mk, whose level variables
-# (quadrant_rtl, cluster_rtl, corner_libs) it reads.
+# (quadrant_rtl, cluster_rtl, corner_libs, pnr_command) it reads.
 
 include tools/eq/commands.mk
 
@@ -15,11 +15,34 @@ EQ_WALL        ?= 3600
         verify-bad-cases bad-eq bad-reset-x bad-scan-shift
 
 # -----------------------------------------------------------------------------
+# Netlists of layout stages
+# -----------------------------------------------------------------------------
+# Verilog of a saved stage, for example build/verify/netlist/lfc_quadrant/
+# 5_groute.v. The latest stage of a level is the last one saved, or placement
+# (where the chains are stitched) if none is.
+layout_stages := 7_finish 6_route 5_groute 4_cts 3_place
+latest_stage   = $(or $(firstword $(foreach stage,$(layout_stages), \
+                   $(if $(wildcard $(BUILD_ROOT)/$(1)/$(stage).odb),$(stage)))),3_place)
+stage_netlist  = $(VERIFY_DIR)/netlist/$(1)/$(2).v
+
+$(VERIFY_DIR)/netlist/%.v: THREADS = $(VERIFY_THREADS)
+$(VERIFY_DIR)/netlist/%.v: $(BUILD_ROOT)/%.odb verify/write_netlist.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@STAGE_DB=$< NETLIST=$@ $(pnr_command) verify/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	  && test -s $@ || { tail -20 $(@:.v=.log) ; echo "no netlist written from $<" ; exit 1 ; }
+
+$(VERIFY_DIR)/cells/cells.v: verify/cell_models.py
+	@mkdir -p $(@D)
+	@python3 verify/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
-# EQ_NETLIST selects the netlist (synthesis by default). Scan outputs come off
-# both sides and scan_en is held 0, so a stitched netlist compares as well.
-# The top compares each quadrant at its pins.
+# The synthesis netlist by default; EQ_STAGE=5_groute (or latest) takes a
+# layout stage, EQ_NETLIST any netlist. Scan outputs come off both sides and
+# scan_en is held 0, so a stitched netlist compares as well. The top compares
+# each quadrant at its pins.
 #
 # The control rule (no new pulses on clocks, resets and crossings) is kept for
 # the quadrant's synthesis netlist only. The top has two clocks, and in layout
@@ -34,16 +57,17 @@ eq_boxes_cluster   := lfc_quadrant
 
 # $(call eq_rules,SHORT,LEVEL)
 define eq_rules
-eq_netlist_$(1) = $$(or $$(EQ_NETLIST),$$(BUILD_ROOT)/$(2)/synth.v)
-eq_hints_$(1)   = $$(or $$(EQ_HINTS),$$(BUILD_ROOT)/$(2)/synth_stages)
+eq_stage_$(1)   = $$(if $$(filter latest,$$(EQ_STAGE)),$$(call latest_stage,$(2)),$$(EQ_STAGE))
+eq_netlist_$(1) = $$(or $$(EQ_NETLIST),$$(if $$(EQ_STAGE),$$(call stage_netlist,$(2),$$(eq_stage_$(1)))), \
+                    $$(BUILD_ROOT)/$(2)/synth.v)
 eq_rule_$(1)    = $$(if $$(filter $$(BUILD_ROOT)/$(2)/synth.v,$$(eq_netlist_$(1))),,off)
 
 eq-$(1): $$(eq_netlist_$(1))
-	$$(equiv_command) --top $(2) --netlist $$(eq_netlist_$(1)) \
-	  --run $$(VERIFY_DIR)/eq/$(2)$$(EQ_SUFFIX) \
+	$$(equiv_command) --top $(2) --netlist $$< \
+	  --run $$(VERIFY_DIR)/eq/$(2)/$$(basename $$(notdir $$<)) \
 	  --libs "$$(call corner_libs,SS,1)" --clocks "$$(eq_clocks_$(1))" \
 	  $$(addprefix --blackbox ,$$(eq_boxes_$(1))) --remove-port scan_out \
-	  --hints $$(eq_hints_$(1)) $$(addprefix --control-rule ,$$(eq_rule_$(1))) \
+	  --hints $$(BUILD_ROOT)/$(2)/synth_stages $$(addprefix --control-rule ,$$(eq_rule_$(1))) \
 	  --threads $$(VERIFY_THREADS) --wall $$(EQ_WALL) $$($(1)_rtl)
 endef
 
@@ -55,69 +79,47 @@ $(foreach short,$(LEVELS),$(eval $(call eq_rules,$(short),$(level_$(short)))))
 # RESET_X_RTL replaces the RTL file list (the bad case passes a patched copy).
 # RESET_X_NETLIST runs the same bench on gate netlists instead, for example
 # "build/lfc_cluster/synth.v build/lfc_quadrant/synth.v".
-RESET_X_DIR   := $(VERIFY_DIR)/reset_x$(RESET_X_SUFFIX)
-RESET_X_RTL   ?= $(cluster_rtl)
-sim_models    := sim/fakeram7_64x256.sv $(sort $(wildcard sim/cells/*.sv))
+RESET_X_DIR := $(VERIFY_DIR)/reset_x$(RESET_X_SUFFIX)
+RESET_X_RTL ?= $(cluster_rtl)
+sim_models  := sim/fakeram7_64x256.sv $(sort $(wildcard sim/cells/*.sv))
+reset_x_files = $(if $(RESET_X_NETLIST), \
+                  rtl/lfc_pkg.sv $(VERIFY_DIR)/cells/cells.v sim/fakeram7_64x256.sv $(RESET_X_NETLIST), \
+                  $(RESET_X_RTL) $(sim_models)) verify/reset_x_tb.sv
+reset_x_run   = $(if $(RESET_X_NETLIST),sim_check_gates,sim_check)
 
 reset-x: $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST) $(VERIFY_DIR)/cells/cells.v)
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(if $(RESET_X_NETLIST), \
-	  rtl/lfc_pkg.sv $(abspath $(VERIFY_DIR)/cells/cells.v) sim/fakeram7_64x256.sv $(RESET_X_NETLIST), \
-	  $(RESET_X_RTL) $(sim_models)) verify/reset_x_tb.sv \
-	  | sed 's|^\([^/]\)|$(CURDIR)/\1|' > $(RESET_X_DIR)/files.f
-	@echo "reset-x: $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST),RTL) in $(RESET_X_DIR)"
-	@$(if $(RESET_X_NETLIST),$(call sim_check_gates,$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR)), \
-	  $(call sim_check,$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR))) \
+	@printf '%s\n' $(abspath $(reset_x_files)) > $(RESET_X_DIR)/files.f
+	@echo "reset-x: $(or $(RESET_X_NETLIST),RTL) in $(RESET_X_DIR)"
+	@$(call $(reset_x_run),$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR)) \
 	  > $(RESET_X_DIR)/sim.log 2>&1 ; status=$$? ; \
 	  grep "^reset_x" $(RESET_X_DIR)/sim.log | head -20 ; \
 	  if [ $$status -ne 0 ] || ! grep -q "^reset_x: PASS" $(RESET_X_DIR)/sim.log ; then \
-	    grep -v "^reset_x" $(RESET_X_DIR)/sim.log | tail -5 ; echo "reset-x: FAIL (exit $$status)" ; exit 1 ; fi
-
-# -----------------------------------------------------------------------------
-# Netlists of layout stages
-# -----------------------------------------------------------------------------
-# Verilog of a saved stage, for the simulations and for EQ_NETLIST (for
-# example build/verify/netlist/lfc_quadrant/3_place.v)
-layout_stages := 7_finish 6_route 5_groute 4_cts 3_place
-latest_stage   = $(firstword $(foreach stage,$(layout_stages), \
-                   $(if $(wildcard $(BUILD_ROOT)/$(1)/$(stage).odb),$(stage))))
-
-$(VERIFY_DIR)/netlist/%.v: THREADS = $(VERIFY_THREADS)
-$(VERIFY_DIR)/netlist/%.v: $(BUILD_ROOT)/%.odb verify/write_netlist.tcl
-	@mkdir -p $(@D)
-	@rm -f $@
-	@STAGE_DB=$< NETLIST=$@ $(pnr_command) verify/write_netlist.tcl > $(@:.v=.log) 2>&1 \
-	  && test -s $@ || { tail -20 $(@:.v=.log) ; echo "no netlist written from $<" ; exit 1 ; }
-
-$(VERIFY_DIR)/cells/cells.v: verify/cell_models.py
-	@mkdir -p $(@D)
-	@python3 verify/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+	    grep -v "^reset_x" $(RESET_X_DIR)/sim.log | tail -5 ; \
+	    echo "reset-x: FAIL (exit $$status)" ; exit 1 ; \
+	  fi
 
 # -----------------------------------------------------------------------------
 # Scan shift simulation
 # -----------------------------------------------------------------------------
-# Shifts random data through every chain of the latest layout stage (stitched
-# at placement). SCAN_STAGE_<level> picks another stage, SCAN_NETLIST_<level>
-# another netlist. At the cluster the quadrants' chains run through the
-# quadrant netlist of its own latest stage.
+# Shifts random data through every chain of the latest layout stage, in the
+# shift mode's clocks. SCAN_STAGE_<level> picks another stage, SCAN_NETLIST_
+# <level> another netlist. At the cluster the quadrants' chains run through
+# the quadrant netlist of its own latest stage.
 SCAN_STAGE_lfc_quadrant ?= $(call latest_stage,lfc_quadrant)
 SCAN_STAGE_lfc_cluster  ?= $(call latest_stage,lfc_cluster)
-scan_netlist             = $(strip $(or $(SCAN_NETLIST_$(1)),$(if $(SCAN_STAGE_$(1)), \
-                             $(VERIFY_DIR)/netlist/$(1)/$(SCAN_STAGE_$(1)).v,$(1)-has-no-layout-stage)))
-scan_chains              = $(BUILD_ROOT)/$(1)/scan_chains.txt
+scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(call stage_netlist,$(1),$(SCAN_STAGE_$(1))))
+scan_chains  = $(BUILD_ROOT)/$(1)/scan_chains.txt
+scan_pair    = --netlist $(call scan_netlist,$(1)):$(call scan_chains,$(1))
 
-scan_netlists_quadrant   = $(call scan_netlist,lfc_quadrant)
-scan_netlists_cluster    = $(call scan_netlist,lfc_cluster) $(call scan_netlist,lfc_quadrant)
-scan_define_cluster     := +define+SCAN_CLUSTER
-scan_args_quadrant       = --chains $(call scan_chains,lfc_quadrant) \
-                           --netlist $(call scan_netlist,lfc_quadrant):$(call scan_chains,lfc_quadrant)
-scan_args_cluster        = --chains $(call scan_chains,lfc_cluster) \
-                           --quadrant-chains $(call scan_chains,lfc_quadrant) \
-                           --netlist $(call scan_netlist,lfc_cluster):$(call scan_chains,lfc_cluster) \
-                           --netlist $(call scan_netlist,lfc_quadrant):$(call scan_chains,lfc_quadrant)
-
-%-has-no-layout-stage:
-	@echo "scan-shift: $* has no layout stage with stitched chains" ; exit 1
+scan_netlists_quadrant  = $(call scan_netlist,lfc_quadrant)
+scan_netlists_cluster   = $(call scan_netlist,lfc_cluster) $(call scan_netlist,lfc_quadrant)
+scan_define_cluster    := +define+SCAN_CLUSTER
+scan_args_quadrant      = --chains $(call scan_chains,lfc_quadrant)
+scan_args_cluster       = --chains $(call scan_chains,lfc_cluster) \
+                          --quadrant-chains $(call scan_chains,lfc_quadrant)
+scan_pairs_quadrant     = $(call scan_pair,lfc_quadrant)
+scan_pairs_cluster      = $(call scan_pair,lfc_cluster) $(call scan_pair,lfc_quadrant)
 
 # $(call scan_rules,SHORT,LEVEL)
 define scan_rules
@@ -133,7 +135,8 @@ scan-shift-$(1): $$(scan_netlists_$(1)) $$(VERIFY_DIR)/cells/cells.v
 	  $$(call sim_check_gates,$$(scan_dir_$(1))/files.f,scan_shift_tb,$$(scan_dir_$(1)), \
 	    +cycles=$$$$cycles +dump=$$(abspath $$(scan_dir_$(1)))/dump.txt) \
 	    > $$(scan_dir_$(1))/sim.log 2>&1 || { tail -20 $$(scan_dir_$(1))/sim.log ; exit 1 ; }
-	@python3 verify/scan_shift.py check $$(scan_args_$(1)) --dump $$(scan_dir_$(1))/dump.txt
+	@python3 verify/scan_shift.py check $$(scan_args_$(1)) $$(scan_pairs_$(1)) \
+	  --dump $$(scan_dir_$(1))/dump.txt
 endef
 
 $(foreach short,$(LEVELS),$(eval $(call scan_rules,$(short),$(level_$(short)))))
@@ -142,18 +145,18 @@ $(foreach short,$(LEVELS),$(eval $(call scan_rules,$(short),$(level_$(short)))))
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each check must fail on its bad input, with the failure named below; a bad
-# case that passes, or fails for another reason, fails this target.
-CASES_DIR      := $(VERIFY_DIR)/cases
-bad_rtl_dir    := $(CASES_DIR)/rtl_no_ack_reset
-bad_gate_v     := $(CASES_DIR)/lfc_quadrant_bad_gate.v
-bad_link_v     := $(CASES_DIR)/lfc_quadrant_broken_link.v
-verify_make     = $(MAKE) --no-print-directory -f Makefile \
-                  $(if $(shell grep -l mk/verify.mk Makefile),,-f mk/verify.mk)
+# case that passes, or fails for another reason, fails its target.
+CASES_DIR   := $(VERIFY_DIR)/cases
+bad_rtl_dir := $(CASES_DIR)/rtl_no_ack_reset
+bad_gate_v  := $(CASES_DIR)/lfc_quadrant_bad_gate.v
+bad_link_v  := $(CASES_DIR)/lfc_quadrant_broken_link.v
+verify_make  = $(MAKE) --no-print-directory -f Makefile \
+               $(if $(shell grep -l mk/verify.mk Makefile),,-f mk/verify.mk)
 
 # $(call expect_failure,NAME,COMMAND,PATTERN,LOG)
 define expect_failure
 	@echo "bad case $(1)"
-	@$(2) > $(4) 2>&1 ; status=$$? ; cat $(4) | grep -v "^tools/eq" ; \
+	@$(2) > $(4) 2>&1 ; status=$$? ; grep -v "^tools/eq" $(4) ; \
 	  if [ $$status -eq 0 ] ; then echo "bad case $(1): the check passed" ; exit 1 ; fi ; \
 	  if ! grep -q $(3) $(4) ; then echo "bad case $(1): failed without the expected message" ; exit 1 ; fi ; \
 	  echo "bad case $(1): failed as expected"
@@ -161,23 +164,23 @@ endef
 
 verify-bad-cases: bad-eq bad-reset-x bad-scan-shift
 
-bad-eq: $(eq_netlist_quadrant)
+bad-eq: $(BUILD_ROOT)/lfc_quadrant/synth.v
 	@mkdir -p $(CASES_DIR)
-	python3 tests/cases/verify/eq_bad_gate.py $(eq_netlist_quadrant) $(bad_gate_v)
-	$(call expect_failure,eq-quadrant,$(verify_make) -o $(eq_netlist_quadrant) \
-	  eq-quadrant EQ_NETLIST=$(bad_gate_v) EQ_SUFFIX=_bad_gate,"NOT-EQUIVALENT (exit 1)",$(CASES_DIR)/eq.log)
+	python3 tests/cases/verify/eq_bad_gate.py $< $(bad_gate_v)
+	$(call expect_failure,eq-quadrant,$(verify_make) -o $< eq-quadrant EQ_NETLIST=$(bad_gate_v), \
+	  "NOT-EQUIVALENT (exit 1)",$(CASES_DIR)/eq.log)
 
 bad-reset-x:
 	@rm -rf $(bad_rtl_dir) && mkdir -p $(bad_rtl_dir)/rtl
 	cp $(filter rtl/%,$(cluster_rtl)) $(bad_rtl_dir)/rtl/
 	patch -s -d $(bad_rtl_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/reset_x_no_ack_reset.patch
 	$(call expect_failure,reset-x,$(verify_make) reset-x RESET_X_SUFFIX=_bad \
-	  RESET_X_RTL="$(addprefix $(bad_rtl_dir)/,$(cluster_rtl))","unknown output: rp_ack x",$(CASES_DIR)/reset_x.log)
+	  RESET_X_RTL="$(addprefix $(bad_rtl_dir)/,$(cluster_rtl))","unknown output: rp_ack x", \
+	  $(CASES_DIR)/reset_x.log)
 
 bad-scan-shift: $(call scan_netlist,lfc_quadrant)
 	@mkdir -p $(CASES_DIR)
-	python3 tests/cases/verify/scan_broken_link.py $(call scan_netlist,lfc_quadrant) \
-	  $(call scan_chains,lfc_quadrant) $(bad_link_v)
-	$(call expect_failure,scan-shift-quadrant,$(verify_make) -o $(call scan_netlist,lfc_quadrant) \
-	  scan-shift-quadrant SCAN_NETLIST_lfc_quadrant=$(bad_link_v) SCAN_SUFFIX=_bad, \
-	  "does not follow scan_in",$(CASES_DIR)/scan_shift.log)
+	python3 tests/cases/verify/scan_broken_link.py $< $(call scan_chains,lfc_quadrant) $(bad_link_v)
+	$(call expect_failure,scan-shift-quadrant,$(verify_make) -o $< scan-shift-quadrant \
+	  SCAN_NETLIST_lfc_quadrant=$(bad_link_v) SCAN_SUFFIX=_bad,"does not follow scan_in", \
+	  $(CASES_DIR)/scan_shift.log)

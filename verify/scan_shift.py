@@ -36,7 +36,7 @@ BUFFER_CELL = re.compile(r"^(BUF|HB)\w*x")
 INVERTER_CELL = re.compile(r"^(INV|CKINV)\w*x")
 STATEMENT = re.compile(r"(?:\\\S+\s|[^;\\])+;")
 INSTANCE = re.compile(r"(\w+)\s+(\\\S+\s|\w+)\s*\((.*)\)\s*;$", flags=re.S)
-PIN = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
+PIN = re.compile(r"\.(\\\S+\s|\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
 
 
 # -----------------------------------------------------------------------------
@@ -69,9 +69,10 @@ def read_chains(path):
             if not fields or fields[0].startswith("#"):
                 continue
             if fields[0] == "chain":
+                # chain INDEX [CLOCK] scan_in[i] scan_out[i] FLOPS FALLING RISING
                 current = int(fields[1])
-                counts[current] = (int(fields[4]), int(fields[5]))
-                chains[current] = Chain(current, [], int(fields[5]), path)
+                counts[current] = (int(fields[-3]), int(fields[-2]))
+                chains[current] = Chain(current, [], int(fields[-2]), path)
             elif current is not None:
                 chains[current].members.append(fields[0].replace("\\", ""))
     for index, (flops, falling) in counts.items():
@@ -131,7 +132,7 @@ class Netlist:
         cell, name = instance.group(1), plain(instance.group(2))
         pins = {}
         for pin, net in PIN.findall(instance.group(3)):
-            net = net.strip()
+            pin, net = plain(pin), net.strip()
             if net.startswith("{"):
                 bits = [plain(bit) for bit in net.strip("{} ").split(",")]
                 for position, bit in enumerate(bits):
