@@ -3,9 +3,6 @@
 # equiv.sh
 # Reference, job file and eqcheck run of one netlist
 # -----------------------------------------------------------------------------
-# Usage: equiv.sh --top T --netlist NET --run DIR --libs "L.." --clocks "C.."
-#                 [--blackbox M].. [--remove-port P].. [--hints DIR]
-#                 [--control-rule on|off] [--threads N] [--wall S] RTL_FILES..
 # Only exit 0 of eqcheck is a pass. Its other codes (1 not equivalent, 2 no
 # answer, 3..5 refused or could not run) come back unchanged.
 set -euo pipefail
