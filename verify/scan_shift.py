@@ -3,15 +3,9 @@
 # scan_shift.py
 # Scan chains traced in the netlist and checked in a shift dump
 # -----------------------------------------------------------------------------
-"""Expected chains of a level, traced in its netlists, and the check of a
-shift simulation.
-
-  scan_shift.py cycles --chains FILE [--quadrant-chains FILE]
-  scan_shift.py check  --chains FILE [--quadrant-chains FILE] --dump FILE
-                       --netlist NETLIST:CHAIN_FILE..
-
-The chain file is the flow's scan_chains.txt. At the cluster (--quadrant-chains
-given), chain 4q + c is quadrant q's chain c and the top's own chains follow.
+"""The chain file is the flow's scan_chains.txt. At the cluster (with
+--quadrant-chains), chain 4q + c is quadrant q's chain c and the top's own
+chains follow.
 
 Each chain of a chain file is traced in its netlist, from scan_out back through
 buffers and inverters to scan_in, and must hold exactly the listed flops in the
