@@ -44,7 +44,7 @@ read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FILE)
 
 # Build
 file delete -force $stages_dir
-synthesize -stages $stages_dir
+synthesize -effort high -stages $stages_dir
 
 # Reports
 report_results > $report_dir/synth_results.rpt
