@@ -5,9 +5,8 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-include tools/tools.mk
 include mk/flow.mk
-include $(wildcard mk/bench.mk mk/checks.mk mk/ci.mk)
+include $(wildcard mk/bench.mk mk/checks.mk mk/verify.mk mk/ci.mk)
 
 SIGNOFF_JOBS ?= 4
 
