@@ -107,13 +107,12 @@ foreach {name corner orientation} $quadrants {
 }
 
 set arm_centre_x [expr {($west_x + $quadrant_width + $east_x) / 2.0}]
-set arm_low      [expr {$south_y + $quadrant_height}]
 
 # -----------------------------------------------------------------------------
 # South-east keep-out
 # -----------------------------------------------------------------------------
-# One eighth of each side; its height equals the south band's
-set keepout_x [expr {$die_width - [snap_down [expr {$keepout_share * $die_width}] $site_width]}]
+# At least one eighth of each side; its height equals the south band's
+set keepout_x [expr {$die_width - [snap_up [expr {$keepout_share * $die_width}] $site_width]}]
 set keepout   [list $keepout_x 0 $die_width $south_top]
 
 # -----------------------------------------------------------------------------
@@ -192,10 +191,3 @@ foreach {name corner orientation} $quadrants {
   placement_blockage [list [microns [$bounds xMin]] [microns [$bounds yMin]] \
     [microns [$bounds xMax]] [microns [$bounds yMax]]]
 }
-
-# East band beside the SE quadrant stays sparse for revision B's chip link
-# registers and their clock leaves. The blockage is soft, since the taps and
-# row ends inside it are fixed cells.
-set reserve [placement_blockage [list [expr {$die_width - $band}] $south_top $die_width $arm_low]]
-$reserve setSoft
-$reserve setMaxDensity $east_reserve_density

@@ -28,7 +28,7 @@ proc cluster_geometry {} {
     if {[set site [$lib findSite $site_name]] ne "NULL"} break
   }
   set site_width [microns [$site getWidth]]
-  set keepout_x [expr {$die_x2 - [snap_down [expr {$keepout_share * ($die_x2 - $die_x1)}] $site_width]}]
+  set keepout_x [expr {$die_x2 - [snap_up [expr {$keepout_share * ($die_x2 - $die_x1)}] $site_width]}]
   dict set geometry keepout [list $keepout_x $die_y1 $die_x2 $sw_y1]
 
   # West and east SRAM blocks of the south band

@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails follow the rows of the bands and arms. M5 straps stay beside the
 # quadrants, which own M1 to M5; M6 and M7 cross the whole die and carry the
 # supply pins on M7.
-define_pdn_grid -name top -voltage_domains CORE -pins M7
+define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch \
   -offset 0 -followpins
@@ -52,3 +52,25 @@ define_pdn_grid -name quadrant -voltage_domains CORE -macro -cells $quadrant_mas
 add_pdn_connect -grid quadrant -layers {M5 M6}
 
 pdngen
+
+# Supply pins on M7 only: the grid makes each supply one pin with shapes on
+# every layer that reaches the die's edge, so the pin is made again from its
+# M7 shapes
+foreach net_name {VDD VSS} {
+  foreach bterm [[[ord::get_db_block] findNet $net_name] getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $supply_pin_layer} {
+          lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus FIRM
+  }
+}

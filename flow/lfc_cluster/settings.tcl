@@ -68,9 +68,11 @@ set pin_zone_min  20.0
 set track_m4      {0.012 0.048}
 set track_m5      {0.012 0.048}
 
-# East band beside the SE quadrant: low density, so that revision B's chip
-# link registers and clock leaves fit in it
-set east_reserve_density 40
+# East band beside the SE quadrant: revision B's chip link registers and
+# clock leaves go there, so it holds only the east neighbour's pin registers
+# now. No blockage keeps it so (a partial one would cover the fixed taps);
+# the floorplan check holds its density to this bound.
+set east_reserve_density 0.40
 
 # Taps; rows stop two rows short of a macro, so that the rail beside it can
 # be joined from the straps that the macro ends
@@ -98,6 +100,7 @@ set m6_pitch      5.4
 set m7_width      0.544
 set m7_pitch      10.8
 set v6_cut_pitch  {0.08 0.08}
+set supply_pin_layer M7
 
 # -----------------------------------------------------------------------------
 # Placement

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# cases.sh
+# Floorplan check on each bad case; each must fail
+# -----------------------------------------------------------------------------
+# Every tests/cases/floorplan/*.tcl names its level and the item that must
+# fail. The case damages a copy of the level's placed DEF (STAGE, default
+# 3_place), and checks/floorplan.tcl must then report that item as FAIL.
+# Run from the project's root with the kit's LEF variables set, as the make
+# rules do.
+set -u
+
+checker=${CHECKER:-openroad -no_init -no_splash -threads 4 -exit}
+stage=${STAGE:-3_place}
+out=build/checks/cases
+mkdir -p "$out"
+caught=0
+missed=0
+
+for case in tests/cases/floorplan/*.tcl; do
+  name=$(basename "$case" .tcl)
+  level=$(sed -n 's/^# level: *//p' "$case")
+  item=$(sed -n 's/^# fails: *//p' "$case")
+  extra=$(sed -n 's/^# env: *//p' "$case")
+  good=build/$level/$stage.def
+  bad=$out/$name.def
+
+  if [ ! -f "$good" ]; then
+    echo "case $name: no $good to damage"
+    missed=$((missed + 1))
+    continue
+  fi
+  if ! LEVEL=$level DEF=$good CASE=$case OUT=$bad $checker checks/plant.tcl \
+       > "$out/$name.plant.log" 2>&1; then
+    echo "case $name: the case could not be planted (see $out/$name.plant.log)"
+    missed=$((missed + 1))
+    continue
+  fi
+
+  env $extra LEVEL=$level DEF=$bad REPORT=$out/$name.txt $checker checks/floorplan.tcl \
+    > "$out/$name.log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q "^FAIL $item:" "$out/$name.txt"; then
+    echo "case $name: seen to fail, $(grep "^FAIL $item:" "$out/$name.txt" | cut -c1-150)"
+    caught=$((caught + 1))
+  else
+    echo "case $name: NOT caught, item $item did not fail (exit $status)"
+    missed=$((missed + 1))
+  fi
+done
+
+echo "$caught passed, $missed failed"
+[ $missed -eq 0 ]

@@ -1,0 +1,7 @@
+# -----------------------------------------------------------------------------
+# missing_quadrant_def.tcl
+# Top utilization without the quadrant's placed DEF
+# -----------------------------------------------------------------------------
+# level: lfc_cluster
+# env: QUADRANT_DEF=build/checks/cases/no_such_quadrant.def
+# fails: utilization
