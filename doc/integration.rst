@@ -4,8 +4,7 @@ TARBES-LFC chip integration notes
 
 The cluster ``lfc_cluster`` is delivered as a hard block with its four quadrants (``lfc_quadrant``) inside.
 These notes give what the chip needs to place, connect, clock, test and power it.
-Port functions and budgets are given in the interface description, and R is ``lfc_pkg::ROWS``
-(6 unless the first synthesis moves it).
+Port functions and budgets are given in the interface description, and R is ``lfc_pkg::ROWS``, which is 7.
 
 
 1 Pins
@@ -15,12 +14,12 @@ The signal pins are placed on the die edges as listed below.
 The north and south edges use M5 and the west and east edges M4.
 
 =====  ===============================================================  ==========  ========
-Edge   Pins                                                             Count       R = 6
+Edge   Pins                                                             Count       R = 7
 =====  ===============================================================  ==========  ========
 North  ``link_in``, ``link_out``                                        512         512
 West   ``nbw_in``, ``nbw_out``                                          256         256
 East   ``nbe_in``, ``nbe_out``                                          256         256
-South  ``fclk``, ``cclk``, ``frst_n``, ``crst_n``, ``fsync_in``,        131 + 12R   203
+South  ``fclk``, ``cclk``, ``frst_n``, ``crst_n``, ``fsync_in``,        131 + 12R   215
        register port (83), ``scan_en``, ``scan_in`` and ``scan_out``
        (21 each), ``fuse_repair`` (12R)
 =====  ===============================================================  ==========  ========
@@ -78,7 +77,7 @@ link or the neighbour inputs, as the specification describes.
 
 ``VDD`` and ``VSS`` enter on M7 stripes, 0.544 um wide, with ``VDD`` every 10.8 um and ``VSS`` between.
 The chip mesh is assumed to feed every M7 stripe, at a pitch of 10.8 um.
-The block's static IR drop is computed from those pins with 5 mW per SRAM (80 SRAMs, 400 mW at R = 6) and is
+The block's static IR drop is computed from those pins with 5 mW per SRAM (92 SRAMs, 460 mW at R = 7) and is
 held to 3% of the supply: 1.8% in a quadrant and 1.2% in the top.
 Any drop above M7 is the chip's own.
 The quadrants take their supply on M5 from the top's M6 straps, and the chip does not connect to them

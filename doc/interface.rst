@@ -7,8 +7,7 @@ port on ``cclk``, static repair settings and scan.
 The hardened quadrant ``lfc_quadrant`` is given as well, for integration inside the top.
 Wherever two requests can meet on one address or resource, the outcome is stated in section 3.
 Fold numbering, latencies and the fabric's function are those of the specification.
-R is ``lfc_pkg::ROWS`` (6 unless the first synthesis moves it), and q is the quadrant index
-(0 NW, 1 NE, 2 SW, 3 SE).
+R is ``lfc_pkg::ROWS``, which is 7, and q is the quadrant index (0 NW, 1 NE, 2 SW, 3 SE).
 
 
 1 Cluster ports
@@ -44,7 +43,7 @@ Port                   Dir  Width           Edge   Clock       Budget    Functio
 ``scan_out``           out  21              S                            scan chain outputs
 =====================  ===  ==============  =====  ==========  ========  ===================================
 
-``fuse_repair`` sits on the south edge beside the keep-out.
+``fuse_repair`` sits on the south edge beside the keep-out, 84 pins at R = 7.
 Row r of quadrant q takes ``fuse_repair[3Rq + 3r +: 3]``.
 It is registered on ``fclk`` beside the pins and carried to the rows through pipeline registers, so it must be
 static: set it before ``frst_n`` is released and leave it unchanged while the fabric runs.
@@ -130,7 +129,7 @@ Address    Name      Access       Reset
 0xFE00     CTRL      RW           0x0000_0000
 0xFE01     FOLDS     RW           0x0000_003F
 0xFE02     STATUS    RO, W1C      0x0000_0000, then bit 1 as below
-0xFE03     INFO      RO           0x4C46_xx0y with xx = 3R and y = R (0x4C46_1206 at R = 6)
+0xFE03     INFO      RO           0x4C46_xx0y with xx = 3R and y = R (0x4C46_1507 at R = 7)
 =========  ========  ===========  ======================================================
 
 The fields of CTRL are as follows.
@@ -338,6 +337,9 @@ Port                Dir  Width        Function
 ``scan_in``         in   4            scan chain inputs
 ``scan_out``        out  4            scan chain outputs, tied to 0 in the RTL
 ==================  ===  ===========  ===========================================================================
+
+At R = 7 ``gs_in`` and ``gs_out`` are 112 bits wide, ``fuse_repair`` is 21 bits wide and ``ld_sram`` runs from
+0 to 20.
 
 4.2 Behaviour at the ports
 --------------------------

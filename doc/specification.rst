@@ -22,10 +22,11 @@ The ports and registers are specified bit by bit in the interface description.
 --------------------
 
 The number of tile rows per quadrant, R, is the package constant ``lfc_pkg::ROWS``.
-Every width in this document follows from it.
-R is set by the first synthesis.
-It is currently 6, to be confirmed there, and values from 4 to 7 are accepted.
-Figures given for R = 6 are marked as such.
+Every width in this document follows from it, and values from 4 to 7 are accepted.
+R is 7, set by the trial synthesis of the quadrant (run record "Run 001: trial synthesis and tile rows"),
+which mapped 32,097 cells at R = 6 and 37,770 at R = 7, so seven rows come nearest the estimate of 60,000
+cells.
+Figures given for R = 7 are marked as such.
 The quadrant takes no parameter from its parent, so every size inside it comes from the package.
 
 1.2 Organisation
@@ -36,7 +37,7 @@ and this numbering holds everywhere.
 A quadrant holds R rows.
 A row holds four logical tiles on five physical sites, where site 4 is the spare.
 Rows are numbered 0 (north edge of the fabric) to R-1.
-Each row is fed by three configuration SRAMs, so a quadrant holds 3R SRAMs (18 at R = 6).
+Each row is fed by three configuration SRAMs, so a quadrant holds 3R SRAMs (21 at R = 7).
 
 Every fold, each row evaluates 16 LUTs, so the cluster evaluates 64R LUTs per fold cycle while running.
 The sustained workload must measure 16 LUT evaluations per row per fold cycle, counted from the first cycle
@@ -229,7 +230,8 @@ Input pin register to global-switch register          valid in c + 2, using the 
                                                       of cycle c + 1
 Input to ``gs_in`` register                           valid in c + 3, used by the end tile's LUTs
                                                       in the fold of cycle c + 3
-Input pin to output pin register                      valid in cycle c + 3
+Input pin to output pin register                      valid in cycle c + 3 (``link_out`` only with
+                                                      3-bit codes, section 7.2)
 ====================================================  ===========================================
 
 A LUT result therefore reaches an end tile of another quadrant four folds after the fold that computed it,
@@ -352,7 +354,7 @@ The ``gs_in`` port of quadrant q is driven by its global-switch registers direct
 The select word S[2047:0] of a fold is {top SRAM 7, ..., top SRAM 0} at that fold's word, so top SRAM g holds
 S[256g +: 256].
 Its fields are listed below from the low end.
-LINK_CODE_BITS is 3 if 128R + 1280 <= 2048 and 2 otherwise (3 for R = 4 to 6, 2 for R = 7).
+LINK_CODE_BITS is 3 if 128R + 1280 <= 2048 and 2 otherwise (3 for R = 4 to 6, 2 at R = 7).
 
 =========================  ==============================================  ==========================================
 Destination                Field                                           Codes
@@ -384,9 +386,13 @@ index i (0 to 16R-1)                                                       (acro
                                                                            3: ``nbw_in[j]``
 =========================  ==============================================  ==========================================
 
-The bits above 128R + 256 * LINK_CODE_BITS + 512 are unused.
-At R = 6 the fields fill S exactly (768 + 768 + 256 + 256 bits), at R = 7 they use 1,920 bits.
-Note that with 2-bit codes (R = 7) ``link_out`` can only select quadrant tracks.
+The bits from 128R + 256 * LINK_CODE_BITS + 512 up are unused.
+At R = 7 the fields take 896 + 512 + 256 + 256 = 1,920 bits, so the upper 128 bits of top SRAM 7 are unused,
+and the top configuration registers only the 1,920 bits in use.
+At R = 6 the fields fill S exactly (768 + 768 + 256 + 256 bits).
+With 2-bit codes (R = 7) codes 0 to 3 of ``link_out`` are the four quadrants, so ``link_out`` selects only
+quadrant tracks, and an input pin reaches it only through a quadrant.
+Inputs still reach ``nbw_out`` and ``nbe_out`` directly.
 
 
 8 Chip link and neighbour tracks
@@ -566,15 +572,17 @@ The following storage cells are not scanned, because ASAP7 has no scan latch and
 test would close loops.
 
 =================================  ============  =========================  ==============
-Cell                               Type          Per unit                   Cluster, R = 6
+Cell                               Type          Per unit                   Cluster, R = 7
 =================================  ============  =========================  ==============
-``lfc_latch_hi`` incoming tracks   DHLx1         32 per site (24 in rows    3,520
+``lfc_latch_hi`` incoming tracks   DHLx1         32 per site (24 in rows    4,160
                                                  0 and R - 1)
-``lfc_latch_lo`` incoming tracks   DLLx1         as above                   3,520
-``lfc_latch_lo`` LUT outputs       DLLx1         4 per site                 480
-``lfc_latch_hi`` row ends          DHLx1         16 per row                 384
+``lfc_latch_lo`` incoming tracks   DLLx1         as above                   4,160
+``lfc_latch_lo`` LUT outputs       DLLx1         4 per site                 560
+``lfc_latch_hi`` row ends          DHLx1         16 per row                 448
 ``lfc_reset_sync``                 DFFASRHQNx1   2 per domain               4
 =================================  ============  =========================  ==============
+
+A quadrant at R = 7 therefore holds 1,152 high latches and 1,180 low latches, as the trial synthesis mapped.
 
 The stuck-at coverage of the scan logic is stated with these cells and their cones excluded.
 It is a figure to be measured on the netlist and has not been measured yet.
@@ -669,23 +677,28 @@ band is left at low density, for revision B (section 15).
 
 The configuration sizes follow from the tile word.
 
-=====================================  ======================  ============
-Quantity                               Rule                    R = 6
-=====================================  ======================  ============
-Bits per tile per fold                 64 + 64 + 64            192
-Bits per row per fold                  4 x 192 = 3 x 256       768
-Bits per quadrant per fold             768R                    4,608
-Bank flops per quadrant                768R                    4,608
-Select bits per fold (top)             8 x 256                 2,048
-Quadrant SRAMs                         3R                      18
-Cluster SRAMs                          4 x 3R + 8              80
-Configuration storage                  (12R + 8) x 64 x 256    1,310,720
-``gs_in`` and ``gs_out`` per quadrant  16R                     96
-``fuse_repair`` pins                   12R                     72
-=====================================  ======================  ============
+=====================================  ==========================  ============
+Quantity                               Rule                        R = 7
+=====================================  ==========================  ============
+Bits per tile per fold                 64 + 64 + 64                192
+Bits per row per fold                  4 x 192 = 3 x 256           768
+Bits per quadrant per fold             768R                        5,376
+Bank flops per quadrant                768R                        5,376
+Select bits per fold (top)             8 x 256                     2,048
+Select bits in use                     128R + 256 x                1,920
+                                       LINK_CODE_BITS + 512
+Quadrant SRAMs                         3R                          21
+Cluster SRAMs                          4 x 3R + 8                  92
+Configuration storage                  (12R + 8) x 64 x 256        1,507,328
+``gs_in`` and ``gs_out`` per quadrant  16R                         112
+``fuse_repair`` pins                   12R                         84
+=====================================  ==========================  ============
 
-For R = 4, 5 and 7 the cluster holds 56, 68 and 92 SRAMs.
 A row's 768 bits are exactly one word of each of its three SRAMs.
+For R = 4, 5 and 6 the cluster holds 56, 68 and 80 SRAMs.
+The statement of work's 80 SRAMs therefore hold at R = 6, and R = 7 gives 92.
+Synthesis removes the switch-box bank bits of the outward tracks of rows 0 and R - 1 (64 a row), which
+nothing reads, so 768R - 128 bank flops remain (5,248 at R = 7).
 
 14.2 Area
 ---------
@@ -720,7 +733,7 @@ All SRAM figures are estimates (section 6.2).
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add: 1.8% in the
 quadrant and 1.2% in the top.
-Each SRAM counts 5 mW, which gives 90 mW of SRAM per quadrant and 40 mW in the top at R = 6.
+Each SRAM counts 5 mW, which gives 105 mW of SRAM per quadrant and 40 mW in the top at R = 7, 460 mW in all.
 The quadrant's grid is M1 and M2 rails with straps up to M5, and its supply pins are on M5.
 The top adds M6 and M7 straps over the whole die, joins the quadrants from M6 and takes its supply on M7.
 
