@@ -88,7 +88,8 @@ The findings of the plan review are listed below.
        was missed and lane 7 written twice, corrupting a word with every access acknowledged.
      - major
      - Crossing data and SRAM pin registers take no reset.
-       Lanes are assembled in order under a tag (SRAM, word).
+       Lanes are assembled in order under a tag (SRAM, word), and a held lane sent again overwrites
+       itself, so a request repeated across a configuration reset completes the word once.
        The four-phase handshake tolerates either side's reset, and STATUS.fold_reset_seen tells software to
        rewrite words in flight.
      - Bench run ``resets`` with each reset alone in mid-load, and an access in the first cycle after each
@@ -164,8 +165,8 @@ The cases of the second review are listed below.
    * - R2-4
      - A stale lane left from before a fold reset completes a later word.
      - major
-     - Lanes are accepted only in order under one tag, and the fold reset empties the assembly (interface
-       description, section 3.4).
+     - Lanes are accepted only in order under one tag, a held lane sent again overwrites itself, and the
+       fold reset empties the assembly (interface description, section 3.4).
      - Bench runs ``lanes`` (out of order, repeated, mixed tags) and ``resets`` (planned).
    * - R2-5
      - Stored state is undefined when a run starts and after a halt.
