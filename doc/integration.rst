@@ -42,8 +42,8 @@ Both clocks run at 100 MHz in scan shift.
 Each must be held low for at least 8 cycles of its own clock, with that clock running, and is released
 synchronously inside the block.
 The two resets need no order and either can be asserted alone.
-A fold reset alone halts the fabric and zeroes its outputs, and a configuration reset alone leaves the fabric
-running.
+A fold reset alone halts the fabric and zeroes its outputs from the fifth ``fclk`` edge after ``frst_n``
+falls, and a configuration reset alone leaves the fabric running.
 
 ``fuse_repair`` is static.
 It must be driven from the fuse bank before ``frst_n`` is released and must not change while the fabric runs.

@@ -75,7 +75,14 @@ All register port signals are sampled and driven on the rising edge of ``cclk``.
 While no reset is active, every request is acknowledged within 32 ``cclk`` cycles of being taken.
 This covers a clear (64 ``fclk`` cycles) and a halt (8 ``fclk`` cycles after the last issued fold) with their
 crossings.
-The exact latency depends on the crossing and must not be assumed.
+
+For a request answered on the ``cclk`` side (section 3.1), ``rp_ack`` is high in the cycle right after the
+take.
+A crossing write is typically acknowledged with ``rp_ack`` registered at the third ``cclk`` edge after the take,
+or the fourth when the request follows the previous acknowledge directly, and a halt or a clear adds its time
+in the fold domain.
+These crossing figures are typical only, because the exact latency depends on the synchronizers, and must not
+be assumed.
 
 2.2 Address map
 ---------------
@@ -161,15 +168,16 @@ The fields of STATUS are as follows.
 =====  ========================  ======  ==========================================================
 Bit    Field                     Access  Function
 =====  ========================  ======  ==========================================================
-0      ``running``               RO      the fold domain is armed, running or halting, synchronized
-                                         into ``cclk``
-1      ``fold_reset_seen``       W1C     set while the fold reset is active, sticky
+0      ``running``               RO      the fold domain is armed, running or halting (a clear in
+                                         progress does not count), synchronized into ``cclk``
+1      ``fold_reset_seen``       W1C     set by each fold reset, sticky
 2      ``write_while_running``   W1C     set by a write discarded because the fabric was running
 31:3   reserved                  RO      reads 0
 =====  ========================  ======  ==========================================================
 
 If the fold reset sets ``fold_reset_seen`` in the cycle of a write that clears it, the bit stays set.
-After power-up ``fold_reset_seen`` normally reads 1.
+After power-up ``fold_reset_seen`` reads 1 whichever reset ends first, because the fold domain holds the
+reset event until the ``cclk`` side has recorded it.
 A write to STATUS clears each W1C bit written as 1 and has no other effect.
 
 The fields of INFO are as follows.
@@ -196,7 +204,9 @@ Reads of every address, and writes to STATUS, INFO and reserved addresses, are a
 side and do not depend on the fold domain.
 Writes to SRAM space, CTRL and FOLDS cross into the fold domain, and their outcome depends on its state,
 as listed below.
-"Running" includes armed, halting, and a clear in progress.
+"Running" includes armed.
+A write never meets a draining halt or a clear in progress, because the fold side takes no command until they
+have ended.
 
 =====================  ==========================================  ==========================================
 Write                  Halted                                      Running
@@ -225,8 +235,11 @@ Without ``sync_enable`` the sequencer issues fold 0 in the cycle after the fold 
 With ``sync_enable`` it issues fold 0 in the cycle starting at edge E + 1 after ``fsync_in`` is high at edge
 E, and the tiles apply it from edge E + 4.
 A halt stops the sequencer at once, whatever fold it has reached.
-The halt is acknowledged when the output pins and every fabric register hold 0, which is 8 ``fclk`` cycles
-after the last issued fold, so the outputs read 0 by the time software sees the acknowledge.
+With n the cycle of the last issued fold, the fold side raises its acknowledge at the edge ending cycle n + 8.
+From then on the output pins and every fabric register hold 0, so the outputs read 0 by the time software sees
+``rp_ack``.
+A clear runs as 64 one-cycle steps, and the fold side raises its acknowledge 65 ``fclk`` edges after the edge
+that starts it.
 
 3.3 Meeting requests
 --------------------
@@ -246,19 +259,25 @@ Broadcast and single writes to one word
 
 Request held across the configuration reset
    While ``crst_n`` holds the port in reset, ``rp_ack`` stays low and no request is taken.
+   The fold side sees ``crst_n`` through a synchronizer and takes no command meanwhile.
    A request still held when the reset ends is taken then and acknowledged once.
    A crossing write that was in flight when the reset was asserted may also have taken effect before the
    reset, in which case it is performed twice.
    That leaves CTRL, FOLDS and a clear unchanged, and a lane sent twice overwrites itself with the same
    data (section 3.4), so the word completes as if it had been sent once.
+   A halt or a clear in progress when the reset is asserted is finished by the fold side without an
+   acknowledge, and a crossing write taken after the reset waits until it has ended.
 
 Request held across the fold reset
    Reads and local writes are answered as usual.
-   A crossing write is not acknowledged while the fold reset is active, and the ``cclk`` side waits.
-   When the reset ends the write is performed in the reset state and acknowledged once.
-   A lane n > 0 then meets a cleared assembly and is dropped, and ``fold_reset_seen`` tells software to
-   rewrite the words that were in flight.
-   A clear interrupted by the fold reset runs again in full after it.
+   The fold side's acknowledge clears on the fold reset, and a crossing write is not acknowledged while the
+   reset is active, so the ``cclk`` side waits.
+   When the reset ends the write is performed in the reset state and acknowledged once, even if it took
+   effect before the reset.
+   Every crossing write can be repeated in this way.
+   CTRL and FOLDS take the same value again, and a clear interrupted by the fold reset runs again in full.
+   A lane 0 restarts the assembly, and a lane n > 0 meets the emptied assembly and is dropped, so
+   ``fold_reset_seen`` tells software to rewrite the words that were in flight.
 
 Fold sync in mid user cycle
    With ``sync_enable`` set, the sequencer issues fold 0 next (section 3.2), the folds already issued

@@ -458,6 +458,8 @@ Writes to SRAM space, CTRL and FOLDS cross into the fold domain by a four-phase 
 The request level is synchronized into ``fclk`` by ``lfc_sync``, the data stays in ``cclk`` registers without
 reset, and the acknowledge level is synchronized back.
 The fold side returns an error flag with its acknowledge, and ``rp_ack`` follows the fold side's acknowledge.
+The ``crst_n`` pin also reaches the fold domain through an ``lfc_sync``, and while the configuration reset is
+active the fold side acts on no signal from the ``cclk`` side.
 The crossing data paths are bounded by ``set_max_delay`` of at most 0.8 ns with the reason written beside it.
 SRAMs are written only while the fabric is halted and are always clocked by ``fclk``, so no clock mux stands
 in front of them.
@@ -482,16 +484,21 @@ Dropped lanes are acknowledged without an error flag.
 
 The fabric is halted after reset.
 Writing CTRL with run = 1 while halted starts a run (armed first if ``sync_enable`` is set).
+Without ``sync_enable`` the sequencer issues fold 0 in the cycle after the fold side takes the write.
 Writing run = 0 while running halts it.
 The sequencer stops issuing, the pipeline drains, and the banks load zeros.
-The acknowledge of that write is withheld until 8 ``fclk`` cycles after the last issued fold, when the zero
-state of section 4.3 holds.
+With n the cycle of the last issued fold, the fold side raises its acknowledge at the edge ending cycle n + 8,
+when the outputs hold the zero state of section 4.3.
 
-Writing clear = 1 while halted zeroes every configuration SRAM of the cluster, words 0 to 63, in 64 fold cycles
-(``ld_valid`` with ``ld_clear`` to every quadrant and to the top configuration), and is acknowledged after the
-last word.
-SRAM lane writes, FOLDS writes and clear requests made while running (armed counts as running, and so does a
-clear in progress) are acknowledged, discarded, and set the sticky error bit STATUS.write_while_running.
+Writing clear = 1 while halted zeroes every configuration SRAM of the cluster, words 0 to 63, in 64 one-cycle
+clear steps (``ld_valid`` with ``ld_clear`` to every quadrant and to the top configuration).
+The fold side raises its acknowledge 65 ``fclk`` edges after the edge that starts the clear.
+The run bit of that write is ignored and its ``sync_enable`` applied, so the fabric stays halted.
+
+The fold side takes no other command until a halt has drained or a clear has ended, so writes meet only the
+halted, armed and running states.
+SRAM lane writes, FOLDS writes and clear requests made while armed or running are acknowledged, discarded, and
+set the sticky error bit STATUS.write_while_running.
 
 
 11 Resets
@@ -506,8 +513,9 @@ They are the only asynchronous-reset flops in the design and sit outside the sca
 Two ordinary scan flops follow them, and their output is the domain's synchronous reset, so assertion and
 release both reach the logic on a clock edge as timed paths.
 ``scan_en`` holds the synchronous resets inactive.
-Every other register clears synchronously while its domain's reset is active, except the registers that drive
-SRAM pins or hold crossing data, which take no reset.
+Every other register clears synchronously while its domain's reset is active.
+The exceptions take no reset: registers that drive SRAM pins or hold crossing data, the first stage of each
+``lfc_sync``, the input pin registers of the chip link and neighbour tracks, and the ``fuse_repair`` registers.
 The banks clear because the row clock gates are forced on during the fold reset while ``bank_load`` is 0.
 The quadrant's ``frst_n`` port carries the top's synchronous fold reset and is registered once more inside the
 quadrant before it fans out.
@@ -516,7 +524,19 @@ Both clocks must run during reset, and each reset pin must be held low for at le
 domain's clock.
 The domain's registers are cleared from the third rising edge after the pin falls.
 They run normally from the fifth rising edge after the pin rises, or the sixth if the first edge comes too
-close to the rise, and inside a quadrant one edge later.
+close to the rise.
+Registers that take the fold reset through further reset registers follow one edge later for each, as listed
+below.
+
+=====================================================  ================================  ==============
+Registers                                              Further reset registers           Cleared from
+=====================================================  ================================  ==============
+Other registers of the top                             none                              3rd edge
+Quadrant registers                                     one, inside the quadrant          4th edge
+Global-switch registers                                one, in the horizontal arm        4th edge
+Output pin registers (``link_out``, ``nbw_out``,       two, in the arm and in the port   5th edge
+``nbe_out``)
+=====================================================  ================================  ==============
 
 11.2 Fold reset alone
 ---------------------
@@ -524,12 +544,19 @@ close to the rise, and inside a quadrant one edge later.
 A fold reset (``frst_n`` low, ``crst_n`` high) does the following.
 
 * The sequencer is halted, with run = 0, sync disabled and a fold count of 64 (FOLDS = 63).
-* The banks are zeroed and the fabric's outputs go to 0 within the 8 cycles of the reset.
+* The banks are zeroed, and the output pins hold 0 from the fifth ``fclk`` edge after ``frst_n`` falls, well
+  within the 8 cycles of the reset.
 * Lane assemblies are cleared.
-* The input pin registers hold 0, so ``link_in``, ``nbw_in``, ``nbe_in`` and ``fsync_in`` are ignored.
-* Fold-domain accesses of the register port are not acknowledged until the reset ends, so the ``cclk`` side
-  waits. An access that meets the reset is performed after it ends and acknowledged once.
+* The global-switch registers and the ``fsync_in`` register are held at 0, so ``link_in``, ``nbw_in``,
+  ``nbe_in`` and ``fsync_in`` have no effect.
+* The fold side's acknowledge clears, and crossing writes are not acknowledged until the reset ends, so the
+  ``cclk`` side waits.
+  A crossing write that meets the reset is performed again after it ends, even if it took effect before, and
+  is acknowledged once.
+  Every crossing write can be repeated without harm (interface description, section 3.3).
 * STATUS.fold_reset_seen (sticky, ``cclk`` domain) is set.
+  The fold domain holds the reset event until the ``cclk`` side has recorded it, so the bit reads 1 after
+  power-up whichever reset ends first.
 
 The ``cclk`` side keeps its CTRL and FOLDS shadows, so after a fold reset software reads STATUS, rewrites FOLDS
 and CTRL, and rewrites the words that were in flight.
@@ -541,8 +568,11 @@ A configuration reset (``crst_n`` low, ``frst_n`` high) does the following.
 
 * The register port goes idle and ``rp_ack`` stays low.
 * The CTRL and FOLDS shadows return to their reset values and the sticky STATUS bits clear.
+* The fold side takes no command while the synchronized ``crst_n`` is low.
 * The fabric keeps running, because the run state lives in the fold domain.
+* A halt or clear in progress is finished by the fold side without an acknowledge.
 * A request held across the reset is taken after the reset ends.
+  A crossing write taken then waits for a halt or clear in progress to end.
 
 
 12 Scan and test
