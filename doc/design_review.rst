@@ -54,8 +54,10 @@ The findings of the plan review are listed below.
        channels and north-south links detour 100 to 300 um.
      - major
      - The plan turned the SRAMs R90 into east-west strips, which R2-2 rules out.
-       The SRAMs stand in north-south columns in pairs facing two channels of three rows (columns of five
-       and four at R = 6), and the quadrant outline is derived from the columns (sections 13.1 and 14.2).
+       The SRAMs stand in north-south columns in pairs beside two channels, with gaps where the
+       north-south links cross between the channels and a middle row for an odd R (at R = 7 two channels
+       of three rows and columns of 6, 5, 4 and 6), and the quadrant outline is derived from the columns
+       (sections 13.1 and 14.2).
      - First quadrant floorplan and global route, with every SRAM pin reached, no overflow, and the longest
        north-south hop reported (planned).
    * - DR-5

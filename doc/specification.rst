@@ -640,20 +640,27 @@ Because configuration is not read back, SRAM faults are observed only through th
 
 ASAP7 is a FinFET process, so the SRAMs use only the orientations R0, R180, MX and MY.
 An SRAM is 33.25 x 46.8 um with all its pins on its west edge on M4.
-In a quadrant the SRAMs stand in north-south columns in pairs facing a logic channel: the west column is MY
-(pins facing east) and the east column R0 (pins facing west).
-Each channel holds the rows fed by the SRAMs beside it, each row a horizontal band of five sites facing its
-three SRAMs.
-At R = 6 there are two channels of three rows, each fed by columns of five and four SRAMs.
+In a quadrant the SRAMs stand in four north-south columns, in pairs beside two logic channels.
+The column west of a channel is MY (pins facing east) and the column east of it R0 (pins facing west).
+Each channel holds R/2 rows (rounded down), each row a horizontal band of five sites facing its three SRAMs.
+The west channel holds the first rows from north to south, and the east channel the last rows from south to
+north, so the two rows that link across the middle pair of columns both lie at the south end.
+The SRAMs of a column stand a small gap apart, and these gaps, with the room left under the shorter middle
+columns, are where the north-south links cross between the channels.
+With an odd R the middle row sits at the south end between the channels, under the middle columns, and its
+three SRAMs stand at the foot of the first, second and fourth columns from the west.
+At R = 7 each channel holds three rows, row 3 is the middle row, and the columns hold 6, 5, 4 and 6 SRAMs from
+west to east.
 A band of about 20 um along the port edge holds the sequencer and loader registers and the lane assembly,
 and the ``gs_`` registers sit beside the row ends.
+The gap, the channel width and the outline are derived in the flow's floorplan settings, and the outline is
+fixed at the first placement, which the flow reports.
 All quadrant pins are on the port edge (south in the quadrant's own R0 frame), on layers up to M5, and the
 quadrant routes on M1 to M5 with its supply pins on M5.
 
 13.2 Top
 --------
 
-The die is near square.
 The quadrants sit 2x2 around a cross-shaped spine of 12 um arms, and 12 um I/O bands run along the north,
 west and east edges.
 The south band is one eighth of the die height and holds the eight top SRAMs, the sequencer, the loader and
@@ -664,6 +671,8 @@ The southeast corner holds a keep-out for the chip's fuse bank, one eighth of ea
 cells and no signal routing.
 Top nets cross the quadrants only on M6 and M7, no top cell is placed over a quadrant, and the top routes on
 M1 to M7.
+The die outline follows from the quadrant outline, the spine and the bands, and is fixed at the first
+placement of the top, which the flow reports.
 The pins are placed as follows.
 
 =====  ===================================================================
@@ -733,29 +742,27 @@ nothing reads, so 768R - 128 bank flops remain (5,248 at R = 7).
 14.2 Area
 ---------
 
-The die estimate uses about 0.12 um2 a cell and the real SRAM size of 33.25 x 46.8 um (1,556 um2).
+The area estimate uses about 0.12 um2 a cell and the real SRAM size of 33.25 x 46.8 um (1,556 um2).
 
 ==========================  ======================================  ===========
-Item                        Rule                                    Area
+Item                        Rule                                    Area, R = 7
 ==========================  ======================================  ===========
 Quadrant cells              60,000 x 0.12 um2                       7,200 um2
-Quadrant SRAMs              18 x 1,556 um2                          28,010 um2
+Quadrant SRAMs              21 x 1,556 um2                          32,680 um2
 Top cells                   28,000 x 0.12 um2                       3,360 um2
 Top SRAMs                   8 x 1,556 um2                           12,450 um2
-Total                       4 x 35,210 + 15,810                     156,650 um2
-Die at 57% utilization      156,650 / 0.57                          about 524 um square
+Total                       4 x 39,880 + 15,810                     175,330 um2
+Die at 57% utilization      175,330 / 0.57                          307,600 um2
 ==========================  ======================================  ===========
 
-With a 524 um die, the keep-out is about 66 um on each side and a quadrant about 244 x 217 um
-(524 less three 12 um bands and arms across, and less the 12 um north band, the 12 um arm and the 66 um
-south band down).
-The SRAM columns need more height than that, because a column of five SRAMs is 234 um and the port band adds
-20 um, so a quadrant is at least 254 um high.
-With the south band at one eighth of the die height, the height H follows from 7H/8 = 12 + 2 x 254 + 12,
-so H is about 608 um.
-The estimate is therefore a die of about 524 x 608 um at about 49% utilization, with channels of about
-55 um between the columns.
-The outline is fixed from the utilization measured at the first placement, at RTL freeze.
+The trial synthesis mapped 37,770 cells a quadrant before scan, clock tree and hold repair, so the estimate of
+60,000 leaves room for them.
+The SRAM columns, not the area, set the quadrant's height.
+The tallest column holds as many SRAMs as half the channel's SRAMs, rounded up, plus one for an odd R (six at
+R = 7, against five at R = 6), and the port band, the halo and the gaps between the SRAMs come on top.
+The width then follows from the cell area at the utilization, with a lower bound on the channel width.
+These rules are derived in the flow's floorplan settings, and the outline they give is fixed at the first
+placement.
 All SRAM figures are estimates (section 6.2).
 
 14.3 Power grid
