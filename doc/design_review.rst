@@ -6,6 +6,9 @@ The plan was reviewed before design work by working concrete cases through it an
 Each finding below is a case that failed, with the fix that the design took.
 A second review of the changed design added the cases R2-1 to R2-6.
 Covering runs marked "planned" have not run yet.
+The runs named by their make target have run and pass.
+The equivalence of both levels' netlists with the RTL (``make eq-quadrant``, ``make eq-cluster``) has run and
+passes as well.
 Section numbers refer to the specification, and the interface description is named where it holds the rule.
 
 
@@ -83,7 +86,9 @@ The findings of the plan review are listed below.
        Only the reset synchronizers use DFFASRHQNx1, outside the chains, and ``scan_en`` holds the resets
        inactive.
        Clocks run for 8 cycles during reset (section 11).
-     - Bench run ``resets`` with each domain's reset alone, and the scan shift simulation (planned).
+     - Scan shift simulation of the layout netlists of both levels (``make scan-shift-quadrant``,
+       ``make scan-shift-cluster``).
+       Bench run ``resets`` with each domain's reset alone (planned).
    * - DR-8
      - A configuration reset cleared crossing data while the fold side loaded it.
        A fold reset cleared a lane assembly after lanes 0 to 4 were acknowledged, or a short acknowledge
@@ -103,7 +108,8 @@ The findings of the plan review are listed below.
      - The latches stay out of the chains and are listed (section 12.2).
        The fabric is tested by configuration patterns from ``gs_in`` to ``gs_out``, and scan coverage is
        stated without the latches.
-     - Scan shift simulation, a configuration-pattern bench run, and the coverage figure (planned).
+     - Scan shift simulation of both levels (``make scan-shift-quadrant``, ``make scan-shift-cluster``).
+       A configuration-pattern bench run and the coverage figure (planned).
    * - DR-10
      - In shift the SRAMs are clocked with enables from shifting flops, so random words are written.
      - minor
@@ -115,9 +121,10 @@ The findings of the plan review are listed below.
      - minor
      - Outputs stay 0 until fold 0's results reach them, and the workload counts from the first cycle of
        fold 0.
-     - Bench runs ``load_run_halt`` (outputs in the first cycles after run) and ``workload`` (16 LUT
-       evaluations per row cycle), and the four-state simulation with no unknown control output after reset
-       (planned).
+     - Four-state reset simulation with no unknown functional output after reset and the fabric outputs
+       0 while halted (``make reset-x``).
+       Bench runs ``load_run_halt`` (outputs in the first cycles after run) and ``workload`` (16 LUT
+       evaluations per row cycle) (planned).
    * - DR-12
      - Revision A's BUFx4 leaves in the east band gain 23 fF in revision B, which adds 41 ps at SS and 94 to
        128 ps of clock slew, failing port-register skew and the 60 ps slew check.
@@ -175,8 +182,10 @@ The cases of the second review are listed below.
      - major
      - The fabric has a zero state: the banks load zeros while halted, switch code 0 selects a LUT output,
        and every run starts from zero (section 4.3).
-     - Bench run ``load_run_halt`` checking the outputs after halt and in the first cycles of a run, and the
-       four-state simulation (planned).
+     - Four-state reset simulation with the fabric outputs known and 0 while halted after reset
+       (``make reset-x``).
+       Bench run ``load_run_halt`` checking the outputs after halt and in the first cycles of a run
+       (planned).
    * - R2-6
      - Revision A's frozen clock latency seemed to use up revision B's output budget, because the plan's
        arithmetic counted output delay from the clock pin.
