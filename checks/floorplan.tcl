@@ -25,7 +25,7 @@ set targets(orientations)     {R0 MX MY R180}
 set targets(max_layer,lfc_quadrant) M5
 set targets(max_layer,lfc_cluster)  M7
 set targets(quadrant_orient)  {u_quad_nw R0 u_quad_ne MY u_quad_sw MX u_quad_se R180}
-set targets(sram_channel)     10.0
+set targets(sram_channel)     5.0
 set targets(fuse_reach)       60.0
 set targets(chains,lfc_quadrant) {fclk 4}
 set targets(chains,lfc_cluster)  {fclk 4 cclk 1}

@@ -6,9 +6,9 @@
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
-# Origin moved down (never up) so that the pins of a macro on this axis land
-# on a track grid {offset pitch}; a flipped axis mirrors the pin offsets
-proc on_track {origin size flipped track} {
+# Origin moved down (or up) so that the pins of a macro on this axis land on
+# a track grid {offset pitch}; a flipped axis mirrors the pin offsets
+proc on_track {origin size flipped track {direction down}} {
   lassign $track offset pitch
   set pitch [dbu $pitch]
   set value [dbu $origin]
@@ -17,6 +17,9 @@ proc on_track {origin size flipped track} {
     set shift [expr {(($value + [dbu $size] - $residue) % $pitch + $pitch) % $pitch}]
   } else {
     set shift [expr {($value % $pitch + $pitch) % $pitch}]
+  }
+  if {$direction eq "up" && $shift > 0} {
+    set shift [expr {$shift - $pitch}]
   }
   return [microns [expr {$value - $shift}]]
 }
@@ -87,11 +90,12 @@ puts [format "floorplan: die %.3f x %.3f um, quadrant %.3f x %.3f um, south band
 # -----------------------------------------------------------------------------
 # Quadrants around the spine
 # -----------------------------------------------------------------------------
-# West quadrants stand on the band's edge, east ones one arm further; a
-# mirrored copy moves down to the track grid, which narrows its arm slightly
+# West quadrants stand on the band's edge, east ones one arm further; each
+# copy moves onto the track grid, which narrows its arm slightly (the south
+# ones move up, so the south band and keep-out keep their share)
 set west_x  $band
 set east_x  [on_track [expr {$west_x + $quadrant_width + $arm}] $quadrant_width 1 $track_m5]
-set south_y [on_track $south_top $quadrant_height 1 $track_m4]
+set south_y [on_track $south_top $quadrant_height 1 $track_m4 up]
 set north_y [on_track [expr {$south_y + $quadrant_height + $arm}] $quadrant_height 0 $track_m4]
 
 foreach {name corner orientation} $quadrants {
@@ -137,15 +141,21 @@ if {[lsort -integer [dict keys $srams]] ne [lsort -integer $sram_order]} {
 }
 
 # The clock gap lies under the vertical arm; the fuse pins take the edge
-# between the east block and the keep-out
+# between the east block and the keep-out. The channels narrow (down to
+# sram_channel_min) where the band is short of width: the east block's room
+# sets them, since the keep-out takes the band's east end.
+set east_block_x [snap_up [expr {$arm_centre_x + $clock_gap / 2.0}] $site_width]
+set east_room    [expr {$keepout_x - $fuse_zone_min - $east_block_x}]
+set sram_channel [expr {min($sram_channel, ($east_room - 4 * $sram_width - $sram_gap) / 2.0)}]
+set sram_channel [snap_down $sram_channel $site_width]
 set pair_width   [expr {2 * $sram_width + $sram_channel}]
 set block_width  [expr {2 * $pair_width + $sram_gap}]
-set east_block_x [snap_up [expr {$arm_centre_x + $clock_gap / 2.0}] $site_width]
 set west_block_x [snap_down [expr {$arm_centre_x - $clock_gap / 2.0 - $block_width}] $site_width]
 set fuse_zone    [expr {$keepout_x - $east_block_x - $block_width}]
-if {$fuse_zone < $fuse_zone_min || $west_block_x < 0} {
-  error [format "floorplan: no room in the south band (fuse zone %.1f um)" $fuse_zone]
+if {$sram_channel < $sram_channel_min || $west_block_x < 0} {
+  error [format "floorplan: no room in the south band (SRAM channels %.1f um)" $sram_channel]
 }
+puts [format "floorplan: SRAM channels %.3f um, fuse zone %.3f um" $sram_channel $fuse_zone]
 
 # MX and R180 flip the SRAM's pin column, so its origin moves onto the M4 grid
 set sram_y [on_track 0.048 $sram_height 1 $track_m4]

@@ -74,3 +74,10 @@ foreach net_name {VDD VSS} {
     $bpin setPlacementStatus FIRM
   }
 }
+
+# -----------------------------------------------------------------------------
+# Registers by the data flow
+# -----------------------------------------------------------------------------
+# Placed once the pins, taps and grid stand, ahead of the scan swap, which
+# keeps their places
+source $level_dir/registers.tcl

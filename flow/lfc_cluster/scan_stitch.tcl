@@ -9,8 +9,21 @@
 # and down the east half, so that it starts and ends at the south edge, where
 # its pins are; the falling-edge flops take one such loop first, the rising
 # ones a second. The chain list goes to scan_chains.txt beside the database.
+# This step runs right after the first global placement, so it also
+# releases the registers that the floorplan held in place for it.
 
 set block [ord::get_db_block]
+
+# Registers held for the first global placement (registers.tcl) are free
+# again for legalization and repair
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "scan_stitch: $released registers released after the first global placement"
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_source {iterm} {

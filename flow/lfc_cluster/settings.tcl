@@ -21,6 +21,12 @@ if {[info exists ::env(LIB_FILES)] && [lsearch -glob $::env(LIB_FILES) *${quadra
   append ::env(LIB_FILES) " $quadrant_abstract/${quadrant_master}_[string tolower $corner].lib"
 }
 
+# Wire estimates: the kit's, with the top's signal wires on M6 and M7
+if {[info exists ::env(RC_FILE)] && ![string match *lfc_cluster/wire_rc.tcl $::env(RC_FILE)]} {
+  set kit_rc_file $::env(RC_FILE)
+  set ::env(RC_FILE) flow/lfc_cluster/wire_rc.tcl
+}
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
@@ -54,10 +60,12 @@ set site_name     asap7sc7p5t
 # west neighbour, quadrant fields, chip link thirds, east neighbour. Pairs
 # keep a small gap back to back. The fuse pins take the edge from the east
 # block to the keep-out, at least fuse_zone_min (84 pins at two tracks need
-# 8 um); the other south pins take the edge west of the west block.
+# 8 um); the other south pins take the edge west of the west block. A
+# channel under 14 um gets no rows and serves as routing space only.
 set sram_master   fakeram7_64x256
 set sram_order    {6 0 3 1 4 2 5 7}
 set sram_channel  14.04
+set sram_channel_min 8.1
 set sram_gap      1.08
 set clock_gap     16.2
 set fuse_zone_min 10.0

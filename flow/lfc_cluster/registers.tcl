@@ -1,0 +1,279 @@
+# -----------------------------------------------------------------------------
+# registers.tcl
+# Pin, switch and select registers placed by the data flow
+# -----------------------------------------------------------------------------
+# The pipeline gives every long hop a register at each end: pin registers in
+# the bands beside their pins, global-switch registers in the horizontal arm
+# beside the quadrant pin or band that they feed, and the select pipeline in
+# the south band above the SRAM pins that fill it. Timing-driven placement
+# alone pulls these registers to the middle of their hops (the vertical arm),
+# so they are put in their places here and held FIRM through the first global
+# placement; the scan stitching releases them before legalization. Each is
+# found by tracing the nets from a pin, not by name.
+
+source $level_dir/geometry.tcl
+
+set block    [ord::get_db_block]
+set geometry [cluster_geometry]
+lassign [dict get $geometry die] die_x1 die_y1 die_x2 die_y2
+lassign [dict get $geometry quadrant nw] nw_x1 nw_y1 nw_x2 nw_y2
+set south_top [dict get $geometry south_top]
+set arm_low   [lindex [dict get $geometry quadrant sw] 3]
+set arm_high  $nw_y1
+set north_low $nw_y2
+set keepout_x [lindex [dict get $geometry keepout] 0]
+set sram_top  [microns [[[ord::get_db] findMaster $sram_master] getHeight]]
+
+# Areas {x1 y1 x2 y2} in um
+set areas [dict create \
+  north [list $die_x1 $north_low $die_x2 $die_y2] \
+  west  [list $die_x1 $south_top $band $north_low] \
+  east  [list [expr {$die_x2 - $band}] $south_top $die_x2 $north_low] \
+  arm   [list $band $arm_low [expr {$die_x2 - $band}] $arm_high] \
+  south [list $die_x1 $sram_top $keepout_x $south_top]]
+
+# -----------------------------------------------------------------------------
+# Tracing
+# -----------------------------------------------------------------------------
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)[HL]} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Register that drives a net, through buffers and inverters
+proc driving_register {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[is_register $driver]} {
+      return $driver
+    }
+    if {![is_repeater $driver]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Registers that feed a net through at most `levels` gates, over inputs of
+# small fanout (so not through a reset or select line)
+proc feeding_registers {net levels} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+    return {}
+  }
+  if {[is_register $driver]} {
+    return [list $driver]
+  }
+  set found {}
+  if {$levels > 0 || [is_repeater $driver]} {
+    set next [expr {[is_repeater $driver] ? $levels : $levels - 1}]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      if {[llength [[$iterm getNet] getITerms]] > 12} continue
+      lappend found {*}[feeding_registers [$iterm getNet] $next]
+    }
+  }
+  return $found
+}
+
+# Registers whose D a net reaches through at most `levels` gates of small
+# fanout
+proc loaded_registers {net levels} {
+  set found {}
+  if {$net eq "NULL" || [llength [$net getITerms]] > 12} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$levels > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[loaded_registers [$output getNet] [expr {$levels - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc iterm_centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
+
+# -----------------------------------------------------------------------------
+# Targets: register, area, x, y
+# -----------------------------------------------------------------------------
+set targets {}
+proc aim {inst area x y} {
+  global targets
+  if {$inst ne "" && ![dict exists $targets [$inst getName]]} {
+    dict set targets [$inst getName] [list $inst $area $x $y]
+  }
+}
+
+set arm_y [expr {($arm_low + $arm_high) / 2.0}]
+
+# Global-switch registers of the quadrants' gs_in, beside each pin
+foreach {name corner orientation} $quadrants {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![string match gs_in* [[$iterm getMTerm] getName]]} continue
+    lassign [iterm_centre $iterm] x y
+    aim [driving_register [$iterm getNet]] arm $x $arm_y
+  }
+}
+
+# Ports: pin registers by their pins, and the switch registers behind the
+# output pins in the arm, below the pin or at the arm's end for a side band
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  switch -glob $name {
+    link_* { set area north }
+    nbw_*  { set area west }
+    nbe_*  { set area east }
+    default { continue }
+  }
+  lassign [pin_centre $bterm] x y
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach inst [loaded_registers [$bterm getNet] 1] {
+      aim $inst $area $x $y
+    }
+    continue
+  }
+  set pin_register [driving_register [$bterm getNet]]
+  if {$pin_register eq ""} continue
+  aim $pin_register $area $x $y
+  set switch_register [lindex [feeding_registers [[$pin_register findITerm D] getNet] 2] 0]
+  switch $area {
+    north { aim $switch_register arm $x $arm_y }
+    west  { aim $switch_register arm $band $arm_y }
+    east  { aim $switch_register arm [expr {$die_x2 - $band}] $arm_y }
+  }
+}
+
+# Select pipeline: the registers that each SRAM's read data fills, above the
+# SRAM's pin edge
+foreach inst [insts_of_master $sram_master] {
+  foreach iterm [$inst getITerms] {
+    if {![string match rd_out* [[$iterm getMTerm] getName]]} continue
+    lassign [iterm_centre $iterm] x y
+    foreach register [loaded_registers [$iterm getNet] 2] {
+      aim $register south $x $sram_top
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Legal sites near each target
+# -----------------------------------------------------------------------------
+# Rows of each area with the spans that fixed cells (taps, row ends) hold
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+dict for {area box} $areas {
+  lassign [lmap value $box { dbu $value }] x1 y1 x2 y2
+  set rows($area) {}
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMin] < $y1 || [$bounds yMax] > $y2 || [$bounds xMax] <= $x1 || [$bounds xMin] >= $x2} continue
+    lappend rows($area) [list [$bounds yMin] [expr {max([$bounds xMin], $x1)}] [expr {min([$bounds xMax], $x2)}]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend held([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+
+# Nearest free span in a row for a width, or "" if none
+proc free_spot {row_y row_x1 row_x2 x width} {
+  global held site_width
+  set spans [expr {[info exists held($row_y)] ? [lsort -integer -index 0 $held($row_y)] : {}}]
+  set best ""
+  set start $row_x1
+  foreach span [concat $spans [list [list $row_x2 $row_x2]]] {
+    lassign $span low high
+    set gap_end [expr {min($low, $row_x2)}]
+    if {$gap_end - $start >= $width} {
+      set spot [expr {max($start, min($x, $gap_end - $width))}]
+      set spot [expr {$row_x1 + (($spot - $row_x1) / $site_width) * $site_width}]
+      if {$spot < $start} {
+        incr spot $site_width
+      }
+      if {$spot + $width <= $gap_end && ($best eq "" || abs($spot - $x) < abs($best - $x))} {
+        set best $spot
+      }
+    }
+    set start [expr {max($start, $high)}]
+  }
+  return $best
+}
+
+set placed 0
+dict for {name target} $targets {
+  lassign $target inst area x y
+  set master [$inst getMaster]
+  # Widths of the scan twin, which replaces a plain flop after this step
+  if {[regexp {^DFF([HL])QNx([0-9]+)_(.*)$} [$master getName] -> edge size rest]} {
+    set twin [[ord::get_db] findMaster SDF${edge}x${size}_$rest]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
+  set width [$master getWidth]
+  set x [dbu $x]
+  set y [dbu $y]
+  set choice ""
+  foreach row [lsort -integer -index 0 [lmap row $rows($area) { list [expr {abs([lindex $row 0] - $y)}] {*}$row }]] {
+    lassign $row distance row_y row_x1 row_x2
+    if {$choice ne "" && $distance > [lindex $choice 0]} break
+    set spot [free_spot $row_y $row_x1 $row_x2 $x $width]
+    if {$spot eq ""} continue
+    set cost [expr {$distance + abs($spot - $x)}]
+    if {$choice eq "" || $cost < [lindex $choice 0]} {
+      set choice [list $cost $row_y $spot]
+    }
+  }
+  if {$choice eq ""} {
+    error "registers: no room in the $area area for $name"
+  }
+  lassign $choice cost row_y spot
+  $inst setLocation $spot $row_y
+  $inst setPlacementStatus FIRM
+  lappend held($row_y) [list $spot [expr {$spot + $width}]]
+  dict incr counts $area
+  incr placed
+}
+
+puts "registers: $placed registers placed by their pins: [join [lmap {area count} $counts { format {%s %d} $area $count }] {, }]"
