@@ -49,13 +49,24 @@
     "top": "lfc_cluster_tb",
     "files": [
       "tb/lfc_model_pkg.sv",
+      "tb/lfc_image_pkg.sv",
       "tb/lfc_cluster_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=load_run_halt +seed=2",
+      "+test=repair +seed=3",
+      "+test=resets +seed=4",
+      "+test=sync +seed=5",
+      "+test=routing +seed=6",
+      "+test=latency +seed=7",
+      "+test=shift +seed=8",
+      "+test=lanes +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

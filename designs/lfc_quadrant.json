@@ -37,6 +37,7 @@
       "rtl/lfc_top_config.sv",
       "rtl/lfc_cluster.sv",
       "tb/lfc_model_pkg.sv",
+      "tb/lfc_image_pkg.sv",
       "tb/lfc_cluster_tb.sv"
     ],
     "inc": [],
@@ -44,7 +45,17 @@
     "seconds": 40,
     "instance": "dut.u_quad_nw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=load_run_halt +seed=2",
+      "+test=repair +seed=3",
+      "+test=resets +seed=4",
+      "+test=sync +seed=5",
+      "+test=routing +seed=6",
+      "+test=latency +seed=7",
+      "+test=shift +seed=8",
+      "+test=lanes +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

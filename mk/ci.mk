@@ -1,0 +1,20 @@
+# -----------------------------------------------------------------------------
+# ci.mk
+# Continuous integration target and the flow gate's bad case
+# -----------------------------------------------------------------------------
+.PHONY: ci flow-gate flow-gate-cases
+
+ci:
+	scripts/ci.sh
+
+flow-gate:
+	python3 scripts/flow_gate.py
+
+# The case holds an unlisted setup miss, so the gate must fail on it
+flow-gate-cases:
+	@if python3 scripts/flow_gate.py --build tests/cases/flow_gate/build \
+	    --pending tests/cases/flow_gate/pending lfc_quadrant > build/flow_gate_case.log 2>&1 ; then \
+	  cat build/flow_gate_case.log ; echo "flow-gate-cases: FAIL (the gate passed a negative slack)" ; exit 1 ; \
+	fi
+	@grep -q "setup-func = -12.5: NOT LISTED" build/flow_gate_case.log
+	@echo "flow-gate-cases: PASS (the gate failed on the unlisted setup miss)"

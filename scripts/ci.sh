@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# ci.sh
+# Continuous integration steps with a pass and fail count
+# -----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failures=()
+
+# One step: a name and a command, its log under build/ci
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOG_DIR/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    tail -n 25 "$LOG_DIR/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off run passes with SIGNOFF PASS, OPEN or PARTIAL (exit 0) only
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@" --out "build/signoff/ci-$name"
+}
+
+# -----------------------------------------------------------------------------
+# Function and logic, beside the layout flow
+# -----------------------------------------------------------------------------
+function_checks() {
+  signoff_step function-quadrant signoff/lfc_quadrant.toml -j 4 --only lock,design,bench${CI_MUTANTS:+,mutants}
+  signoff_step function-cluster signoff/lfc_cluster.toml -j 4 --only lock,design,bench${CI_MUTANTS:+,mutants}
+  step reset-x make reset-x
+}
+
+# -----------------------------------------------------------------------------
+# Layout flow at full size, as far as it goes
+# -----------------------------------------------------------------------------
+QUADRANT_STAGE=${QUADRANT_STAGE:-groute}
+CLUSTER_STAGE=${CLUSTER_STAGE:-place}
+
+layout_flow() {
+  step flow-quadrant make "$QUADRANT_STAGE-quadrant"
+  step abstract-quadrant make abstract-quadrant ABSTRACT_FROM="${ABSTRACT_FROM:-}"
+  step flow-cluster make "$CLUSTER_STAGE-cluster"
+}
+
+function_checks > "$LOG_DIR/function.out" 2>&1 &
+function_pid=$!
+layout_flow
+wait "$function_pid"
+cat "$LOG_DIR/function.out"
+passed=$((passed + $(grep -c '^PASS' "$LOG_DIR/function.out")))
+failed=$((failed + $(grep -c '^FAIL' "$LOG_DIR/function.out")))
+failures+=($(awk '/^FAIL/ {print $2}' "$LOG_DIR/function.out"))
+
+# -----------------------------------------------------------------------------
+# On the placed and routed layouts
+# -----------------------------------------------------------------------------
+signoff_step early-quadrant signoff/lfc_quadrant.toml -j 4 --early build/lfc_quadrant/3_place.def
+signoff_step early-cluster signoff/lfc_cluster.toml -j 4 --early build/lfc_cluster/3_place.def
+step eq-quadrant make eq-quadrant EQ_STAGE=latest
+step eq-cluster make eq-cluster EQ_STAGE=latest
+step scan-shift-quadrant make scan-shift-quadrant
+step scan-shift-cluster make scan-shift-cluster
+step floorplan-quadrant make check-floorplan-quadrant
+step floorplan-cluster make check-floorplan-cluster
+step flow-gate make flow-gate
+step bad-cases make verify-bad-cases check-floorplan-cases flow-gate-cases
+
+echo
+[ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# flow_gate.py
+# Flow results against the open items in signoff/pending
+# -----------------------------------------------------------------------------
+"""Fails on negative slack, router violations, overflow or unrouted nets that
+signoff/pending does not list under flow-LEVEL-ITEM, and on any missing
+report. Usage: flow_gate.py [--build DIR] [--pending FILE] [LEVEL ...]"""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+LEVELS = ["lfc_quadrant", "lfc_cluster"]
+SUMMARY = re.compile(r"^(\d+_\w+) (\w+): setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps$")
+STATUS = re.compile(r"^(\w+)\s+(-?[\d.]+)$")
+
+
+def pending_keys(path):
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def level_results(build, level):
+    """{item: figure} of the level's last stage, and the stage's name."""
+    reports = build / level / "reports"
+    summary = reports / "summary.txt"
+    if not summary.is_file():
+        raise RuntimeError(f"{summary} is missing")
+    last = {}
+    for line in summary.read_text().splitlines():
+        match = SUMMARY.match(line.strip())
+        if not match:
+            raise RuntimeError(f"{summary}: line not understood: {line!r}")
+        stage, mode, setup, _tns, hold = match.groups()
+        last[mode] = (stage, float(setup), float(hold))
+    if not last:
+        raise RuntimeError(f"{summary} holds no stage")
+    stage = max(entry[0] for entry in last.values())
+    results = {}
+    for mode, (mode_stage, setup, hold) in last.items():
+        if mode_stage != stage:
+            raise RuntimeError(f"{summary}: mode {mode} stops at {mode_stage}, not {stage}")
+        results[f"setup-{mode}"] = setup
+        results[f"hold-{mode}"] = hold
+    status = reports / "status.txt"
+    if status.is_file():
+        for line in status.read_text().splitlines():
+            match = STATUS.match(line.strip())
+            if not match:
+                raise RuntimeError(f"{status}: line not understood: {line!r}")
+            results[match[1]] = float(match[2])
+    if stage >= "6_route":
+        drc = reports / "6_route_drc.rpt"
+        if not drc.is_file():
+            raise RuntimeError(f"{drc} is missing")
+        results["drc"] = float(drc.read_text().count("violation type"))
+    return stage, results
+
+
+def misses(results):
+    """Items that fail: negative slack, or a positive count."""
+    failing = {}
+    for item, figure in results.items():
+        if item.startswith(("setup-", "hold-")):
+            if figure < 0:
+                failing[item] = figure
+        elif figure > 0:
+            failing[item] = figure
+    return failing
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("levels", nargs="*", default=LEVELS)
+    args = parser.parse_args()
+    keys = pending_keys(args.pending)
+    unlisted = 0
+    for level in args.levels:
+        try:
+            stage, results = level_results(Path(args.build), level)
+        except (OSError, RuntimeError) as error:
+            print(f"flow-gate: {level}: FAIL: {error}")
+            unlisted += 1
+            continue
+        for item, figure in sorted(misses(results).items()):
+            key = f"flow-{level}-{item}"
+            listed = key in keys
+            print(f"flow-gate: {level} {stage} {item} = {figure:g}: {'listed' if listed else 'NOT LISTED'} ({key})")
+            unlisted += not listed
+        if not misses(results):
+            print(f"flow-gate: {level} {stage}: no slack, overflow or router miss")
+    print(f"flow-gate: {'FAIL' if unlisted else 'PASS'} ({unlisted} unlisted)")
+    return 1 if unlisted else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
