@@ -5,7 +5,8 @@
 # The pipeline gives every long hop a register at each end: pin registers in
 # the bands beside their pins, global-switch registers in the horizontal arm
 # beside the quadrant pin or band that they feed, and the select pipeline in
-# the south band above the SRAM pins that fill it. Timing-driven placement
+# the south band above the SRAM pins that fill it, and the loader and
+# sequencer at the foot of the vertical arm. Timing-driven placement
 # alone pulls these registers to the middle of their hops (the vertical arm),
 # so they are put in their places here and held FIRM through the first global
 # placement; the scan stitching releases them before legalization. Each is
@@ -192,6 +193,19 @@ foreach inst [insts_of_master $sram_master] {
     lassign [iterm_centre $iterm] x y
     foreach register [loaded_registers [$iterm getNet] 2] {
       aim $register south $x $sram_top
+    }
+  }
+}
+
+# Loader and sequencer: their registers take the crossings from the register
+# port and drive the quadrants' seq_ and ld_ pins, so they stay together at
+# the foot of the vertical arm, where the crossings are short and every
+# quadrant is one hop up the arm
+set arm_foot_x [dict get $geometry arm_centre_x]
+foreach inst [$block getInsts] {
+  foreach unit $south_units {
+    if {[string match $unit.* [$inst getName]] && [is_register $inst]} {
+      aim $inst south $arm_foot_x $sram_top
     }
   }
 }

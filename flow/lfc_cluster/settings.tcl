@@ -82,6 +82,9 @@ set track_m5      {0.012 0.048}
 # the floorplan check holds its density to this bound.
 set east_reserve_density 0.40
 
+# Units whose registers stand together at the foot of the vertical arm
+set south_units {u_loader u_sequencer}
+
 # Taps; rows stop two rows short of a macro, so that the rail beside it can
 # be joined from the straps that the macro ends
 set tap_distance  25
