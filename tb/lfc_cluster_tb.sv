@@ -1,0 +1,1106 @@
+// -----------------------------------------------------------------------------
+// lfc_cluster_tb.sv
+// Self-checking testbench of the cluster against the model
+// -----------------------------------------------------------------------------
+module lfc_cluster_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lfc_model_pkg::*;
+  import lfc_image_pkg::*;
+
+  localparam int CHAINS = lfc_pkg::SCAN_CHAINS;
+
+  // Input stimulus on the fold clock
+  localparam int INPUT_ZERO   = 0;
+  localparam int INPUT_RANDOM = 1;
+  localparam int INPUT_ACTIVE = 2;
+  localparam int INPUT_PULSES = 3;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+  logic               fclk = 1'b0;
+  logic               cclk = 1'b0;
+  logic               frst_n = 1'b0;
+  logic               crst_n = 1'b0;
+  logic [255:0]       link_in = '0;
+  logic [255:0]       link_out;
+  logic [127:0]       nbw_in = '0;
+  logic [127:0]       nbw_out;
+  logic [127:0]       nbe_in = '0;
+  logic [127:0]       nbe_out;
+  logic               fsync_in = 1'b0;
+  logic               rp_req = 1'b0;
+  logic               rp_we = 1'b0;
+  logic [15:0]        rp_addr = '0;
+  logic [31:0]        rp_wdata = '0;
+  logic               rp_ack;
+  logic [31:0]        rp_rdata;
+  logic [12*R-1:0]    fuse_repair = '1;
+  logic               scan_en = 1'b0;
+  logic [CHAINS-1:0]  scan_in = '0;
+  logic [CHAINS-1:0]  scan_out;
+
+  lfc_cluster dut (
+    .fclk        (fclk),
+    .cclk        (cclk),
+    .frst_n      (frst_n),
+    .crst_n      (crst_n),
+    .link_in     (link_in),
+    .link_out    (link_out),
+    .nbw_in      (nbw_in),
+    .nbw_out     (nbw_out),
+    .nbe_in      (nbe_in),
+    .nbe_out     (nbe_out),
+    .fsync_in    (fsync_in),
+    .rp_req      (rp_req),
+    .rp_we       (rp_we),
+    .rp_addr     (rp_addr),
+    .rp_wdata    (rp_wdata),
+    .rp_ack      (rp_ack),
+    .rp_rdata    (rp_rdata),
+    .fuse_repair (fuse_repair),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+  string    test_name = "workload";
+  int       seed = 1;
+  real      fclk_period_ns = 0.833;
+  real      fclk_high_ns = 0.417;
+  real      fclk_low_ns = 0.416;
+  real      cclk_high_ns = 2.5;
+  real      cclk_low_ns = 2.5;
+  lfc_model model;
+  lfc_image image;
+  longint   fold_cycle = 0;
+
+  task automatic fail(string message);
+    $display("BENCH FAIL %s: %s (at %0t ps, fold cycle %0d)", test_name, message, $time, fold_cycle);
+    $fatal(1, "BENCH FAIL");
+  endtask
+
+  function automatic void set_fclk(real period_ns);
+    fclk_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    fclk_low_ns = period_ns - fclk_high_ns;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks: fclk from the period plusarg, cclk 5 ns at an unrelated phase
+  // ---------------------------------------------------------------------------
+  initial begin
+    fclk = 1'b0;
+    #(0.211);
+    forever begin
+      #(fclk_low_ns) fclk = 1'b1;
+      #(fclk_high_ns) fclk = 1'b0;
+    end
+  end
+
+  initial begin
+    cclk = 1'b0;
+    #(1.737);
+    forever begin
+      #(cclk_low_ns) cclk = 1'b1;
+      #(cclk_high_ns) cclk = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fold clock side: compare, drive the next inputs, step the model
+  // ---------------------------------------------------------------------------
+  bit       checking = 1'b0;
+  bit       model_on = 1'b0;
+  int       input_mode = INPUT_ZERO;
+  int       fsync_cycles = 0;
+  bit       frst_level = 1'b0;
+  bit       frst_seen = 1'b0;
+  longint   fsync_edge_cycle = -1;
+
+  // Counter of the workload, seen on link_out[3:0]
+  bit       counting = 1'b0;
+  longint   count_from = 0;
+  longint   count_to = 0;
+  longint   count_steps = 0;
+  bit [3:0] count_history [4];
+
+  // Start of the run under test: outputs stay 0 until fold 0's results arrive
+  longint   zero_until = -1;
+  longint   first_result = -1;
+
+  function automatic bit [127:0] random_bits128();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic bit [127:0] sparse_toggles128();
+    bit [127:0] mask;
+    for (int w = 0; w < 4; w++) mask[32 * w +: 32] = $urandom() & $urandom() & $urandom();
+    return mask;
+  endfunction
+
+  function automatic bit [127:0] pulse128();
+    bit [127:0] value;
+    value = '0;
+    if ($urandom_range(1) == 1) value[$urandom_range(127)] = 1'b1;
+    return value;
+  endfunction
+
+  task automatic drive_inputs();
+    case (input_mode)
+      INPUT_RANDOM: begin
+        link_in = {random_bits128(), random_bits128()};
+        nbw_in  = random_bits128();
+        nbe_in  = random_bits128();
+      end
+      INPUT_ACTIVE: begin
+        link_in = link_in ^ {sparse_toggles128(), sparse_toggles128()};
+        nbw_in  = nbw_in ^ sparse_toggles128();
+        nbe_in  = nbe_in ^ sparse_toggles128();
+      end
+      INPUT_PULSES: begin
+        link_in = {pulse128(), pulse128()};
+        nbw_in  = pulse128();
+        nbe_in  = pulse128();
+      end
+      default: begin
+        link_in = '0;
+        nbw_in  = '0;
+        nbe_in  = '0;
+      end
+    endcase
+  endtask
+
+  always @(negedge fclk) begin
+    logic [PINS-1:0] actual;
+    string           message;
+
+    // Outputs of this cycle
+    actual = {nbe_out, nbw_out, link_out};
+    if (checking) begin
+      if ($isunknown(actual)) fail("an output pin is unknown");
+      if (!model.check(actual, message)) fail(message);
+      if (zero_until >= 0 && fold_cycle <= zero_until && actual != '0) begin
+        fail($sformatf("outputs before fold 0's results (expected 0 up to cycle %0d)", zero_until));
+      end
+      if (zero_until >= 0 && fold_cycle == zero_until + 1) first_result = (actual != '0) ? fold_cycle : -1;
+    end
+
+    // Workload counter: each chain adds one every second cycle
+    if (counting) begin
+      bit [3:0] value;
+      value = link_out[3:0];
+      if (fold_cycle >= count_from + 4 && fold_cycle <= count_to + 4 && value == count_history[1] + 4'd1) begin
+        count_steps++;
+      end
+      count_history[1] = count_history[0];
+      count_history[0] = value;
+    end
+
+    // Fold reset pin, at a varied phase inside the low half of the cycle
+    if (frst_level != frst_seen) begin
+      real delay;
+      bit  level;
+      delay = $urandom_range(int'(fclk_low_ns * 1000.0) - 2) / 1000.0;
+      level = frst_level;
+      frst_seen = frst_level;
+      if (!level) model.fold_reset_assert();
+      else model.fold_reset_release();
+      fork
+        begin
+          #(delay);
+          frst_n = level;
+        end
+      join_none
+    end
+
+    // Inputs sampled by the next rising edge
+    drive_inputs();
+    fsync_in = (fsync_cycles > 0);
+    if (fsync_cycles > 0) begin
+      fsync_cycles--;
+      fsync_edge_cycle = fold_cycle + 1;
+    end
+    if (model_on) model.step({nbe_in, nbw_in, link_in}, fsync_in);
+    fold_cycle++;
+  end
+
+  task automatic fclk_cycles(int count);
+    repeat (count) @(negedge fclk);
+  endtask
+
+  task automatic cclk_cycles(int count);
+    repeat (count) @(negedge cclk);
+  endtask
+
+  // High for the given number of cycles from the next negative edge
+  task automatic fsync_pulse(int cycles);
+    fsync_cycles = cycles;
+    while (fsync_cycles > 0) @(negedge fclk);
+    @(negedge fclk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port: one request at a time, the next one in the cycle after rp_ack
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    bit        write;
+    bit [15:0] address;
+    bit [31:0] data;
+  } request_t;
+
+  request_t  rp_queue [$];
+  request_t  rp_current;
+  bit        rp_busy = 1'b0;
+  int        rp_wait = 0;
+  int        rp_reset_cycles = 0;
+  bit [31:0] rp_last_rdata = '0;
+  longint    rp_done = 0;
+
+  always @(negedge cclk) begin
+    model.cclk_now++;
+    rp_reset_cycles = crst_n ? 0 : rp_reset_cycles + 1;
+
+    if (rp_busy) begin
+      if (rp_ack === 1'b1) begin
+        bit [31:0] expected;
+        bit [31:0] mask;
+        if ($isunknown(rp_rdata)) fail("rp_rdata unknown with rp_ack");
+        if (!model.complete(rp_current.write, rp_current.address, rp_current.data, expected, mask)) begin
+          fail($sformatf("write 0x%08h to 0x%04h: %s", rp_current.data, rp_current.address, model.last_error));
+        end
+        if ((rp_rdata & mask) != (expected & mask)) begin
+          fail($sformatf("%s 0x%04h returned rp_rdata 0x%08h, expected 0x%08h (mask 0x%08h)",
+                         rp_current.write ? "write" : "read", rp_current.address, rp_rdata, expected, mask));
+        end
+        rp_last_rdata = rp_rdata;
+        rp_busy = 1'b0;
+        rp_done++;
+      end else begin
+        if (crst_n && rp_ack !== 1'b0) fail("rp_ack unknown");
+        rp_wait = (!crst_n || !frst_n) ? -6 : rp_wait + 1;
+        if (rp_wait > 33) begin
+          fail($sformatf("%s 0x%04h not acknowledged within 32 cclk cycles",
+                         rp_current.write ? "write" : "read", rp_current.address));
+        end
+      end
+    end else begin
+      if (crst_n && rp_ack !== 1'b0) fail("rp_ack without a request, or high for more than one cycle");
+      if (rp_queue.size() > 0) begin
+        rp_current = rp_queue.pop_front();
+        rp_req   = 1'b1;
+        rp_we    = rp_current.write;
+        rp_addr  = rp_current.address;
+        rp_wdata = rp_current.data;
+        model.request(rp_current.write, rp_current.address, rp_current.data);
+        rp_busy  = 1'b1;
+        rp_wait  = (!crst_n || !frst_n) ? -6 : 0;
+      end else begin
+        // Idle: the other request signals carry junk, which the port must ignore
+        rp_req   = 1'b0;
+        rp_we    = 1'($urandom());
+        rp_addr  = 16'($urandom());
+        rp_wdata = $urandom();
+      end
+    end
+    if (!crst_n && rp_reset_cycles >= 3 && rp_ack !== 1'b0) fail("rp_ack high during the configuration reset");
+  end
+
+  task automatic rp_post(bit write, bit [15:0] address, bit [31:0] data);
+    request_t item;
+    item.write = write;
+    item.address = address;
+    item.data = data;
+    rp_queue.push_back(item);
+  endtask
+
+  task automatic rp_drain();
+    while (rp_queue.size() != 0 || rp_busy) @(negedge cclk);
+  endtask
+
+  task automatic rp_write(bit [15:0] address, bit [31:0] data);
+    rp_post(1'b1, address, data);
+    rp_drain();
+  endtask
+
+  task automatic rp_read(bit [15:0] address, output bit [31:0] data);
+    rp_post(1'b0, address, data);
+    rp_drain();
+    data = rp_last_rdata;
+  endtask
+
+  task automatic read_check(bit [15:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    rp_read(address, data);
+    if (data != expected) fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, data, expected));
+  endtask
+
+  task automatic load_image();
+    bit [15:0] addresses [$];
+    bit [31:0] values [$];
+    image.writes(addresses, values);
+    foreach (addresses[i]) rp_post(1'b1, addresses[i], values[i]);
+    rp_drain();
+    image.settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets and run control
+  // ---------------------------------------------------------------------------
+
+  // Both resets from power-up: fold reset released first
+  task automatic power_up();
+    frst_level = 1'b0;
+    cclk_cycles(12);
+    frst_level = 1'b1;
+    fclk_cycles(2);
+    checking = 1'b1;
+    cclk_cycles(4);
+    @(negedge cclk);
+    #(0.7);
+    crst_n = 1'b1;
+    model.config_reset();
+    // The fold reset of power-up reaches STATUS.fold_reset_seen some cycles after crst_n
+    // rises, so it is cleared after that
+    cclk_cycles(12);
+    rp_write(STATUS_ADDRESS, 32'h6);
+    read_check(STATUS_ADDRESS, 32'h0, "STATUS after power-up");
+    read_check(INFO_ADDRESS, INFO_VALUE, "INFO");
+    read_check(CTRL_ADDRESS, 32'h0, "CTRL after reset");
+    read_check(FOLDS_ADDRESS, 32'h3F, "FOLDS after reset");
+  endtask
+
+  task automatic fold_reset(int cycles);
+    frst_level = 1'b0;
+    fclk_cycles(cycles);
+    frst_level = 1'b1;
+    fclk_cycles(2);
+  endtask
+
+  // crst_n edges at a varied phase of cclk
+  task automatic config_reset_assert();
+    @(negedge cclk);
+    #($urandom_range(2400) / 1000.0);
+    crst_n = 1'b0;
+    model.config_reset();
+  endtask
+
+  task automatic config_reset_release();
+    @(negedge cclk);
+    #($urandom_range(2400) / 1000.0);
+    crst_n = 1'b1;
+    model.config_reset();
+  endtask
+
+  task automatic clear_config();
+    rp_write(CTRL_ADDRESS, 32'h4);
+    image.erase();
+  endtask
+
+  task automatic set_folds(int count);
+    rp_write(FOLDS_ADDRESS, 32'(count - 1));
+  endtask
+
+  // Armed, then fold 0 from a known fsync edge
+  task automatic run_sync();
+    rp_write(CTRL_ADDRESS, 32'h3);
+    fclk_cycles($urandom_range(7));
+    fsync_pulse(1);
+  endtask
+
+  task automatic run_free();
+    rp_write(CTRL_ADDRESS, 32'h1);
+  endtask
+
+  task automatic halt();
+    rp_write(CTRL_ADDRESS, 32'h0);
+  endtask
+
+  task automatic status_check(bit running, bit reset_seen, bit write_error, string what);
+    cclk_cycles(RUNNING_SETTLE);
+    read_check(STATUS_ADDRESS, {29'b0, write_error, reset_seen, running}, what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Programs
+  // ---------------------------------------------------------------------------
+  task automatic busy_program(int folds, int first_row, int last_row);
+    for (int f = 0; f < folds; f++) begin
+      for (int r = first_row; r <= last_row; r++) begin
+        for (int c = 0; c < n_cols; c++) image.random_tile(-1, r, c, f);
+      end
+    end
+  endtask
+
+  // A 4-bit counter in row 0 of every quadrant: column 0 increments, column 1 returns the value.
+  // Their east and west tracks carry the LUT outputs (switch code 0).
+  task automatic counter_program(int folds);
+    for (int f = 0; f < folds; f++) begin
+      for (int j = 0; j < 4; j++) begin
+        bit [15:0] table_bits;
+        for (int index = 0; index < 16; index++) begin
+          bit carry;
+          carry = 1'b1;
+          for (int b = 0; b < j; b++) carry &= index[b];
+          table_bits[index] = index[j] ^ carry;
+        end
+        image.lut(-1, 0, 0, f, j, table_bits);
+        for (int i = 0; i < 4; i++) image.input_track(-1, 0, 0, f, j, i, 8 * EAST + i);
+        image.lut(-1, 0, 1, f, j, (j % 2 == 0) ? 16'hAAAA : 16'hCCCC);
+        image.input_track(-1, 0, 1, f, j, j % 2, 8 * WEST + j);
+      end
+      if (f == 0) begin
+        image.drive_luts(-1, 0, 0, f, EAST);
+        image.drive_luts(-1, 0, 0, f, WEST);
+        image.drive_luts(-1, 0, 1, f, WEST);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+  // Sustained busy program with a counter whose output gives the throughput
+  task automatic run_workload();
+    int     folds;
+    int     measured;
+    int     busy;
+    longint first_fold;
+    real    figure;
+    folds = 2;
+    measured = 512;
+
+    // Fold 0 sets every field at random; fold 1 changes the LUTs and keeps zero switch words,
+    // which send every LUT output on, so that the banks change in every cycle
+    power_up();
+    clear_config();
+    busy_program(1, 0, R - 1);
+    for (int r = 0; r < n_rows; r++) begin
+      for (int c = 0; c < n_cols; c++) begin
+        for (int j = 0; j < 4; j++) image.lut(-1, r, c, 1, j, random_function());
+      end
+    end
+    counter_program(folds);
+    load_image();
+    set_folds(folds);
+
+    input_mode = INPUT_ACTIVE;
+    run_sync();
+    first_fold = fsync_edge_cycle + 4;
+    count_from = first_fold;
+    count_to = first_fold + measured - 1;
+    count_steps = 0;
+    counting = 1'b1;
+    while (fold_cycle < first_fold) @(negedge fclk);
+    $display("FIGURE busy_from_ns %0.1f", $realtime);
+    while (fold_cycle <= count_to + 6) @(negedge fclk);
+    $display("FIGURE busy_to_ns %0.1f", $realtime);
+    counting = 1'b0;
+    if (model.lead().fold0_cycle != first_fold) begin
+      fail($sformatf("fold 0 first applied in cycle %0d, expected %0d", model.lead().fold0_cycle, first_fold));
+    end
+    halt();
+
+    busy = 0;
+    for (int f = 0; f < folds; f++) busy += model.cfg.busy_luts(f);
+    figure = real'(count_steps) * real'(busy) / real'(folds) / real'(4 * R) / real'(measured);
+    $display("FIGURE lut_evals_per_row_cycle %0.3f", figure);
+    if (count_steps != measured) begin
+      fail($sformatf("the fabric counter advanced %0d times in %0d fold cycles", count_steps, measured));
+    end
+  endtask
+
+  // Load, run, halt and run again; fold counts 1 and 64; writes while running
+  task automatic run_load_run_halt();
+    power_up();
+    clear_config();
+    busy_program(1, 0, 1);
+    load_image();
+    set_folds(1);
+    read_check(FOLDS_ADDRESS, 32'h0, "FOLDS");
+
+    input_mode = INPUT_RANDOM;
+    run_sync();
+    fclk_cycles(60);
+    status_check(1'b1, 1'b0, 1'b0, "STATUS while running");
+
+    // Writes while running are discarded and flagged
+    rp_write({7'(BROADCAST_INDEX), 6'd0, 3'd0}, $urandom());
+    status_check(1'b1, 1'b0, 1'b1, "STATUS after a lane write while running");
+    rp_write(STATUS_ADDRESS, 32'h4);
+    rp_write(FOLDS_ADDRESS, 32'h5);
+    read_check(FOLDS_ADDRESS, 32'h5, "FOLDS shadow after a discarded write");
+    rp_write(CTRL_ADDRESS, 32'h7);
+    read_check(CTRL_ADDRESS, 32'h3, "CTRL shadow after a discarded clear");
+    rp_write({7'(TOP_INDEX + 3), 6'd0, 3'd0}, $urandom());
+    status_check(1'b1, 1'b0, 1'b1, "STATUS after FOLDS, clear and a top lane while running");
+    rp_write(STATUS_ADDRESS, 32'h4);
+    halt();
+    status_check(1'b0, 1'b0, 1'b0, "STATUS after halt");
+
+    // fsync while halted does nothing
+    rp_write(CTRL_ADDRESS, 32'h2);
+    fsync_pulse(1);
+    fclk_cycles(10);
+    fsync_pulse(3);
+    fclk_cycles(10);
+
+    // Run again with the same configuration and fold count
+    run_sync();
+    fclk_cycles(40);
+    halt();
+
+    // 64 folds, with words at folds 31 and 63
+    for (int c = 0; c < n_cols; c++) begin
+      image.random_tile(-1, 0, c, 31);
+      image.random_tile(-1, 0, c, 63);
+    end
+    load_image();
+    set_folds(64);
+    run_sync();
+    fclk_cycles(2 * 64 + 10);
+    halt();
+
+    // A run without sync_enable starts at once and ignores fsync
+    run_free();
+    fclk_cycles(80);
+    fsync_pulse(1);
+    fclk_cycles(20);
+    halt();
+    status_check(1'b0, 1'b0, 1'b0, "STATUS at the end");
+  endtask
+
+  // Every repair setting in every row, adjacent rows set differently
+  task automatic run_repair();
+    power_up();
+    clear_config();
+    busy_program(1, 0, R - 1);
+    load_image();
+    input_mode = INPUT_RANDOM;
+
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      frst_level = 1'b0;
+      fclk_cycles(4);
+      for (int q = 0; q < n_quads; q++) begin
+        for (int r = 0; r < n_rows; r++) begin
+          int setting;
+          case (pattern)
+            5:       setting = ((q + r) % 2 == 0) ? 4 + (r + q) % 4 : (2 * r + q) % 5;
+            default: setting = (pattern + r + 2 * q) % 5;
+          endcase
+          fuse_repair[3 * R * q + 3 * r +: 3] = 3'(setting);
+        end
+      end
+      fclk_cycles(10);
+      frst_level = 1'b1;
+      fclk_cycles(4);
+      rp_write(STATUS_ADDRESS, 32'h2);
+      set_folds(1);
+      run_sync();
+      fclk_cycles(40);
+      halt();
+    end
+  endtask
+
+  // Each reset alone in mid-load and in mid-run
+  task automatic run_resets();
+    bit [15:0] addresses [$];
+    bit [31:0] values [$];
+    int        split;
+    int        word;
+    bit [31:0] other [8];
+
+    power_up();
+    clear_config();
+    busy_program(1, 0, 2);
+    image.writes(addresses, values);
+    image.settle();
+
+    // Configuration reset in mid-load, with lane 0 of the next word held across it
+    split = (addresses.size() / 16) * 8;
+    for (int i = 0; i < split; i++) rp_post(1'b1, addresses[i], values[i]);
+    rp_drain();
+    rp_post(1'b1, addresses[split], values[split]);
+    config_reset_assert();
+    cclk_cycles(9);
+    config_reset_release();
+    rp_drain();
+    read_check(CTRL_ADDRESS, 32'h0, "CTRL after the configuration reset");
+    read_check(FOLDS_ADDRESS, 32'h3F, "FOLDS after the configuration reset");
+    read_check(STATUS_ADDRESS, 32'h0, "STATUS after the configuration reset");
+
+    // Configuration reset with the port idle, a read in the first cycle after it
+    for (int i = split + 1; i < split + 8; i++) rp_post(1'b1, addresses[i], values[i]);
+    rp_drain();
+    config_reset_assert();
+    cclk_cycles(9);
+    @(posedge cclk);
+    #(0.3);
+    crst_n = 1'b1;
+    rp_post(1'b0, INFO_ADDRESS, 32'h0);
+    rp_drain();
+    for (int i = split + 8; i < addresses.size(); i++) rp_post(1'b1, addresses[i], values[i]);
+    rp_drain();
+
+    // Fold reset in mid-load: lanes 0 to 3 before it, lane 4 held across it, the rest after
+    word = 8 * $urandom_range(addresses.size() / 8 - 1);
+    for (int lane = 0; lane < 8; lane++) other[lane] = $urandom();
+    for (int lane = 0; lane < 4; lane++) rp_post(1'b1, addresses[word + lane], other[lane]);
+    rp_drain();
+    frst_level = 1'b0;
+    cclk_cycles(3);
+    rp_post(1'b1, addresses[word + 4], other[4]);
+    cclk_cycles(3);
+    frst_level = 1'b1;
+    rp_drain();
+    for (int lane = 5; lane < 8; lane++) rp_post(1'b1, addresses[word + lane], other[lane]);
+    rp_drain();
+    status_check(1'b0, 1'b1, 1'b0, "STATUS after the fold reset");
+    rp_write(STATUS_ADDRESS, 32'h2);
+    status_check(1'b0, 1'b0, 1'b0, "STATUS after clearing fold_reset_seen");
+
+    // Fold reset with the port idle, a lane write in the first cycle after it
+    word = 8 * $urandom_range(addresses.size() / 8 - 1);
+    for (int lane = 0; lane < 8; lane++) other[lane] = $urandom();
+    frst_level = 1'b0;
+    fclk_cycles(12);
+    frst_level = 1'b1;
+    @(posedge frst_n);
+    @(posedge cclk);
+    for (int lane = 0; lane < 8; lane++) rp_post(1'b1, addresses[word + lane], other[lane]);
+    rp_drain();
+    rp_write(STATUS_ADDRESS, 32'h2);
+
+    // Run, then a configuration reset with a FOLDS write held across it
+    set_folds(1);
+    input_mode = INPUT_RANDOM;
+    run_sync();
+    fclk_cycles(40);
+    config_reset_assert();
+    cclk_cycles(2);
+    rp_post(1'b1, FOLDS_ADDRESS, 32'h0);
+    cclk_cycles(7);
+    config_reset_release();
+    rp_drain();
+    status_check(1'b1, 1'b0, 1'b1, "STATUS after FOLDS held across the configuration reset");
+    read_check(FOLDS_ADDRESS, 32'h0, "FOLDS after the held write");
+    rp_write(STATUS_ADDRESS, 32'h4);
+
+    // Configuration reset while running, a read in the first cycle after it
+    config_reset_assert();
+    cclk_cycles(9);
+    @(posedge cclk);
+    #(0.3);
+    crst_n = 1'b1;
+    rp_post(1'b0, CTRL_ADDRESS, 32'h0);
+    rp_drain();
+    fclk_cycles(20);
+
+    // Fold reset while running, with a start (run, sync) held across it
+    frst_level = 1'b0;
+    cclk_cycles(3);
+    rp_post(1'b1, CTRL_ADDRESS, 32'h3);
+    cclk_cycles(4);
+    frst_level = 1'b1;
+    rp_drain();
+    fclk_cycles(5);
+    fsync_pulse(1);
+    zero_until = fsync_edge_cycle + 5;
+    fclk_cycles(70);
+    status_check(1'b1, 1'b1, 1'b0, "STATUS after the fold reset in mid-run");
+    rp_write(STATUS_ADDRESS, 32'h6);
+
+    // Fold reset while running, FOLDS written in the first cycle after it, then a new run
+    frst_level = 1'b0;
+    fclk_cycles(12);
+    frst_level = 1'b1;
+    @(posedge frst_n);
+    @(posedge cclk);
+    rp_post(1'b1, FOLDS_ADDRESS, 32'h0);
+    rp_drain();
+    run_sync();
+    fclk_cycles(40);
+    halt();
+    status_check(1'b0, 1'b1, 1'b0, "STATUS at the end");
+  endtask
+
+  // Fold sync in mid user cycle, broadcast and single writes to one word, writes while running
+  task automatic run_sync_writes();
+    bit [255:0] pattern [16];
+
+    power_up();
+    clear_config();
+
+    // Row 0 of every quadrant shows the fold number at both row ends
+    for (int n = 0; n < 16; n++) begin
+      for (int c = 0; c < COLS; c++) begin
+        for (int j = 0; j < 4; j++) pattern[n][64 * c + 16 * j +: 16] = n[j] ? 16'hFFFF : 16'h0000;
+      end
+    end
+    for (int f = 0; f < 4; f++) begin
+      for (int c = 0; c < n_cols; c++) begin
+        for (int j = 0; j < 4; j++) image.lut(-1, 0, c, f, j, pattern[f][64 * c + 16 * j +: 16]);
+      end
+    end
+    load_image();
+
+    // A broadcast, then a single write to quadrant 2
+    for (int lane = 0; lane < 8; lane++) rp_post(1'b1, {7'(BROADCAST_INDEX), 6'd1, 3'(lane)}, pattern[9][32 * lane +: 32]);
+    for (int lane = 0; lane < 8; lane++) rp_post(1'b1, {7'(2 * 21), 6'd1, 3'(lane)}, pattern[13][32 * lane +: 32]);
+
+    // Broadcast lanes 0 to 3, single lanes 4 to 7 to quadrant 1
+    for (int lane = 0; lane < 4; lane++) rp_post(1'b1, {7'(BROADCAST_INDEX), 6'd2, 3'(lane)}, pattern[10][32 * lane +: 32]);
+    for (int lane = 4; lane < 8; lane++) rp_post(1'b1, {7'(1 * 21), 6'd2, 3'(lane)}, pattern[11][32 * lane +: 32]);
+
+    // A single lane 0 to quadrant 3 between broadcast lanes
+    for (int lane = 0; lane < 3; lane++) rp_post(1'b1, {7'(BROADCAST_INDEX), 6'd3, 3'(lane)}, pattern[12][32 * lane +: 32]);
+    rp_post(1'b1, {7'(3 * 21), 6'd3, 3'd0}, pattern[14][31:0]);
+    for (int lane = 3; lane < 8; lane++) rp_post(1'b1, {7'(BROADCAST_INDEX), 6'd3, 3'(lane)}, pattern[12][32 * lane +: 32]);
+    rp_drain();
+
+    set_folds(4);
+    input_mode = INPUT_ACTIVE;
+    run_sync();
+    fclk_cycles(30);
+
+    // Syncs in mid user cycle, held, and in quick succession
+    fclk_cycles($urandom_range(3));
+    fsync_pulse(1);
+    fclk_cycles(20);
+    fsync_pulse(3);
+    fclk_cycles(20);
+    repeat (6) begin
+      fclk_cycles($urandom_range(1, 9));
+      fsync_pulse(1);
+    end
+    fclk_cycles(20);
+
+    // A lane write while running is discarded
+    rp_write({7'(BROADCAST_INDEX), 6'd1, 3'd0}, $urandom());
+    status_check(1'b1, 1'b0, 1'b1, "STATUS after a lane write while running");
+    rp_write(STATUS_ADDRESS, 32'h4);
+
+    // sync_enable cleared while running: fsync ignored; set again: the next one restarts
+    rp_write(CTRL_ADDRESS, 32'h1);
+    fclk_cycles(5);
+    fsync_pulse(1);
+    fclk_cycles(20);
+    rp_write(CTRL_ADDRESS, 32'h3);
+    fclk_cycles(5);
+    fsync_pulse(1);
+    fclk_cycles(20);
+    halt();
+
+    // A free start, then an armed run that starts when sync_enable is cleared
+    run_free();
+    fclk_cycles(40);
+    halt();
+    rp_write(CTRL_ADDRESS, 32'h3);
+    fclk_cycles(20);
+    rp_write(CTRL_ADDRESS, 32'h1);
+    fclk_cycles(40);
+    halt();
+    status_check(1'b0, 1'b0, 1'b0, "STATUS at the end");
+  endtask
+
+  // Values that live 2 and 40 folds in switch boxes only: link_in enters a west row end,
+  // crosses that many tiles' latches on one lane and leaves at a row end
+  task automatic run_routing();
+    int entry [2];
+    int life  [2];
+    int exit_index [2];
+
+    power_up();
+    clear_config();
+    entry[0] = 0;
+    life[0] = 40;
+    entry[1] = 16 * (R - 1) + 3;
+    life[1] = 2;
+    for (int p = 0; p < 2; p++) begin
+      exit_index[p] = image.switch_path(0, entry[p] / 16, entry[p] % 16, life[p]);
+      if (exit_index[p] < 0) fail($sformatf("no switch-box path of %0d tiles", life[p]));
+      for (int q = 0; q < n_quads; q++) image.gs_in_code(0, q, entry[p], 2);
+
+      // Quadrant 0 shows on link_out and 1 on nbe_out by default, 2 on nbw_out, 3 on link_out
+      image.nbw_code(0, exit_index[p], 1);
+      image.link_code(0, exit_index[p] + GS, 3);
+    end
+    load_image();
+    set_folds(1);
+
+    input_mode = INPUT_RANDOM;
+    run_sync();
+    fclk_cycles(120);
+    halt();
+  endtask
+
+  // Latencies through the global switch, fold by fold
+  task automatic run_latency();
+    int folds;
+    folds = 2;
+
+    power_up();
+    clear_config();
+    for (int f = 0; f < folds; f++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int c = 0; c < n_cols; c++) begin
+          image.route(-1, r, c, f, EAST, WEST);
+          image.route(-1, r, c, f, WEST, EAST);
+        end
+      end
+    end
+    image.random_select_word(0);
+    for (int j = 0; j < 256; j++) image.link_code(1, j, $urandom_range((1 << LINK_BITS) - 1));
+    for (int j = 0; j < 128; j++) begin
+      image.nbw_code(1, j, $urandom_range(3));
+      image.nbe_code(1, j, $urandom_range(3));
+    end
+    for (int j = 0; j < 256; j++) image.link_code(0, j, 4);
+    load_image();
+    set_folds(folds);
+
+    // Outputs stay 0 until fold 0's select word passes link_in to link_out
+    input_mode = INPUT_RANDOM;
+    rp_write(CTRL_ADDRESS, 32'h3);
+    fclk_cycles(3);
+    fsync_pulse(1);
+    zero_until = fsync_edge_cycle + 5;
+    fclk_cycles(8);
+    if (first_result != zero_until + 1) fail("no output in the first cycle of fold 0's results");
+
+    input_mode = INPUT_PULSES;
+    fclk_cycles(100);
+    fsync_pulse(1);
+    fclk_cycles(40);
+    halt();
+  endtask
+
+  // SRAM contents unchanged across a scan shift
+  task automatic run_shift();
+    power_up();
+    clear_config();
+    busy_program(1, 0, 2);
+    load_image();
+    set_folds(1);
+    input_mode = INPUT_RANDOM;
+    run_sync();
+    fclk_cycles(40);
+    halt();
+
+    // Shift with both clocks at 10 ns and both resets held, random data then zeros through
+    // every chain, so that no register is left holding a write to an SRAM
+    frst_level = 1'b0;
+    config_reset_assert();
+    fclk_cycles(12);
+    @(negedge fclk);
+    checking = 1'b0;
+    scan_en = 1'b1;
+    set_fclk(10.0);
+    cclk_high_ns = 5.0;
+    cclk_low_ns = 5.0;
+    repeat (200) begin
+      @(negedge fclk);
+      scan_in = CHAINS'({$urandom(), $urandom()});
+    end
+    repeat (1600) begin
+      @(negedge fclk);
+      scan_in = '0;
+    end
+    scan_en = 1'b0;
+    set_fclk(fclk_period_ns);
+    cclk_high_ns = 2.5;
+    cclk_low_ns = 2.5;
+    fclk_cycles(16);
+    checking = 1'b1;
+    frst_level = 1'b1;
+    fclk_cycles(4);
+    config_reset_release();
+    cclk_cycles(12);
+
+    // The old configuration runs again
+    rp_write(STATUS_ADDRESS, 32'h6);
+    set_folds(1);
+    run_sync();
+    fclk_cycles(60);
+    halt();
+  endtask
+
+  // Lane rule: out of order, repeated, mixed tags, across a clear and a fold reset
+  task automatic run_lanes();
+    bit [31:0] other [8];
+    int        hidden;
+
+    power_up();
+    clear_config();
+    busy_program(1, 0, 1);
+
+    // Lanes 0 to 3 before a clear do not combine with lanes 4 to 7 after it
+    hidden = 3;
+    image.quad_dirty[0][hidden][0] = 1'b0;
+    for (int lane = 0; lane < 8; lane++) other[lane] = $urandom();
+    for (int lane = 0; lane < 4; lane++) rp_post(1'b1, {7'(hidden), 6'd0, 3'(lane)}, other[lane]);
+    rp_drain();
+    rp_write(CTRL_ADDRESS, 32'h4);
+    load_image();
+    for (int lane = 4; lane < 8; lane++) rp_post(1'b1, {7'(hidden), 6'd0, 3'(lane)}, other[lane]);
+
+    // Out of order
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane != 3) rp_post(1'b1, {7'(1 * 21 + 1), 6'd0, 3'(lane)}, $urandom());
+    end
+
+    // Another tag between lanes
+    for (int lane = 0; lane < 4; lane++) rp_post(1'b1, {7'(2 * 21 + 2), 6'd0, 3'(lane)}, $urandom());
+    rp_post(1'b1, {7'(2 * 21 + 5), 6'd0, 3'd4}, $urandom());
+    for (int lane = 5; lane < 8; lane++) rp_post(1'b1, {7'(2 * 21 + 2), 6'd0, 3'(lane)}, $urandom());
+
+    // A repeated lane
+    for (int lane = 0; lane < 6; lane++) rp_post(1'b1, {7'(3 * 21 + 4), 6'd0, 3'(lane)}, $urandom());
+    rp_post(1'b1, {7'(3 * 21 + 4), 6'd0, 3'd3}, $urandom());
+    for (int lane = 6; lane < 8; lane++) rp_post(1'b1, {7'(3 * 21 + 4), 6'd0, 3'(lane)}, $urandom());
+
+    // Lane 7 again after a complete word
+    for (int lane = 0; lane < 8; lane++) rp_post(1'b1, {7'(0 * 21 + 5), 6'd0, 3'(lane)}, $urandom());
+    rp_post(1'b1, {7'(0 * 21 + 5), 6'd0, 3'd7}, $urandom());
+
+    // No lane 0
+    for (int lane = 1; lane < 8; lane++) rp_post(1'b1, {7'(3 * 21 + 3), 6'd0, 3'(lane)}, $urandom());
+
+    // Top configuration: out of order, a repeated lane, then interleaved with a quadrant word
+    for (int lane = 0; lane < 3; lane++) rp_post(1'b1, {7'(TOP_INDEX + 1), 6'd0, 3'(lane)}, $urandom());
+    for (int lane = 5; lane < 8; lane++) rp_post(1'b1, {7'(TOP_INDEX + 1), 6'd0, 3'(lane)}, $urandom());
+    for (int lane = 0; lane < 5; lane++) rp_post(1'b1, {7'(TOP_INDEX + 3), 6'd0, 3'(lane)}, $urandom());
+    rp_post(1'b1, {7'(TOP_INDEX + 3), 6'd0, 3'd2}, $urandom());
+    for (int lane = 5; lane < 8; lane++) rp_post(1'b1, {7'(TOP_INDEX + 3), 6'd0, 3'(lane)}, $urandom());
+    for (int lane = 0; lane < 4; lane++) rp_post(1'b1, {7'(TOP_INDEX + 2), 6'd0, 3'(lane)}, $urandom());
+    for (int lane = 0; lane < 8; lane++) rp_post(1'b1, {7'(2 * 21 + 3), 6'd0, 3'(lane)}, $urandom());
+    for (int lane = 4; lane < 8; lane++) rp_post(1'b1, {7'(TOP_INDEX + 2), 6'd0, 3'(lane)}, $urandom());
+
+    // Reserved indices, reserved registers, INFO and SRAM numbers beyond the quadrant's are ignored
+    rp_post(1'b1, {7'(RESERVED_INDEX + 3), 6'd0, 3'd0}, $urandom());
+    rp_post(1'b0, {7'(RESERVED_INDEX + 3), 6'd0, 3'd0}, 32'h0);
+    rp_post(1'b0, {7'(BROADCAST_INDEX + 1), 6'd0, 3'd2}, 32'h0);
+    rp_post(1'b1, 16'hFE10, $urandom());
+    rp_post(1'b0, 16'hFE10, 32'h0);
+    rp_post(1'b1, INFO_ADDRESS, $urandom());
+    if (QSRAMS < 21) begin
+      for (int lane = 0; lane < 8; lane++) rp_post(1'b1, {7'(21 + QSRAMS), 6'd0, 3'(lane)}, $urandom());
+    end
+    rp_drain();
+    status_check(1'b0, 1'b0, 1'b0, "STATUS after dropped lanes");
+
+    // A stale lane after a fold reset
+    for (int lane = 0; lane < 7; lane++) rp_post(1'b1, {7'(1 * 21 + 0), 6'd0, 3'(lane)}, $urandom());
+    rp_drain();
+    fold_reset(12);
+    rp_post(1'b1, {7'(1 * 21 + 0), 6'd0, 3'd7}, $urandom());
+    rp_drain();
+    rp_write(STATUS_ADDRESS, 32'h2);
+
+    set_folds(1);
+    input_mode = INPUT_RANDOM;
+    run_sync();
+    fclk_cycles(80);
+    halt();
+  endtask
+
+  // Random configuration, repair settings and stimulus
+  task automatic run_random();
+    int folds;
+
+    power_up();
+    clear_config();
+    folds = $urandom_range(1, 2);
+    for (int f = 0; f < folds; f++) begin
+      for (int r = 0; r < n_rows; r++) begin
+        case ($urandom_range(7))
+          0:       for (int c = 0; c < n_cols; c++) image.random_tile($urandom_range(3), r, c, f);
+          1:       for (int c = 0; c < n_cols; c++) image.random_tile(-1, r, c, f);
+          default: ;
+        endcase
+      end
+    end
+    if ($urandom_range(1) == 1) image.random_select_word($urandom_range(folds - 1));
+    else image.random_gs_in($urandom_range(folds - 1));
+
+    repeat (2) begin
+      load_image();
+      frst_level = 1'b0;
+      fclk_cycles(4);
+      for (int i = 0; i < 4 * R; i++) fuse_repair[3 * i +: 3] = 3'($urandom_range(7));
+      fclk_cycles(8);
+      frst_level = 1'b1;
+      fclk_cycles(4);
+      rp_write(STATUS_ADDRESS, 32'h2);
+
+      set_folds(folds);
+      input_mode = $urandom_range(1, 3);
+      if ($urandom_range(1) == 1) begin
+        run_sync();
+        repeat (3) begin
+          fclk_cycles($urandom_range(10, 40));
+          fsync_pulse($urandom_range(1, 3));
+        end
+      end else begin
+        run_free();
+        fclk_cycles($urandom_range(60, 120));
+      end
+      fclk_cycles(20);
+      halt();
+
+      // One tile of one quadrant changes for the second run
+      image.random_tile($urandom_range(3), $urandom_range(R - 1), $urandom_range(COLS - 1), $urandom_range(folds - 1));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+  initial begin
+    real period_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    period_ns = 0.833;
+    if ($value$plusargs("period_ns=%f", period_ns)) fclk_period_ns = period_ns;
+    set_fclk(fclk_period_ns);
+    void'($urandom(seed));
+
+    model = new();
+    image = new();
+    model_on = 1'b1;
+    fuse_repair = '1;
+    for (int i = 0; i < 4 * R; i++) fuse_repair[3 * i +: 3] = 3'($urandom_range(7));
+
+    case (test_name)
+      "workload":      run_workload();
+      "load_run_halt": run_load_run_halt();
+      "repair":        run_repair();
+      "resets":        run_resets();
+      "sync":          run_sync_writes();
+      "routing":       run_routing();
+      "latency":       run_latency();
+      "shift":         run_shift();
+      "lanes":         run_lanes();
+      "random":        run_random();
+      default:         fail("unknown test");
+    endcase
+
+    rp_drain();
+    fclk_cycles(16);
+    $display("FIGURE cycles %0d", fold_cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(4_000_000.0);
+    fail("watchdog: the run did not end within 4 ms");
+  end
+
+endmodule
