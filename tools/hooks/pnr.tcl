@@ -3,7 +3,12 @@
 # Commands of laypnr beyond OpenROAD's, called by the flow's stages
 # -----------------------------------------------------------------------------
 
-# Placement: normal effort, sign-off's view of derates and crosstalk
+# Wire estimates that foretell extraction by the kit's rules
+proc hook_wire_values {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Placement at normal effort
 proc hook_place_settings {} {
   set_effort normal
 }
@@ -12,4 +17,10 @@ proc hook_place_settings {} {
 # timing
 proc hook_clock_tree {buffers root max_skew} {
   clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew
+}
+
+# Timing and hold repaired on extracted wires, each round routed and
+# extracted anew
+proc hook_routed_repair {hold_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
