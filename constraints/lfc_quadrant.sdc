@@ -113,6 +113,12 @@ if {$mode ne "shift"} {
   # of this mode leaves unselected; hold into them stays timed
   set_false_path -setup -from [get_ports scan_in*]
 }
+if {$scan_free} {
+  # Layout steps only: scan_en is held in either mode at sign-off, so its
+  # setup to the SE pins at the fold clock is never real; its tree still
+  # gets built to the slew limits
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # -----------------------------------------------------------------------------
 # Static inputs

@@ -30,6 +30,23 @@ proc hook {name args} {
   return 0
 }
 
+# Defaults, which a level's settings.tcl may override
+set macro_halo         2.0
+set tap_distance       25
+set place_density      0.60
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root           BUFx12f_ASAP7_75t_L
+set cts_max_skew       60
+set hold_margin        10
+set routed_hold_margin 10
+set sram_master        fakeram7_64x256
+set sram_clock_pin     clk
+set sram_clock_buffer  BUFx8_ASAP7_75t_L
+set clock_sink_masters {^(SDF[HL]|DFF|DHL|DLL)}
+set signal_layers      M1-M7
+set clock_layers       M3-M7
+set layer_adjust       {}
+
 # Level settings
 if {[file exists $level_dir/settings.tcl]} {
   source $level_dir/settings.tcl
@@ -60,6 +77,7 @@ proc set_wire_values {} {
   if {[info exists ::clock_rc_layer]} {
     set_wire_rc -clock -layer $::clock_rc_layer
   }
+  hook wire_values $::env(PLATFORM_DIR)/rcx_patterns.rules
   set_dont_use $::env(DONT_USE)
 }
 

@@ -75,7 +75,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Each SRAM clock pin joins the nearest such leaf
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven from
+# the net that feeds the nearest leaf buffer, so that it arrives with the
+# registers of that leaf rather than behind a long leaf wire
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set count 0
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -88,10 +93,33 @@ foreach iterm $sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    $sram_clock_pin [$best getName] [microns $best_distance]]
+  set leaf_driver ""
+  foreach pin [$best getITerms] {
+    if {[$pin isOutputSignal]} {
+      set leaf_driver [$pin getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$count"]
+  set net [odb::dbNet_create $block "sram_clk_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Beside the pin, out in the channel that the pin faces
+  set sram [$iterm getInst]
+  set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
+  set offset [dbu [expr {$macro_halo + 1.0}]]
+  set buffer_x [expr {$x + $side * $offset - ($side < 0 ? [$buffer_master getWidth] : 0)}]
+  $buffer setLocation $buffer_x [expr {$y - [$buffer_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on sram_clk_%d, beside leaf %s" [$sram getName] \
+    $sram_clock_pin $count [$leaf_driver getName]]
+  incr count
 }
+detailed_placement
 
 # Timing repair behind the tree, with port budgets from the mean arrival
 clock_tree_done

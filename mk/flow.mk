@@ -84,6 +84,10 @@ LEVELS := quadrant cluster
 level_quadrant := lfc_quadrant
 level_cluster  := lfc_cluster
 
+# A level's settings.mk may set LEVEL_THREADS, LEVEL_PNR_SLVT (1 lets repair
+# take SLVT cells), LEVEL_BLACKBOXES (modules that synthesis keeps as boxes),
+# LEVEL_LEFS and LEVEL_LIBS_SS, _TT, _FF (views of hardened blocks), with the
+# level's name (lfc_quadrant) in place of LEVEL.
 -include $(wildcard flow/*/settings.mk)
 
 # $(call level_rules,SHORT,LEVEL)
@@ -95,12 +99,15 @@ $(1)_slvt     := $$(or $$($(2)_PNR_SLVT),0)
 $(1)_rtl      := $$(or $$(RTL_FILES),$$(shell python3 flow/rtl_files.py $(2) 2>/dev/null))
 $(1)_sdc      := $$(wildcard constraints/$(2).sdc)
 $(1)_settings := $$(wildcard flow/$(2)/*.tcl flow/$(2)/settings.mk)
-$(1)_scripts  := flow/common.tcl flow/reports.tcl $$($(1)_settings) $$($(1)_sdc)
+$(1)_scripts  := flow/common.tcl flow/reports.tcl $$(PNR_HOOKS) $$($(1)_settings) $$($(1)_sdc)
 $(1)_abstract_from := $$(or $$(ABSTRACT_FROM),7_finish)
 $(1)_env = LEVEL=$(2) BUILD_DIR=$$($(1)_build) LEVEL_DIR=flow/$(2) \
            SDC_FILE=$$($(1)_sdc) THREADS=$$($(1)_threads)
-$(1)_pnr = $$($(1)_env) LIB_FILES="$$(call corner_libs,SS,$$($(1)_slvt))" $$(pnr_command)
-$(1)_words = $$(TOOL_WORDS) | $$(KIT_WORDS) | $$($(1)_env) | $$($(1)_slvt) | $$($(2)_BLACKBOXES)
+$(1)_libs = $$(call corner_libs,$$(1),$$($(1)_slvt)) $$($(2)_LIBS_$$(1))
+$(1)_pnr = $$($(1)_env) MACRO_LEFS="$$(MACRO_LEFS) $$($(2)_LEFS)" \
+           LIB_FILES="$$(call $(1)_libs,SS)" $$(pnr_command)
+$(1)_words = $$(TOOL_WORDS) | $$(KIT_WORDS) | $$($(1)_env) | $$($(1)_slvt) | $$($(2)_BLACKBOXES)$$(if \
+              $$($(2)_LEFS)$$($(2)_LIBS_SS), | $$($(2)_LEFS) | $$(call $(1)_libs,SS))
 
 $$($(1)_build)/%: THREADS = $$($(1)_threads)
 
@@ -118,7 +125,7 @@ abstract-$(1):  $$($(1)_build)/abstract/$(2).lef
 
 # Synthesis
 $$($(1)_build)/synth.v.md5: $$($(1)_rtl) $$(SYNTH_SCRIPT) $$($(1)_sdc) flow/rtl_files.py FORCE
-	$$(call stamp,$$($(1)_words) | $$(call corner_libs,SS,0) | $$($(1)_rtl))
+	$$(call stamp,$$($(1)_words) | $$(call corner_libs,SS,0)$$(if $$($(2)_LIBS_SS), $$($(2)_LIBS_SS)) | $$($(1)_rtl))
 
 $$($(1)_build)/synth.v: $$($(1)_build)/synth.v.md5
 	@mkdir -p $$($(1)_build)/logs $$($(1)_build)/reports
@@ -126,7 +133,7 @@ $$($(1)_build)/synth.v: $$($(1)_build)/synth.v.md5
 	@echo "synth-$(1): synthesis of $(2)"
 	@$$($(1)_env) TOP=$(2) NETLIST=$$@ RTL_LIST=$$($(1)_build)/rtl_files.txt \
 	  REPORT_DIR=$$($(1)_build)/reports STAGES_DIR=$$($(1)_build)/synth_stages \
-	  SIGNOFF_MODE=func SYNTH_LIBS="$$(call corner_libs,SS,0)" \
+	  SIGNOFF_MODE=func SYNTH_LIBS="$$(call corner_libs,SS,0) $$($(2)_LIBS_SS)" \
 	  SYNTH_BLACKBOXES="$$($(2)_BLACKBOXES)" \
 	  $$(synth_command) > $$($(1)_build)/logs/1_synth.log 2>&1 \
 	  || { tail -40 $$($(1)_build)/logs/1_synth.log ; exit 1 ; }
@@ -197,13 +204,14 @@ $$($(1)_build)/abstract/$(2).lef.md5: $$($(1)_build)/$$($(1)_abstract_from).odb 
 $$($(1)_build)/abstract/$(2).lef: $$($(1)_build)/abstract/$(2).lef.md5
 	@mkdir -p $$(@D)
 	@for corner in SS TT FF ; do \
-	  libs="$$(call corner_libs,SS,$$($(1)_slvt))" ; \
+	  libs="$$(call $(1)_libs,SS)" ; \
 	  case $$$$corner in \
-	    TT) libs="$$(call corner_libs,TT,$$($(1)_slvt))" ;; \
-	    FF) libs="$$(call corner_libs,FF,$$($(1)_slvt))" ;; \
+	    TT) libs="$$(call $(1)_libs,TT)" ;; \
+	    FF) libs="$$(call $(1)_libs,FF)" ;; \
 	  esac ; \
 	  echo "abstract-$(1): $$$$corner view from $$($(1)_abstract_from)" ; \
-	  $$($(1)_env) LIB_FILES="$$$$libs" CORNER=$$$$corner STAGE=$$($(1)_abstract_from) \
+	  $$($(1)_env) MACRO_LEFS="$$(MACRO_LEFS) $$($(2)_LEFS)" LIB_FILES="$$$$libs" \
+	    CORNER=$$$$corner STAGE=$$($(1)_abstract_from) \
 	    $$(pnr_command) flow/abstract.tcl > $$($(1)_build)/logs/abstract_$$$$corner.log 2>&1 \
 	    || { tail -30 $$($(1)_build)/logs/abstract_$$$$corner.log ; exit 1 ; } ; \
 	done

@@ -69,19 +69,26 @@ set place_density 0.55
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-set cts_max_skew   60
+# The tree is built to the bound between neighbour fold latches, which also
+# keeps the quadrant-wide bound of 60 ps
+set cts_max_skew   25
 set cts_latch_skew 25
 set cts_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root       BUFx12f_ASAP7_75t_L
 set hold_margin    10
 
+# Routed repair reads most nets by a quick extraction, which read hold up to
+# 20 ps better than the full extraction of the reports: it aims that far over
+set routed_hold_margin 25
+
 # Clock wires are estimated as M4, where the router takes most of them, in
 # place of the kit's generic clock values (about 2.5 times the resistance)
 set clock_rc_layer M4
 
-# The SRAMs' clock pins hang on leaves of the register tree after it is
-# built; leaves count where they clock these cells
+# The SRAMs' clock pins hang on the register tree after it is built, each
+# by a buffer of its own beside the nearest leaf that clocks these cells
 set sram_clock_pin     clk
+set sram_clock_buffer  BUFx8_ASAP7_75t_L
 set clock_sink_masters {^(SDF[HL]|DFF|DHL|DLL)}
 
 # -----------------------------------------------------------------------------
