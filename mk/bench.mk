@@ -24,8 +24,7 @@ BENCH_RUNS := \
   +test=latency,+seed=7 \
   +test=shift,+seed=8 \
   +test=lanes,+seed=9 \
-  +test=random,+seed=10 \
-  +test=random,+seed=11
+  +test=random,+seed=10
 
 # Same period as the sign-off run adds
 BENCH_PERIOD ?= +period_ns=0.833

@@ -261,16 +261,23 @@ module lfc_cluster_tb;
   int        rp_reset_cycles = 0;
   bit [31:0] rp_last_rdata = '0;
   longint    rp_done = 0;
+  bit        rp_local = 1'b0;
+  int        rp_awake = 0;
 
   always @(negedge cclk) begin
     model.cclk_now++;
     rp_reset_cycles = crst_n ? 0 : rp_reset_cycles + 1;
+    rp_awake = crst_n ? rp_awake + 1 : 0;
 
     if (rp_busy) begin
       if (rp_ack === 1'b1) begin
         bit [31:0] expected;
         bit [31:0] mask;
         if ($isunknown(rp_rdata)) fail("rp_rdata unknown with rp_ack");
+        if (rp_local && rp_wait != 0) begin
+          fail($sformatf("%s 0x%04h answered on the cclk side %0d cycles late",
+                         rp_current.write ? "write" : "read", rp_current.address, rp_wait));
+        end
         if (!model.complete(rp_current.write, rp_current.address, rp_current.data, expected, mask)) begin
           fail($sformatf("write 0x%08h to 0x%04h: %s", rp_current.data, rp_current.address, model.last_error));
         end
@@ -284,6 +291,7 @@ module lfc_cluster_tb;
       end else begin
         if (crst_n && rp_ack !== 1'b0) fail("rp_ack unknown");
         rp_wait = (!crst_n || !frst_n) ? -6 : rp_wait + 1;
+        if (!crst_n) rp_local = 1'b0;
         if (rp_wait > 33) begin
           fail($sformatf("%s 0x%04h not acknowledged within 32 cclk cycles",
                          rp_current.write ? "write" : "read", rp_current.address));
@@ -300,6 +308,8 @@ module lfc_cluster_tb;
         model.request(rp_current.write, rp_current.address, rp_current.data);
         rp_busy  = 1'b1;
         rp_wait  = (!crst_n || !frst_n) ? -6 : 0;
+        // The port leaves its reset from the fifth or sixth edge after crst_n rises
+        rp_local = rp_awake > 6 && model.local_request(rp_current.write, rp_current.address);
       end else begin
         // Idle: the other request signals carry junk, which the port must ignore
         rp_req   = 1'b0;
@@ -365,11 +375,12 @@ module lfc_cluster_tb;
     #(0.7);
     crst_n = 1'b1;
     model.config_reset();
-    // The fold reset of power-up reaches STATUS.fold_reset_seen some cycles after crst_n
-    // rises, so it is cleared after that
+    // The fold domain holds its reset event until the cclk side has recorded it
+    model.reset_seen = 1'b1;
     cclk_cycles(12);
+    read_check(STATUS_ADDRESS, 32'h2, "STATUS after power-up");
     rp_write(STATUS_ADDRESS, 32'h6);
-    read_check(STATUS_ADDRESS, 32'h0, "STATUS after power-up");
+    read_check(STATUS_ADDRESS, 32'h0, "STATUS after clearing it");
     read_check(INFO_ADDRESS, INFO_VALUE, "INFO");
     read_check(CTRL_ADDRESS, 32'h0, "CTRL after reset");
     read_check(FOLDS_ADDRESS, 32'h3F, "FOLDS after reset");
@@ -930,7 +941,7 @@ module lfc_cluster_tb;
     halt();
   endtask
 
-  // Lane rule: out of order, repeated, mixed tags, across a clear and a fold reset
+  // Lane rule: out of order, sent again, mixed tags, across a clear and a fold reset
   task automatic run_lanes();
     bit [31:0] other [8];
     int        hidden;
@@ -959,10 +970,12 @@ module lfc_cluster_tb;
     rp_post(1'b1, {7'(2 * 21 + 5), 6'd0, 3'd4}, $urandom());
     for (int lane = 5; lane < 8; lane++) rp_post(1'b1, {7'(2 * 21 + 2), 6'd0, 3'(lane)}, $urandom());
 
-    // A repeated lane
+    // A held lane sent again overwrites it; lane 0 sent again restarts the word
     for (int lane = 0; lane < 6; lane++) rp_post(1'b1, {7'(3 * 21 + 4), 6'd0, 3'(lane)}, $urandom());
     rp_post(1'b1, {7'(3 * 21 + 4), 6'd0, 3'd3}, $urandom());
     for (int lane = 6; lane < 8; lane++) rp_post(1'b1, {7'(3 * 21 + 4), 6'd0, 3'(lane)}, $urandom());
+    for (int lane = 0; lane < 5; lane++) rp_post(1'b1, {7'(1 * 21 + 2), 6'd0, 3'(lane)}, $urandom());
+    for (int lane = 0; lane < 8; lane++) rp_post(1'b1, {7'(1 * 21 + 2), 6'd0, 3'(lane)}, (lane < 3) ? $urandom() : 32'h0);
 
     // Lane 7 again after a complete word
     for (int lane = 0; lane < 8; lane++) rp_post(1'b1, {7'(0 * 21 + 5), 6'd0, 3'(lane)}, $urandom());
@@ -971,7 +984,7 @@ module lfc_cluster_tb;
     // No lane 0
     for (int lane = 1; lane < 8; lane++) rp_post(1'b1, {7'(3 * 21 + 3), 6'd0, 3'(lane)}, $urandom());
 
-    // Top configuration: out of order, a repeated lane, then interleaved with a quadrant word
+    // Top configuration: out of order, a held lane sent again, then interleaved with a quadrant word
     for (int lane = 0; lane < 3; lane++) rp_post(1'b1, {7'(TOP_INDEX + 1), 6'd0, 3'(lane)}, $urandom());
     for (int lane = 5; lane < 8; lane++) rp_post(1'b1, {7'(TOP_INDEX + 1), 6'd0, 3'(lane)}, $urandom());
     for (int lane = 0; lane < 5; lane++) rp_post(1'b1, {7'(TOP_INDEX + 3), 6'd0, 3'(lane)}, $urandom());
@@ -1097,10 +1110,10 @@ module lfc_cluster_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog: the longest run simulates about 25 us
   initial begin
-    #(4_000_000.0);
-    fail("watchdog: the run did not end within 4 ms");
+    #(100_000.0);
+    fail("watchdog: the run did not end within 100 us");
   end
 
 endmodule

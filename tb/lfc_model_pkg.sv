@@ -52,8 +52,10 @@ package lfc_model_pkg;
   // Fold cycles from the last issued fold to the end of the drain
   localparam int DRAIN_CYCLES = 8;
 
-  // Rising edge after the fall of frst_n from which the fold domain's registers are cleared
-  localparam int RESET_EDGE = 3;
+  // Rising edge after the fall of frst_n from which the output pins hold 0: the pin registers take
+  // the fold reset through two reset registers more than the rest of the top, whose registers clear
+  // from the third edge. Nothing cleared earlier shows at the pins before this edge.
+  localparam int RESET_EDGE = 5;
 
   // Loop bounds held in variables, so that the compiled model keeps its loops
   // instead of unrolling them into hundreds of megabytes of code
@@ -239,7 +241,7 @@ package lfc_model_pkg;
       expected_lane = 0;
     endfunction
 
-    // Returns 1 when lane 7 completes the word in full
+    // Returns 1 when lane 7 completes the word in full. A lane already held is overwritten.
     function bit put(int s, int w, int lane, bit [31:0] value, output bit [255:0] full);
       full = '0;
       if (lane == 0) begin
@@ -251,9 +253,9 @@ package lfc_model_pkg;
         expected_lane = 1;
         return 0;
       end
-      if (open && sram == s && word == w && expected_lane == lane) begin
+      if (open && sram == s && word == w && lane <= expected_lane) begin
         data[32 * lane +: 32] = value;
-        expected_lane++;
+        if (lane == expected_lane) expected_lane++;
         if (lane == 7) begin
           full = data;
           empty();
@@ -681,6 +683,18 @@ package lfc_model_pkg;
     // -------------------------------------------------------------------------
     // Register port
     // -------------------------------------------------------------------------
+
+    // Reads, and writes to STATUS, INFO and reserved addresses, are answered on the cclk side
+    function bit local_request(bit write, bit [15:0] address);
+      int index;
+      int s;
+      index = int'(address[15:9]);
+      s = (index < BROADCAST_INDEX) ? index % 21 : index - BROADCAST_INDEX;
+      if (!write || (index >= RESERVED_INDEX && index < CSR_INDEX)) return 1;
+      if (index < TOP_INDEX) return s >= QSRAMS;
+      if (index == CSR_INDEX) return address != CTRL_ADDRESS && address != FOLDS_ADDRESS;
+      return 0;
+    endfunction
 
     // The request is presented: a run or halt decided by the crossing opens a window
     function void request(bit write, bit [15:0] address, bit [31:0] data);
