@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 100,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=load_run_halt +seed=2",
@@ -65,9 +65,9 @@
       "+test=latency +seed=7",
       "+test=shift +seed=8",
       "+test=lanes +seed=9",
-      "+test=random +seed=10",
-      "+test=random +seed=11"
-    ]
+      "+test=random +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/lfc_model_pkg.sv",

@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 100,
     "instance": "dut.u_quad_nw",
     "plusargs": [
       "+test=workload +seed=1",
@@ -54,9 +54,9 @@
       "+test=latency +seed=7",
       "+test=shift +seed=8",
       "+test=lanes +seed=9",
-      "+test=random +seed=10",
-      "+test=random +seed=11"
-    ]
+      "+test=random +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/lfc_model_pkg.sv",

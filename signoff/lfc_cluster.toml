@@ -57,3 +57,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by location after the floorplan"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+[power]
+workload = "test=workload,seed=1"
+from_ns  = "busy_from_ns"
+to_ns    = "busy_to_ns"
