@@ -131,7 +131,17 @@ set cts_max_skew       60
 set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root           BUFx12f_ASAP7_75t_L
 set hold_margin        10
+
+# Routed repair reads hold by a quick extraction: it aims over the margin
+set routed_hold_margin 25
+
+# The top's clock runs along the arms and bands on M4 to M7
+set clock_rc_layer     M5
+
+# The SRAMs' clock pins hang on the register tree after it is built, each
+# by a buffer of its own beside the nearest leaf
 set sram_clock_pin     clk
+set sram_clock_buffer  BUFx8_ASAP7_75t_L
 set clock_sink_masters {^(SDF[HL]|DFF|DHL|DLL)}
 
 # Leaves in the east band beside the keep-out, sized for revision B's 512
