@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
 # cases.sh
-# Floorplan check on each bad case; each must fail
+# Layout checks on each bad case; each must fail
 # -----------------------------------------------------------------------------
-# Every tests/cases/floorplan/*.tcl names its level and the item that must
-# fail. The case damages a copy of the level's placed DEF (STAGE, default
-# 3_place), and checks/floorplan.tcl must then report that item as FAIL.
+# Every tests/cases/CHECK/*.tcl (CHECK: floorplan, vt_share) names its level
+# and the item that must fail. The case damages a copy of the level's placed
+# DEF (STAGE, default 3_place), and checks/CHECK.tcl must then report that
+# item as FAIL.
 # Run from the project's root with the kit's LEF variables set, as the make
 # rules do.
 set -u
@@ -17,8 +18,9 @@ mkdir -p "$out"
 caught=0
 missed=0
 
-for case in tests/cases/floorplan/*.tcl; do
-  name=$(basename "$case" .tcl)
+for case in tests/cases/floorplan/*.tcl tests/cases/vt_share/*.tcl; do
+  check=$(basename "$(dirname "$case")")
+  name=$check-$(basename "$case" .tcl)
   level=$(sed -n 's/^# level: *//p' "$case")
   item=$(sed -n 's/^# fails: *//p' "$case")
   extra=$(sed -n 's/^# env: *//p' "$case")
@@ -37,11 +39,11 @@ for case in tests/cases/floorplan/*.tcl; do
     continue
   fi
 
-  env $extra LEVEL=$level DEF=$bad REPORT=$out/$name.txt $checker checks/floorplan.tcl \
+  env $extra LEVEL=$level DEF=$bad $checker checks/$check.tcl \
     > "$out/$name.log" 2>&1
   status=$?
-  if [ $status -ne 0 ] && grep -q "^FAIL $item:" "$out/$name.txt"; then
-    echo "case $name: seen to fail, $(grep "^FAIL $item:" "$out/$name.txt" | cut -c1-150)"
+  if [ $status -ne 0 ] && grep -q "^FAIL $item:" "$out/$name.log"; then
+    echo "case $name: seen to fail, $(grep "^FAIL $item:" "$out/$name.log" | cut -c1-150)"
     caught=$((caught + 1))
   else
     echo "case $name: NOT caught, item $item did not fail (exit $status)"
