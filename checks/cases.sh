@@ -3,10 +3,10 @@
 # cases.sh
 # Layout checks on each bad case; each must fail
 # -----------------------------------------------------------------------------
-# Every tests/cases/CHECK/*.tcl (CHECK: floorplan, vt_share) names its level
-# and the item that must fail. The case damages a copy of the level's placed
-# DEF (STAGE, default 3_place), and checks/CHECK.tcl must then report that
-# item as FAIL.
+# Every tests/cases/CHECK/*.tcl (CHECK: floorplan, vt_share, skew) names its
+# level and the item that must fail. The case damages a copy of the level's
+# DEF of its stage (its own, or STAGE, default 3_place), and checks/CHECK.tcl
+# must then report that item as FAIL.
 # Run from the project's root with the kit's LEF variables set, as the make
 # rules do.
 set -u
@@ -18,13 +18,14 @@ mkdir -p "$out"
 caught=0
 missed=0
 
-for case in tests/cases/floorplan/*.tcl tests/cases/vt_share/*.tcl; do
+for case in tests/cases/floorplan/*.tcl tests/cases/vt_share/*.tcl tests/cases/skew/*.tcl; do
   check=$(basename "$(dirname "$case")")
   name=$check-$(basename "$case" .tcl)
   level=$(sed -n 's/^# level: *//p' "$case")
   item=$(sed -n 's/^# fails: *//p' "$case")
   extra=$(sed -n 's/^# env: *//p' "$case")
-  good=build/$level/$stage.def
+  case_stage=$(sed -n 's/^# stage: *//p' "$case")
+  good=build/$level/${case_stage:-$stage}.def
   bad=$out/$name.def
 
   if [ ! -f "$good" ]; then
@@ -39,7 +40,7 @@ for case in tests/cases/floorplan/*.tcl tests/cases/vt_share/*.tcl; do
     continue
   fi
 
-  env $extra LEVEL=$level DEF=$bad $checker checks/$check.tcl \
+  env $extra LEVEL=$level DEF=$bad SDC_FILE=constraints/$level.sdc $checker checks/$check.tcl \
     > "$out/$name.log" 2>&1
   status=$?
   if [ $status -ne 0 ] && grep -q "^FAIL $item:" "$out/$name.log"; then
