@@ -221,7 +221,10 @@ dict for {area box} $areas {
   foreach row [$block getRows] {
     set bounds [$row getBBox]
     if {[$bounds yMin] < $y1 || [$bounds yMax] > $y2 || [$bounds xMax] <= $x1 || [$bounds xMin] >= $x2} continue
-    lappend rows($area) [list [$bounds yMin] [expr {max([$bounds xMin], $x1)}] [expr {min([$bounds xMax], $x2)}]]
+    # Clipped to the area, with the start moved onto the row's sites
+    set origin [$bounds xMin]
+    set start  [expr {$origin + (max(0, $x1 - $origin) + $site_width - 1) / $site_width * $site_width}]
+    lappend rows($area) [list [$bounds yMin] $start [expr {min([$bounds xMax], $x2)}] [$row getOrient]]
   }
 }
 foreach inst [$block getInsts] {
@@ -270,19 +273,20 @@ dict for {name target} $targets {
   set y [dbu $y]
   set choice ""
   foreach row [lsort -integer -index 0 [lmap row $rows($area) { list [expr {abs([lindex $row 0] - $y)}] {*}$row }]] {
-    lassign $row distance row_y row_x1 row_x2
+    lassign $row distance row_y row_x1 row_x2 row_orient
     if {$choice ne "" && $distance > [lindex $choice 0]} break
     set spot [free_spot $row_y $row_x1 $row_x2 $x $width]
     if {$spot eq ""} continue
     set cost [expr {$distance + abs($spot - $x)}]
     if {$choice eq "" || $cost < [lindex $choice 0]} {
-      set choice [list $cost $row_y $spot]
+      set choice [list $cost $row_y $spot $row_orient]
     }
   }
   if {$choice eq ""} {
     error "registers: no room in the $area area for $name"
   }
-  lassign $choice cost row_y spot
+  lassign $choice cost row_y spot row_orient
+  $inst setOrient $row_orient
   $inst setLocation $spot $row_y
   $inst setPlacementStatus FIRM
   lappend held($row_y) [list $spot [expr {$spot + $width}]]
