@@ -24,3 +24,8 @@ proc hook_clock_tree {buffers root max_skew} {
 proc hook_routed_repair {hold_margin rules} {
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
+
+# Extraction that timing reads at once, without a SPEF round trip
+proc hook_extract {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
