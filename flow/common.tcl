@@ -133,6 +133,14 @@ proc clock_tree_done {} {
   set_propagated_clock [all_clocks]
 }
 
+# Extracted parasitics of routed wires, annotated for timing
+proc extract_wires {} {
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  if {![hook extract $rules]} {
+    extract_parasitics -ext_model_file $rules
+  }
+}
+
 # Stage number of a saved stage name (3_place -> 3)
 proc stage_number {stage} {
   return [lindex [split $stage _] 0]
@@ -146,7 +154,7 @@ proc stage_parasitics {stage} {
     return
   }
   if {$number >= 6} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_wires
   } elseif {$number >= 5} {
     global_route -allow_congestion
     estimate_parasitics -global_routing

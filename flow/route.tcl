@@ -14,6 +14,16 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $report_dir/6_route_drc.rpt -verbose 1
 
 # Timing and hold on extracted wires, where the tool layer can route again
-hook routed_repair $routed_hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+hook routed_repair $routed_hold_margin $rules
+
+# Hold once more on a full extraction, then route the new buffers
+extract_wires
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc $report_dir/6_route_drc_eco.rpt -verbose 1
 
 save_stage 6_route
