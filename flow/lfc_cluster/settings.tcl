@@ -18,7 +18,12 @@ if {[info exists ::env(LIB_FILES)] && [lsearch -glob $::env(LIB_FILES) *${quadra
   if {![regexp {_(SS|TT|FF)_nldm} $::env(LIB_FILES) -> corner]} {
     error "settings: no corner in the cell libraries"
   }
-  append ::env(LIB_FILES) " $quadrant_abstract/${quadrant_master}_[string tolower $corner].lib"
+  # The view of the corner, in whichever case of its name the abstract has
+  set view $quadrant_abstract/${quadrant_master}_[string tolower $corner].lib
+  if {![file exists $view] && [file exists $quadrant_abstract/${quadrant_master}_$corner.lib]} {
+    set view $quadrant_abstract/${quadrant_master}_$corner.lib
+  }
+  append ::env(LIB_FILES) " $view"
 }
 
 # Wire estimates: the kit's, with the top's signal wires on M6 and M7
@@ -155,14 +160,3 @@ set east_leaf_buffer   BUFx12f_ASAP7_75t_L
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set layer_adjust   {M2 0.4 M3 0.2 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
-set quadrant_layer M5
-
-# -----------------------------------------------------------------------------
-# Checks
-# -----------------------------------------------------------------------------
-# Utilization over the die with the quadrants' cells and SRAMs counted, as the
-# specification's starting figure of 57% is
-set utilization_target 0.57
-set utilization_band   0.10
-set die_aspect_max     1.10
-set max_channel        12.0
