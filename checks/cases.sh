@@ -17,6 +17,7 @@ out=build/checks/cases
 mkdir -p "$out"
 caught=0
 missed=0
+skipped=0
 
 for case in tests/cases/floorplan/*.tcl tests/cases/vt_share/*.tcl tests/cases/skew/*.tcl; do
   check=$(basename "$(dirname "$case")")
@@ -28,9 +29,16 @@ for case in tests/cases/floorplan/*.tcl tests/cases/vt_share/*.tcl tests/cases/s
   good=build/$level/${case_stage:-$stage}.def
   bad=$out/$name.def
 
+  # A case of a later stage than the flow reached is skipped, and said so;
+  # one of the stage that the runs start from must find its DEF
   if [ ! -f "$good" ]; then
-    echo "case $name: no $good to damage"
-    missed=$((missed + 1))
+    if [ -n "$case_stage" ] && [ "$case_stage" != "$stage" ]; then
+      echo "case $name: skipped, no $good yet"
+      skipped=$((skipped + 1))
+    else
+      echo "case $name: no $good to damage"
+      missed=$((missed + 1))
+    fi
     continue
   fi
   if ! LEVEL=$level DEF=$good CASE=$case OUT=$bad $checker checks/plant.tcl \
@@ -52,5 +60,5 @@ for case in tests/cases/floorplan/*.tcl tests/cases/vt_share/*.tcl tests/cases/s
   fi
 done
 
-echo "$caught passed, $missed failed"
+echo "$caught passed, $missed failed, $skipped skipped"
 [ $missed -eq 0 ]
