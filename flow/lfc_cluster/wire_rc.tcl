@@ -10,3 +10,10 @@ source $::kit_rc_file
 # a block routed on M2 to M5, which puts buffers every 150 um where no cell
 # may stand
 set_wire_rc -signal -layers {M6 M7}
+
+# Estimates keep to the top's layers once the tracks stand: left to all
+# the kit's layers, those that cross a quadrant read as no number, and the
+# timer then leaves their wires out
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
