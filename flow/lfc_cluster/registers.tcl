@@ -210,6 +210,55 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The switch's multiplexers stand with their registers: the gates that feed
+# only one switch register go beside it, so that the quadrant tracks join it
+# in the arm and the select bits make the one long hop from the south band.
+# Left free, the placer draws them to the select pipeline and every track
+# makes the hop twice.
+proc fanin_cone {register levels} {
+  set cone {}
+  set frontier [list [[$register findITerm D] getNet]]
+  for {set level 0} {$level < $levels && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || [is_register $driver] || [[$driver getMaster] isBlock]} continue
+      # Only gates whose every load lies in the cone so far
+      set own 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {$load ne $register && [lsearch -exact $cone $load] < 0} {
+          set own 0
+        }
+      }
+      if {!$own || [lsearch -exact $cone $driver] >= 0} continue
+      lappend cone $driver
+      foreach iterm [$driver getITerms] {
+        if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cone
+}
+
+dict for {name target} $targets {
+  lassign $target inst area x y
+  if {$area ne "arm"} continue
+  foreach gate [fanin_cone $inst 4] {
+    aim $gate arm $x $y
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Legal sites near each target
 # -----------------------------------------------------------------------------
@@ -294,4 +343,4 @@ dict for {name target} $targets {
   incr placed
 }
 
-puts "registers: $placed registers placed by their pins: [join [lmap {area count} $counts { format {%s %d} $area $count }] {, }]"
+puts "registers: $placed registers and switch gates placed by their pins: [join [lmap {area count} $counts { format {%s %d} $area $count }] {, }]"
