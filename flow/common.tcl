@@ -55,9 +55,21 @@ if {[file exists $level_dir/settings.tcl]} {
 # -----------------------------------------------------------------------------
 # Loading and saving
 # -----------------------------------------------------------------------------
+# The slow corner, and the fast one beside it where the make rules give its
+# libraries, so that repairs see setup and hold where each binds
 proc read_libraries {} {
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if {[info exists ::env(LIB_FILES_FAST)] && $::env(LIB_FILES_FAST) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIB_FILES_FAST) {
+      read_liberty -corner fast $lib
+    }
+  } else {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
   }
 }
 

@@ -134,6 +134,10 @@ proc report_utilization {} {
 
 proc report_stage {stage mode} {
   global report_dir
+  set corners SS
+  if {[info exists ::env(LIB_FILES_FAST)] && $::env(LIB_FILES_FAST) ne ""} {
+    set corners "SS and FF"
+  }
   set setup [sta::worst_slack_cmd max]
   set hold  [sta::worst_slack_cmd min]
   set tns   [sta::total_negative_slack_cmd max]
@@ -141,7 +145,7 @@ proc report_stage {stage mode} {
     $stage $mode [expr {min(0, $setup * 1e12)}] [expr {$tns * 1e12}] [expr {min(0, $hold * 1e12)}]]
 
   with_output_to_variable text {
-    puts "=== $stage, mode $mode, corner SS, derates 5% (SRAM 10%), uncertainty 25/8 ps"
+    puts "=== $stage, mode $mode, corners $corners, derates 5% (SRAM 10%), uncertainty 25/8 ps"
     report_units
     puts "\n=== Summary"
     puts $line

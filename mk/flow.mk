@@ -106,9 +106,9 @@ $(1)_env = LEVEL=$(2) BUILD_DIR=$$($(1)_build) LEVEL_DIR=flow/$(2) \
            SDC_FILE=$$($(1)_sdc) THREADS=$$($(1)_threads)
 $(1)_libs = $$(call corner_libs,$$(1),$$($(1)_slvt)) $$($(2)_LIBS_$$(1))
 $(1)_pnr = $$($(1)_env) MACRO_LEFS="$$(MACRO_LEFS) $$($(2)_LEFS)" \
-           LIB_FILES="$$(call $(1)_libs,SS)" $$(pnr_command)
-$(1)_words = $$(TOOL_WORDS) | $$(KIT_WORDS) | $$($(1)_env) | $$($(1)_slvt) | $$($(2)_BLACKBOXES)$$(if \
-              $$($(2)_LEFS)$$($(2)_LIBS_SS), | $$($(2)_LEFS) | $$(call $(1)_libs,SS))
+           LIB_FILES="$$(call $(1)_libs,SS)" LIB_FILES_FAST="$$(call $(1)_libs,FF)" $$(pnr_command)
+$(1)_words = $$(TOOL_WORDS) | $$(KIT_WORDS) | $$($(1)_env) | $$($(1)_slvt) | $$($(2)_BLACKBOXES) \
+              | $$($(2)_LEFS) | $$(call $(1)_libs,SS) | $$(call $(1)_libs,FF)
 
 $$($(1)_build)/%: THREADS = $$($(1)_threads)
 
@@ -227,8 +227,8 @@ define pnr_stage
 	  || { tail -40 $($(1)_build)/logs/$(3).log ; exit 1 ; }
 endef
 
-# $(call pnr_reports,SHORT,STAGE): timing of a saved stage in both modes,
-# each in a session of its own as sign-off reads them
+# $(call pnr_reports,SHORT,STAGE): timing of a saved stage in both modes at
+# the slow and fast corners, each mode in a session of its own
 define pnr_reports
 	@for mode in func shift ; do \
 	  STAGE=$(2) SIGNOFF_MODE=$$mode $($(1)_pnr) flow/report.tcl \
