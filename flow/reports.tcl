@@ -63,10 +63,14 @@ proc report_fold_skew {} {
 }
 
 # Rising-edge clock arrival at a cell's clock pin, midway between early and
-# late
+# late, at the slow corner
 proc clock_pin_arrival {cell} {
+  set scene {}
+  if {[llength [sta::scenes]] > 1} {
+    set scene [list -scene slow]
+  }
   with_output_to_variable text {
-    report_arrival [get_pins $cell/CLK]
+    report_arrival {*}$scene [get_pins $cell/CLK]
   }
   if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2.0}]
