@@ -251,12 +251,29 @@ proc fanin_cone {register levels} {
   return $cone
 }
 
+# The switch registers keep their order along the arm but are spread evenly
+# over its length, so that no stretch of the 12 um arm holds more than its
+# share of registers, multiplexers and wires
+set arm_items {}
 dict for {name target} $targets {
   lassign $target inst area x y
-  if {$area ne "arm"} continue
+  if {$area eq "arm"} {
+    lappend arm_items [list $x $name]
+  }
+}
+set arm_items [lsort -real -index 0 $arm_items]
+lassign [dict get $areas arm] arm_x1 arm_y1 arm_x2 arm_y2
+set step [expr {($arm_x2 - $arm_x1) / max(1, [llength $arm_items])}]
+set rank 0
+foreach item $arm_items {
+  set name [lindex $item 1]
+  lassign [dict get $targets $name] inst area x y
+  set x [expr {$arm_x1 + ($rank + 0.5) * $step}]
+  dict set targets $name [list $inst $area $x $y]
   foreach gate [fanin_cone $inst 4] {
     aim $gate arm $x $y
   }
+  incr rank
 }
 
 # -----------------------------------------------------------------------------
