@@ -7,12 +7,17 @@ lfc_cluster_THREADS    := 8
 lfc_cluster_PNR_SLVT   := 1
 lfc_cluster_BLACKBOXES := lfc_quadrant
 
-# The quadrant's timing views enter the top's floorplan stamp, so that a new
-# abstract redoes the top. Its LEF is made with them; it is not named here,
-# since its own rule would rebuild the quadrant.
-lfc_cluster_ABSTRACT := $(wildcard $(BUILD_ROOT)/lfc_quadrant/abstract/lfc_quadrant_*.lib)
-$(BUILD_ROOT)/lfc_cluster/2_floorplan.odb.md5: $(lfc_cluster_ABSTRACT)
+# The quadrant as a hard macro: the LEF of its abstract and a timing view a
+# corner, in whichever case of the corner's name the abstract writes
+lfc_cluster_ABSTRACT := $(BUILD_ROOT)/lfc_quadrant/abstract
+lfc_cluster_view = $(or $(firstword $(wildcard $(lfc_cluster_ABSTRACT)/lfc_quadrant_$(1).lib \
+                     $(lfc_cluster_ABSTRACT)/lfc_quadrant_$(2).lib)),$(lfc_cluster_ABSTRACT)/lfc_quadrant_$(1).lib)
+lfc_cluster_LEFS    := $(lfc_cluster_ABSTRACT)/lfc_quadrant.lef
+lfc_cluster_LIBS_SS := $(call lfc_cluster_view,ss,SS)
+lfc_cluster_LIBS_TT := $(call lfc_cluster_view,tt,TT)
+lfc_cluster_LIBS_FF := $(call lfc_cluster_view,ff,FF)
 
-# Every step of the top, pictures included, reads the quadrant's LEF
-lfc_cluster_MACRO_LEFS := $(MACRO_LEFS) $(BUILD_ROOT)/lfc_quadrant/abstract/lfc_quadrant.lef
-$(BUILD_ROOT)/lfc_cluster/%: MACRO_LEFS := $(lfc_cluster_MACRO_LEFS)
+# The views' content enters the top's floorplan stamp, so that a new abstract
+# redoes the top. Only the timing views are named: the LEF has a rule of its
+# own, which would rebuild the quadrant.
+$(BUILD_ROOT)/lfc_cluster/2_floorplan.odb.md5: $(wildcard $(lfc_cluster_ABSTRACT)/lfc_quadrant_*.lib)

@@ -7,23 +7,32 @@
 # Views of the quadrant
 # -----------------------------------------------------------------------------
 # The quadrant is a hard macro from its abstract: its LEF, and the timing
-# view of the corner whose cell libraries this session reads.
+# view of each corner whose cell libraries this session reads. The make rules
+# name them (settings.mk); a session started otherwise, such as a check, adds
+# them here.
 set quadrant_master   lfc_quadrant
 set quadrant_abstract build/lfc_quadrant/abstract
 
 if {[info exists ::env(MACRO_LEFS)] && [lsearch -glob $::env(MACRO_LEFS) *$quadrant_master.lef] < 0} {
   append ::env(MACRO_LEFS) " $quadrant_abstract/$quadrant_master.lef"
 }
-if {[info exists ::env(LIB_FILES)] && [lsearch -glob $::env(LIB_FILES) *${quadrant_master}_*.lib] < 0} {
-  if {![regexp {_(SS|TT|FF)_nldm} $::env(LIB_FILES) -> corner]} {
-    error "settings: no corner in the cell libraries"
-  }
-  # The view of the corner, in whichever case of its name the abstract has
+
+# The view of a corner, in whichever case of its name the abstract has
+proc quadrant_view {corner} {
+  global quadrant_abstract quadrant_master
   set view $quadrant_abstract/${quadrant_master}_[string tolower $corner].lib
   if {![file exists $view] && [file exists $quadrant_abstract/${quadrant_master}_$corner.lib]} {
     set view $quadrant_abstract/${quadrant_master}_$corner.lib
   }
-  append ::env(LIB_FILES) " $view"
+  return $view
+}
+foreach variable {LIB_FILES LIB_FILES_FAST} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} continue
+  if {[lsearch -glob $::env($variable) *${quadrant_master}_*.lib] >= 0} continue
+  if {![regexp {_(SS|TT|FF)_nldm} $::env($variable) -> corner]} {
+    error "settings: no corner in the cell libraries of $variable"
+  }
+  append ::env($variable) " [quadrant_view $corner]"
 }
 
 # Wire estimates: the kit's, with the top's signal wires on M6 and M7
