@@ -10,4 +10,5 @@ set box   [[$block findInst u_quad_sw] getBBox]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} break
 }
+$inst setPlacementStatus PLACED
 $inst setLocation [expr {[$box xMin] + 50000}] [expr {[$box yMin] + 50220}]

@@ -10,4 +10,5 @@ set die   [$block getDieArea]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} break
 }
+$inst setPlacementStatus PLACED
 $inst setLocation [expr {[$die xMax] - 20000}] 5130

@@ -10,5 +10,6 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match u_link_port.to_switch* [$inst getName]]} break
 }
+$inst setPlacementStatus PLACED
 lassign [$inst getLocation] x y
 $inst setLocation $x [expr {$y - 300000}]
