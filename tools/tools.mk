@@ -18,17 +18,13 @@ SIM          := poppy
 EQUIV        := eqcheck
 
 # Pictures and the GDS merge
-VIEWER       := openroad
-VIEWER_FLAGS := -no_init -no_splash -gui
-VIEWER_ENV   := QT_QPA_PLATFORM=offscreen
-KLAYOUT      := klayout
+KLAYOUT       := klayout
 KLAYOUT_FLAGS := -zz
 
 # Command lines used by the make rules
 synth_command   = $(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT)
 pnr_command     = PNR_HOOKS=$(PNR_HOOKS) $(PNR) $(PNR_FLAGS)
-viewer_command  = $(VIEWER_ENV) $(VIEWER) $(VIEWER_FLAGS)
 klayout_command = $(KLAYOUT) $(KLAYOUT_FLAGS)
 
 # Words that enter the content stamps of every stage
-TOOL_WORDS = $(synth_command) | $(pnr_command) | $(viewer_command) | $(klayout_command)
+TOOL_WORDS = $(synth_command) | $(pnr_command) | $(klayout_command)
