@@ -75,9 +75,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Each SRAM clock pin gets a buffer of its own beside the pin, driven from
-# the net that feeds the nearest leaf buffer, so that it arrives with the
-# registers of that leaf rather than behind a long leaf wire
+# Each SRAM clock pin gets a buffer of its own, a sibling of the nearest
+# leaf buffer on the same net and placed beside it, so that the SRAM's long
+# wire hangs on its own buffer and slows neither that net nor its leaves
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set count 0
@@ -108,15 +108,11 @@ foreach iterm $sram_clock_pins {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
-  # Beside the pin, out in the channel that the pin faces
-  set sram [$iterm getInst]
-  set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-  set offset [dbu [expr {$macro_halo + 1.0}]]
-  set buffer_x [expr {$x + $side * $offset - ($side < 0 ? [$buffer_master getWidth] : 0)}]
-  $buffer setLocation $buffer_x [expr {$y - [$buffer_master getHeight]}]
+  set leaf_box [$leaf_driver getBBox]
+  $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s on sram_clk_%d, beside leaf %s" [$sram getName] \
-    $sram_clock_pin $count [$leaf_driver getName]]
+  puts [format "cts: %s/%s on sram_clk_%d, beside leaf %s, %.1f um from the pin" \
+    [[$iterm getInst] getName] $sram_clock_pin $count [$leaf_driver getName] [microns $best_distance]]
   incr count
 }
 detailed_placement
