@@ -39,16 +39,16 @@ signoff_step() {
 # Function and logic, beside the layout flow
 # -----------------------------------------------------------------------------
 function_checks() {
-  signoff_step function-quadrant signoff/lfc_quadrant.toml -j 4 --only lock,design,bench${CI_MUTANTS:+,mutants}
-  signoff_step function-cluster signoff/lfc_cluster.toml -j 4 --only lock,design,bench${CI_MUTANTS:+,mutants}
+  signoff_step function-quadrant signoff/lfc_quadrant.toml -j 4 --only lock,design,bench,mutants
+  signoff_step function-cluster signoff/lfc_cluster.toml -j 4 --only lock,design,bench,mutants
   step reset-x make reset-x
 }
 
 # -----------------------------------------------------------------------------
 # Layout flow at full size, as far as it goes
 # -----------------------------------------------------------------------------
-QUADRANT_STAGE=${QUADRANT_STAGE:-groute}
-CLUSTER_STAGE=${CLUSTER_STAGE:-place}
+QUADRANT_STAGE=${QUADRANT_STAGE:-finish}
+CLUSTER_STAGE=${CLUSTER_STAGE:-groute}
 
 layout_flow() {
   step flow-quadrant make "$QUADRANT_STAGE-quadrant"
