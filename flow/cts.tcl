@@ -26,6 +26,11 @@ if {![hook clock_tree $cts_buffers $cts_root $cts_max_skew]} {
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root
 }
 
+# Level-specific leaf sizing right after the tree (the top's east band)
+if {[file exists $level_dir/clock_leaves.tcl]} {
+  source $level_dir/clock_leaves.tcl
+}
+
 # Leaf nets of the tree that no clock gate feeds: nets on the clock pins of
 # flops and latches whose drivers trace back to the clock port through
 # buffers and inverters alone

@@ -12,8 +12,13 @@ hook place_settings
 # First global placement, timing driven
 global_placement -timing_driven -density $place_density
 
-# Scan chains by location, then port buffers
-source flow/scan_stitch.tcl
+# Scan chains by location, then port buffers. A level with chains of its own
+# (the top, whose quadrant chains pass through) stitches them itself.
+if {[file exists $level_dir/scan_stitch.tcl]} {
+  source $level_dir/scan_stitch.tcl
+} else {
+  source flow/scan_stitch.tcl
+}
 estimate_parasitics -placement
 buffer_ports
 
