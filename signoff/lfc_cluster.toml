@@ -22,7 +22,7 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "lfc_quadrant"
 lef  = "build/lfc_quadrant/abstract/lfc_quadrant.lef"
 gds  = "build/lfc_quadrant/final.gds"
-lib  = { slow = "build/lfc_quadrant/abstract/lfc_quadrant_SS.lib", typical = "build/lfc_quadrant/abstract/lfc_quadrant_TT.lib", fast = "build/lfc_quadrant/abstract/lfc_quadrant_FF.lib" }
+lib  = { slow = "build/lfc_quadrant/abstract/lfc_quadrant_ss.lib", typical = "build/lfc_quadrant/abstract/lfc_quadrant_tt.lib", fast = "build/lfc_quadrant/abstract/lfc_quadrant_ff.lib" }
 
 # -----------------------------------------------------------------------------
 # Modes
