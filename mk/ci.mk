@@ -2,7 +2,7 @@
 # ci.mk
 # Continuous integration target and the flow gate's bad case
 # -----------------------------------------------------------------------------
-.PHONY: ci flow-gate flow-gate-cases
+.PHONY: ci flow-gate flow-gate-cases listed-cases
 
 ci:
 	scripts/ci.sh
@@ -18,3 +18,13 @@ flow-gate-cases:
 	fi
 	@grep -q "setup-func = -12.5: NOT LISTED" build/flow_gate_case.log
 	@echo "flow-gate-cases: PASS (the gate failed on the unlisted setup miss)"
+
+# An unlisted failure of an own check must fail the gate, and so must a crash
+listed-cases:
+	@if python3 scripts/listed.py --pending tests/cases/listed/pending listed-case -- \
+	    sh -c 'echo "FAIL die_aspect: aspect 1.70"; exit 1' > build/listed_case.log 2>&1 ; then \
+	  cat build/listed_case.log ; echo "listed-cases: FAIL (an unlisted failure passed)" ; exit 1 ; fi
+	@if python3 scripts/listed.py --pending tests/cases/listed/pending listed-case -- \
+	    sh -c 'exit 2' >> build/listed_case.log 2>&1 ; then \
+	  cat build/listed_case.log ; echo "listed-cases: FAIL (a crash passed)" ; exit 1 ; fi
+	@echo "listed-cases: PASS (the gate failed on an unlisted failure and on a crash)"

@@ -74,10 +74,14 @@ step eq-quadrant make eq-quadrant EQ_STAGE=latest
 step eq-cluster make eq-cluster EQ_STAGE=latest
 step scan-shift-quadrant make scan-shift-quadrant
 step scan-shift-cluster make scan-shift-cluster
-step floorplan-quadrant make check-floorplan-quadrant
-step floorplan-cluster make check-floorplan-cluster
+# Own layout checks: a failure passes only where signoff/pending lists it
+for level in quadrant cluster; do
+  step floorplan-$level python3 scripts/listed.py floorplan-lfc_$level -- make check-floorplan-$level
+  step vt-share-$level python3 scripts/listed.py vt-share-lfc_$level -- make check-vt-$level
+  step skew-$level python3 scripts/listed.py skew-lfc_$level -- make check-skew-$level SKEW_STAGE=$([ $level = quadrant ] && echo final || echo 4_cts)
+done
 step flow-gate make flow-gate
-step bad-cases make verify-bad-cases check-floorplan-cases flow-gate-cases
+step bad-cases make verify-bad-cases check-floorplan-cases flow-gate-cases listed-cases
 
 echo
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
