@@ -46,6 +46,7 @@ set clock_sink_masters {^(SDF[HL]|DFF|DHL|DLL)}
 set signal_layers      M1-M7
 set clock_layers       M3-M7
 set layer_adjust       {}
+set wire_estimate_from_rules 1
 
 # Level settings
 if {[file exists $level_dir/settings.tcl]} {
@@ -89,7 +90,9 @@ proc set_wire_values {} {
   if {[info exists ::clock_rc_layer]} {
     set_wire_rc -clock -layer $::clock_rc_layer
   }
-  hook wire_values $::env(PLATFORM_DIR)/rcx_patterns.rules
+  if {$::wire_estimate_from_rules} {
+    hook wire_values $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
   set_dont_use $::env(DONT_USE)
 }
 

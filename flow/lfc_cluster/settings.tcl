@@ -128,6 +128,15 @@ set v6_cut_pitch  {0.08 0.08}
 set supply_pin_layer M7
 
 # -----------------------------------------------------------------------------
+# Wire estimates
+# -----------------------------------------------------------------------------
+# The top estimates its wires from wire_rc.tcl alone. The estimate from the
+# kit's extraction rules reads the long hops over the quadrants as wires of
+# the low layers, so repair buffered the arm until global route overflowed
+# (42,428 gcells and -447 ps placed, against 209 and -86 ps without it).
+set wire_estimate_from_rules 0
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 set place_density 0.60
