@@ -673,6 +673,8 @@ Top nets cross the quadrants only on M6 and M7, no top cell is placed over a qua
 M1 to M7.
 The die outline follows from the quadrant outline, the spine and the bands, and is fixed at the first
 placement of the top, which the flow reports.
+The die must be near square, and the floorplan check holds its aspect ratio to at most 1.10.
+With the south band at one eighth of the height, that needs a quadrant about 1.15 times as wide as it is tall.
 The pins are placed as follows.
 
 =====  ===================================================================
