@@ -4,61 +4,83 @@
 # -----------------------------------------------------------------------------
 # Run in KLayout's batch mode with -rd def_file=FILE and either -rd png=FILE or
 # -rd gds=FILE. Kit paths come from the environment that the make rules set:
-# TECH_LEF, CELL_LEFS, MACRO_LEFS and CELL_GDS.
+# LAYER_MAP (the kit's KLayout technology), TECH_LEF, CELL_LEFS, MACRO_LEFS
+# and CELL_GDS.
 
 import os
+import re
+import sys
 
 import pya
-
-# Layers as the kit's KLayout technology numbers them
-LAYERS = [
-    ("BOUNDARY", 100, 0), ("DIEAREA", 235, 0),
-    ("M1", 19, 0), ("M1.PIN", 19, 251), ("M1.LABEL", 19, 2),
-    ("M2", 20, 0), ("M2.PIN", 20, 251), ("M2.LABEL", 20, 2),
-    ("M3", 30, 0), ("M3.PIN", 30, 251), ("M3.LABEL", 30, 2),
-    ("M4", 40, 0), ("M4.PIN", 40, 251), ("M4.LABEL", 40, 2),
-    ("M5", 50, 0), ("M5.PIN", 50, 251), ("M5.LABEL", 50, 2),
-    ("M6", 60, 0), ("M6.PIN", 60, 251), ("M6.LABEL", 60, 2),
-    ("M7", 70, 0), ("M7.PIN", 70, 251), ("M7.LABEL", 70, 2),
-    ("V0", 18, 0), ("V1", 21, 0), ("V2", 25, 0), ("V3", 35, 0),
-    ("V4", 45, 0), ("V5", 55, 0), ("V6", 65, 0),
-]
 
 
 def words(name):
     return os.environ.get(name, "").split()
 
 
+def fail(message):
+    print(f"[ERROR] {message}")
+    sys.exit(1)
+
+
 def read_def(path):
-    options = pya.LoadLayoutOptions()
+    # The kit's technology sets the database unit of its cell GDS, its layer
+    # map and the LEF/DEF switches. Its own LEF list is relative to the DEF's
+    # folder and drops the vias elsewhere, so absolute paths replace it.
+    technology = pya.Technology()
+    technology.load(os.environ["LAYER_MAP"])
+    options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = words("TECH_LEF") + words("CELL_LEFS") + words("MACRO_LEFS")
+    config.lef_files = [os.path.abspath(lef) for lef in
+                        words("TECH_LEF") + words("CELL_LEFS") + words("MACRO_LEFS")]
     config.read_lef_with_def = False
-    config.layer_map = pya.LayerMap.from_string(
-        "\n".join(f"{name} : {layer}/{datatype}" for name, layer, datatype in LAYERS))
-    config.produce_cell_outlines = True
-    config.cell_outline_layer = "DIEAREA : 235/0"
-    config.produce_pins = True
-    config.pins_suffix = ".PIN"
-    config.pins_datatype = 251
-    config.produce_labels = True
-    config.labels_suffix = ".LABEL"
-    config.labels_datatype = 2
-    config.produce_obstructions = False
-    config.produce_blockages = False
-    config.produce_via_geometry = True
-    config.produce_routing = True
+    config.produce_placement_blockages = False
+    config.produce_regions = False
     layout = pya.Layout()
     layout.read(path, options)
     return layout
 
 
+def macro_names():
+    names = set()
+    for path in words("MACRO_LEFS"):
+        with open(path) as lef:
+            names.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+    return names
+
+
 def merge_cells(layout):
-    # Cell layouts replace the LEF abstracts; macros without a GDS keep them
-    options = pya.LoadLayoutOptions()
-    options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    top = layout.top_cell()
+
+    # LEF abstracts give way to the cell layouts; DEF vias stay
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+
+    # A GDS of another database unit would be read unscaled, so stop on it
     for path in words("CELL_GDS"):
-        layout.read(path, options)
+        dbu = layout.dbu
+        layout.read(path)
+        if abs(layout.dbu - dbu) > 1e-9:
+            fail(f"{path} has a database unit of {layout.dbu} um, the DEF was read at {dbu} um")
+
+    # Only SRAMs and blocks from MACRO_LEFS may stay empty (black boxes)
+    black_boxes = macro_names()
+    empty = sorted({layout.cell(index).name for index in top.each_child_cell()
+                    if layout.cell(index).is_empty()})
+    missing = [name for name in empty if name not in black_boxes]
+    if missing:
+        fail("cells without a layout: " + " ".join(missing))
+    if empty:
+        print("[INFO] black boxes: " + " ".join(empty))
+    return top
+
+
+def write_gds(layout, top, path):
+    # The design's tree alone, without the unused library cells
+    options = pya.SaveLayoutOptions()
+    options.select_cell(top.cell_index())
+    layout.write(path, options)
 
 
 def picture(layout, path):
@@ -94,5 +116,5 @@ layout = read_def(def_file)  # noqa: F821 (set by -rd)
 if "png" in globals():
     picture(layout, png)  # noqa: F821
 if "gds" in globals():
-    merge_cells(layout)
-    layout.write(gds)  # noqa: F821
+    top = merge_cells(layout)
+    write_gds(layout, top, gds)  # noqa: F821

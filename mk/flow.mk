@@ -192,7 +192,8 @@ $$($(1)_build)/7_finish.odb: $$($(1)_build)/7_finish.odb.md5
 	$$(call pnr_stage,$(1),finish,7_finish)
 	$$(call pnr_reports,$(1),7_finish)
 	$$(call picture,$(1),7_finish)
-	@$$(klayout_command) -r flow/layout.py -rd def_file=$$($(1)_build)/final.def \
+	@MACRO_LEFS="$$(MACRO_LEFS) $$($(2)_LEFS)" \
+	  $$(klayout_command) -r flow/layout.py -rd def_file=$$($(1)_build)/final.def \
 	  -rd gds=$$($(1)_build)/final.gds > $$($(1)_build)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $$($(1)_build)/logs/7_gds.log ; exit 1 ; }
 
