@@ -39,9 +39,10 @@ signoff_step() {
 # Function and logic, beside the layout flow
 # -----------------------------------------------------------------------------
 function_checks() {
-  signoff_step function-quadrant signoff/lfc_quadrant.toml -j 4 --only lock,design,bench,mutants
-  signoff_step function-cluster signoff/lfc_cluster.toml -j 4 --only lock,design,bench,mutants
+  signoff_step function-quadrant signoff/lfc_quadrant.toml -j 3 --only lock,design,bench,mutants &
+  signoff_step function-cluster signoff/lfc_cluster.toml -j 3 --only lock,design,bench,mutants &
   step reset-x make reset-x
+  wait
 }
 
 # -----------------------------------------------------------------------------

@@ -4,9 +4,9 @@
 # -----------------------------------------------------------------------------
 # The pipeline gives every long hop a register at each end: pin registers in
 # the bands beside their pins, global-switch registers in the horizontal arm
-# beside the quadrant pin or band that they feed, and the select pipeline in
-# the south band above the SRAM pins that fill it, and the loader and
-# sequencer at the foot of the vertical arm. Timing-driven placement
+# beside the quadrant pin or band that they feed, the select pipeline beside
+# the switch registers that it steers, and the loader and sequencer at the
+# foot of the vertical arm. Timing-driven placement
 # alone pulls these registers to the middle of their hops (the vertical arm),
 # so they are put in their places here and held FIRM through the first global
 # placement; the scan stitching releases them before legalization. Each is
@@ -185,15 +185,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Select pipeline: the registers that each SRAM's read data fills, above the
-# SRAM's pin edge
+# Select pipeline: the registers that each SRAM's read data fills. They are
+# placed once the switch registers have their places (below), so that the
+# long hop from the south band is the SRAM's read, which has the cycle to
+# itself, and not the select bit on its way through the switch.
+set select_registers {}
 foreach inst [insts_of_master $sram_master] {
   foreach iterm [$inst getITerms] {
     if {![string match rd_out* [[$iterm getMTerm] getName]]} continue
-    lassign [iterm_centre $iterm] x y
-    foreach register [loaded_registers [$iterm getNet] 2] {
-      aim $register south $x $sram_top
-    }
+    lappend select_registers {*}[loaded_registers [$iterm getNet] 2]
   }
 }
 
@@ -274,6 +274,22 @@ foreach item $arm_items {
     aim $gate arm $x $y
   }
   incr rank
+}
+
+# Each select register goes beside the switch register that its bit steers
+foreach register $select_registers {
+  set output "NULL"
+  foreach iterm [$register getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "NULL"} continue
+  set steered [lindex [loaded_registers [$output getNet] 4] 0]
+  if {$steered ne "" && [dict exists $targets [$steered getName]]} {
+    lassign [dict get $targets [$steered getName]] inst area x y
+    aim $register $area $x $y
+  }
 }
 
 # -----------------------------------------------------------------------------
