@@ -1,2 +1,5 @@
 run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,record
 001,2026-12-21,bf89b42,lfc_quadrant,trial synthesis,0,,,,,,32097,runs/001_trial_synthesis.rst
+002,2026-12-21,aad3f7a,lfc_quadrant,final database and GDS,0,0,0,0,0,67479,38767,runs/002_quadrant_layout.rst
+003,2026-12-21,aad3f7a,lfc_quadrant,whole sign-off (FAIL: slack drc lvs clocks record),0,0,-13.7,,GDS incomplete,68634,38767,runs/003_quadrant_signoff.rst
+004,2026-12-21,7bc4eb4,lfc_cluster,global route,-279.9,-67288,0,15263,,353190,14075,runs/004_top_placement.rst

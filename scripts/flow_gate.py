@@ -3,8 +3,9 @@
 # flow_gate.py
 # Flow results against the open items in signoff/pending
 # -----------------------------------------------------------------------------
-"""Fails on negative slack, router violations, overflow or unrouted nets that
-signoff/pending does not list under flow-LEVEL-ITEM, and on any missing
+"""Fails on negative slack, router violations, or global-route overflow (the
+gcell edges in the congestion report of a level that stops at global route)
+that signoff/pending does not list under flow-LEVEL-ITEM, and on any missing
 report. Usage: flow_gate.py [--build DIR] [--pending FILE] [LEVEL ...]"""
 import argparse
 import re
@@ -54,6 +55,11 @@ def level_results(build, level):
             if not match:
                 raise RuntimeError(f"{status}: line not understood: {line!r}")
             results[match[1]] = float(match[2])
+    if stage == "5_groute":
+        congestion = reports / "5_groute_congestion_final.rpt"
+        if not congestion.is_file():
+            raise RuntimeError(f"{congestion} is missing")
+        results["overflow"] = float(congestion.read_text().count("violation type"))
     if stage >= "6_route":
         drc = reports / "6_route_drc.rpt"
         if not drc.is_file():
