@@ -48,8 +48,8 @@ set y_grid        0.54
 set macro_y_grid  0.048
 set tap_distance  25
 
-# Pins, all on the south edge: M5 for signals, M4 beside it where the edge
-# runs short
+# Pins, all on the south edge, on M5; the pin placer also wants a horizontal
+# layer, which only the side edges would use
 set pin_layers_h  M4
 set pin_layers_v  M5
 set pin_spacing   0.192
