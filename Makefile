@@ -31,3 +31,17 @@ signoff-function:
 signoff: finish-quadrant abstract-quadrant finish-cluster
 	signoff run signoff/lfc_quadrant.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/lfc_cluster.toml -j $(SIGNOFF_JOBS)
+
+# -----------------------------------------------------------------------------
+# Pictures for the README
+# -----------------------------------------------------------------------------
+.PHONY: pictures
+
+pictures: doc/layout.png doc/layout_quadrant.png
+
+doc/layout.png: build/lfc_cluster/3_place.def scripts/picture.py
+	MACRO_LEFS="$(MACRO_LEFS) build/lfc_quadrant/abstract/lfc_quadrant.lef" \
+	  $(klayout_command) -r scripts/picture.py -rd def_file=$< -rd png=$@
+
+doc/layout_quadrant.png: build/lfc_quadrant/final.def scripts/picture.py
+	$(klayout_command) -r scripts/picture.py -rd def_file=$< -rd png=$@
