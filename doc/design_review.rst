@@ -6,7 +6,8 @@ The plan was reviewed before design work by working concrete cases through it an
 Each finding below is a case that failed, with the fix that the design took.
 A second review of the changed design added the cases R2-1 to R2-6.
 Covering runs marked "planned" have not run yet.
-The runs named by their make target have run and pass.
+The bench runs named below pass on the RTL under the sign-off command's bench check, and the runs named by
+their make target have run and pass.
 The equivalence of both levels' netlists with the RTL (``make eq-quadrant``, ``make eq-cluster``) has run and
 passes as well.
 Section numbers refer to the specification, and the interface description is named where it holds the rule.
@@ -32,8 +33,8 @@ The findings of the plan review are listed below.
      - critical
      - Each incoming track has a high latch and a low latch behind it.
        Input selects read only high latches and the switch box reads only low latches (section 2.4).
-     - Bench run ``routing`` with values that live 2 and 40 folds in switch boxes only, and a timing run
-       showing no path between two latches of one phase (planned).
+     - Bench run ``routing`` with values that live 2 and 40 folds in switch boxes only (passes), and a
+       timing run showing no path between two latches of one phase (planned).
    * - DR-2
      - The hop leg needed 374 ps against 417 ps to the high latch's closing before skew, and failed with
        60 ps of skew or an 80 um north-south link.
@@ -69,15 +70,16 @@ The findings of the plan review are listed below.
      - major
      - Each row-end track ends in a high latch beside the end tile, the ``gs_`` registers stand beside the
        row ends, and the latencies are fixed in folds (section 4.2).
-     - Bench run ``latency`` checking quadrant-to-quadrant, link and neighbour latencies fold by fold, and
-       placed timing of the row-end paths (planned).
+     - Bench run ``latency`` checking quadrant-to-quadrant, link and neighbour latencies fold by fold
+       (passes), and placed timing of the row-end paths (planned).
    * - DR-6
      - The fuse pins beside the keep-out reached the farthest row of the NW quadrant in about 1,025 ps,
        against the 0.8 ns bound.
      - major
      - The fuse bits are registered on ``fclk`` beside the pins and carried by pipeline registers, with no
        timing exception.
-     - Bench run ``repair`` with every bad column in every row, and a clean crossing check (planned).
+     - Bench run ``repair`` with every bad column in every row (passes), and the crossing check of the
+       quadrant's whole sign-off run (passes, run 003).
    * - DR-7
      - ASAP7 scan flops have no asynchronous reset, so registers with one could not be in a chain and full
        scan failed.
@@ -88,7 +90,7 @@ The findings of the plan review are listed below.
        Clocks run for 8 cycles during reset (section 11).
      - Scan shift simulation of the layout netlists of both levels (``make scan-shift-quadrant``,
        ``make scan-shift-cluster``).
-       Bench run ``resets`` with each domain's reset alone (planned).
+       Bench run ``resets`` with each domain's reset alone (passes).
    * - DR-8
      - A configuration reset cleared crossing data while the fold side loaded it.
        A fold reset cleared a lane assembly after lanes 0 to 4 were acknowledged, or a short acknowledge
@@ -100,7 +102,7 @@ The findings of the plan review are listed below.
        The four-phase handshake tolerates either side's reset, and STATUS.fold_reset_seen tells software to
        rewrite words in flight.
      - Bench run ``resets`` with each reset alone in mid-load, and an access in the first cycle after each
-       reset ends (planned).
+       reset ends (passes).
    * - DR-9
      - The fold latches cannot be scanned, because ASAP7 has no scan latch, and forcing them open in test
        closes loops.
@@ -114,7 +116,7 @@ The findings of the plan review are listed below.
      - In shift the SRAMs are clocked with enables from shifting flops, so random words are written.
      - minor
      - ``lfc_cfg_sram`` blocks writes while ``scan_en`` is high.
-     - Bench run ``shift`` showing the SRAM contents unchanged across a shift sequence (planned).
+     - Bench run ``shift`` showing the SRAM contents unchanged across a shift sequence (passes).
    * - DR-11
      - The first three folds after run evaluate the word held before the halt, or X after power-up, and send
        it out, and a throughput window counted from run reads 15.3.
@@ -124,7 +126,7 @@ The findings of the plan review are listed below.
      - Four-state reset simulation with no unknown functional output after reset and the fabric outputs
        0 while halted (``make reset-x``).
        Bench runs ``load_run_halt`` (outputs in the first cycles after run) and ``workload`` (16 LUT
-       evaluations per row cycle) (planned).
+       evaluations per row cycle), which pass.
    * - DR-12
      - Revision A's BUFx4 leaves in the east band gain 23 fF in revision B, which adds 41 ps at SS and 94 to
        128 ps of clock slew, failing port-register skew and the 60 ps slew check.
@@ -154,8 +156,8 @@ The cases of the second review are listed below.
      - major
      - Two ordinary flops follow the synchronizer, so assertion and release both reach the logic on a clock
        edge as timed paths (section 11.1).
-     - Bench run ``resets`` asserting each reset at varied phases, and setup and hold of the reset paths in
-       the timing runs (planned).
+     - Bench run ``resets`` (each reset alone in mid-load and mid-run, passes), and setup and hold of the
+       reset paths in the quadrant's whole sign-off run (run 003).
    * - R2-2
      - SRAMs turned R90 are not manufacturable in a FinFET process, so the plan's east-west strips cannot be
        built.
@@ -163,20 +165,21 @@ The cases of the second review are listed below.
      - Only R0, R180, MX and MY are used.
        The SRAMs stand in north-south columns and the quadrant outline is derived from them (sections 13.1
        and 14.2).
-     - The floorplan check of macro orientations, and the first quadrant floorplan (planned).
+     - The floorplan check of macro orientations at both levels, and the quadrant floorplan of run 002.
    * - R2-3
      - A configuration write while running is lost, or hangs the port.
      - major
      - A halt is acknowledged only after the pipeline has drained.
        Writes while running are acknowledged, discarded and set the sticky bit STATUS.write_while_running
        (interface description, section 3).
-     - Bench run ``load_run_halt`` with writes, FOLDS and clear while running (planned).
+     - Bench run ``load_run_halt`` with lane, FOLDS, clear and top-lane writes while running (passes).
    * - R2-4
      - A stale lane left from before a fold reset completes a later word.
      - major
      - Lanes are accepted only in order under one tag, a held lane sent again overwrites itself, and the
        fold reset empties the assembly (interface description, section 3.4).
-     - Bench runs ``lanes`` (out of order, repeated, mixed tags) and ``resets`` (planned).
+     - Bench runs ``lanes`` (out of order, repeated, mixed tags, stale lane after a fold reset) and
+       ``resets`` (pass).
    * - R2-5
      - Stored state is undefined when a run starts and after a halt.
      - major
@@ -185,7 +188,7 @@ The cases of the second review are listed below.
      - Four-state reset simulation with the fabric outputs known and 0 while halted after reset
        (``make reset-x``).
        Bench run ``load_run_halt`` checking the outputs after halt and in the first cycles of a run
-       (planned).
+       (passes).
    * - R2-6
      - Revision A's frozen clock latency seemed to use up revision B's output budget, because the plan's
        arithmetic counted output delay from the clock pin.
