@@ -78,7 +78,7 @@ step scan-shift-cluster make scan-shift-cluster
 # Own layout checks: a failure passes only where signoff/pending lists it
 for level in quadrant cluster; do
   step floorplan-$level python3 scripts/listed.py floorplan-lfc_$level -- make check-floorplan-$level
-  step vt-share-$level python3 scripts/listed.py vt-share-lfc_$level -- make check-vt-$level
+  step vt-share-$level python3 scripts/listed.py vt-share-lfc_$level -- make check-vt-$level CHECK_STAGE=$([ $level = quadrant ] && echo final || echo 3_place)
   step skew-$level python3 scripts/listed.py skew-lfc_$level -- make check-skew-$level SKEW_STAGE=$([ $level = quadrant ] && echo final || echo 4_cts)
 done
 step flow-gate make flow-gate
