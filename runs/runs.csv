@@ -5,3 +5,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 004,2026-12-21,7bc4eb4,lfc_cluster,global route,-279.9,-67288,0,15263,,353190,14075,runs/004_top_placement.rst
 005,2026-12-21,7bc4eb4,lfc_quadrant,sign-off timing layout logic (all pass),0,0,4.4,0,0,67479,38767,runs/005_quadrant_timing_refresh.rst
 006,2026-12-21,410acac,lfc_quadrant,GDS merge (lvs pass; drc 1 marker),0,0,4.4,0,1,67479,38767,runs/006_gds_merge.rst
+007,2026-12-21,9dcb2a8,both,CI in a fresh clone (18 of 20 steps; fixed or listed),-629.3,-305234,-58.8,20000,0,,,runs/007_ci_dry_run.rst
