@@ -36,3 +36,7 @@ until the bench's programs reach the surviving switch and select codes. The
 fresh top reached -50.6 ps placed, -86.5 ps after the tree and -629.3 ps with
 hold -58.8 ps at global route, and the quadrant's final database matched run
 005 (setup and hold met, no router violation).
+
+After both fixes (the committed bad case, and the top-level mutant score
+listed as open) the same entry ran again in a fresh clone of commit 18df215 and
+passed all 20 steps in 31 minutes (``ci: 20 passed, 0 failed``).
