@@ -27,30 +27,68 @@ set sram_master_db [[ord::get_db] findMaster $sram_master]
 set sram_width  [microns [$sram_master_db getWidth]]
 set sram_height [microns [$sram_master_db getHeight]]
 
-# Channel A holds rows 0 .. per_channel-1 from north to south, channel B the
-# last per_channel rows from south to north, so that the rows that link
-# across the middle columns both sit at the south end. With an odd count the
-# middle row sits at the south end between the channels, in the gap under
-# the middle columns, with one SRAM at the foot of each outer column and one
-# under the channel A middle column.
-set per_channel [expr {$rows / 2}]
-set middle_row  [expr {$rows % 2 ? $per_channel : -1}]
-set channel_rows {{} {}}
-for {set row 0} {$row < $rows} {incr row} {
-  if {$row < $per_channel} {
-    lset channel_rows 0 [linsert [lindex $channel_rows 0] end $row]
-  } elseif {$row != $middle_row} {
-    lset channel_rows 1 [linsert [lindex $channel_rows 1] end $row]
+# -----------------------------------------------------------------------------
+# Rows to channels
+# -----------------------------------------------------------------------------
+# SRAM k of the cluster order (3 row + kind) goes to a channel. Channel A
+# takes SRAMs until its slots are full; each later channel first takes the
+# rest of a split row and then whole rows while they fit. channel_rows lists
+# every row that has an SRAM in a channel.
+set channel_count 3
+set channel_capacity [expr {2 * $column_slots}]
+set channel_srams {}
+set next 0
+for {set c 0} {$c < $channel_count} {incr c} {
+  set taken {}
+  if {$c == 0} {
+    while {$next < $sram_count && [llength $taken] < $channel_capacity} {
+      lappend taken $next
+      incr next
+    }
+  } else {
+    while {$next < $sram_count && $next % 3 != 0} {
+      lappend taken $next
+      incr next
+    }
+    while {$next < $sram_count && [llength $taken] + 3 <= $channel_capacity} {
+      lappend taken $next [expr {$next + 1}] [expr {$next + 2}]
+      incr next 3
+    }
   }
+  lappend channel_srams $taken
 }
-set outer_count [expr {(3 * $per_channel + 1) / 2}]
-set inner_count [expr {3 * $per_channel - $outer_count}]
-set slot_count  [expr {$outer_count + ($middle_row >= 0)}]
+if {$next != $sram_count} {
+  error "floorplan: $sram_count SRAMs do not fit three channels of $channel_capacity slots"
+}
+set channel_rows {}
+foreach taken $channel_srams {
+  lappend channel_rows [lsort -integer -unique [lmap k $taken {expr {$k / 3}}]]
+}
+# A row with SRAMs in two channels
+set split_rows {}
+for {set row 0} {$row < $rows} {incr row} {
+  set n 0
+  foreach list $channel_rows {
+    if {[lsearch -exact $list $row] >= 0} { incr n }
+  }
+  if {$n > 1} { lappend split_rows $row }
+}
 
 # -----------------------------------------------------------------------------
-# Outline from the cell area
+# Outline from the SRAM columns and the square die
 # -----------------------------------------------------------------------------
-# Flops count at the size of their scan twins, which the swap puts in next
+set column_height [expr {$column_slots * $sram_height + ($column_slots - 1) * $sram_gap}]
+set band          [snap_up $port_band $y_grid]
+set core_height   [snap_up [expr {$band + $macro_halo + $column_height}] $y_grid]
+set die_height    [expr {$core_height + 2 * $core_margin}]
+set square_width  [expr {($die_height - $square_offset) / $square_slope}]
+set channel       [expr {($square_width - 2 * $core_margin - 6 * $sram_width) / 3.0}]
+set channel       [snap_up [expr {max($min_channel, $channel)}] $x_grid]
+set core_width    [snap_up [expr {6 * $sram_width + 3 * $channel}] $x_grid]
+set die_width     [expr {$core_width + 2 * $core_margin}]
+
+# Cell area, flops at the size of the scan twins that the swap puts in next,
+# for the report only
 set cell_area 0.0
 set db [ord::get_db]
 foreach inst [$block getInsts] {
@@ -65,20 +103,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-set column_height [expr {$slot_count * $sram_height + ($slot_count - 1) * $sram_gap}]
-set band          [snap_up $port_band $y_grid]
-set core_height   [snap_up [expr {$band + $macro_halo + $column_height}] $y_grid]
-set core_width    [expr {$cell_area / $utilization / $core_height}]
-set channel       [expr {max($min_channel, ($core_width - 4 * $sram_width) / 2.0)}]
-set channel       [snap_up $channel $x_grid]
-set core_width    [snap_up [expr {4 * $sram_width + 2 * $channel}] $x_grid]
-set die_width     [expr {$core_width + 2 * $core_margin}]
-set die_height    [expr {$core_height + 2 * $core_margin}]
-
 puts [format "floorplan: %d SRAMs, %d rows, cell area %.1f um2 (SRAMs and scan twins included)" \
   $sram_count $rows $cell_area]
 puts [format "floorplan: core %.3f x %.3f um, channels %.3f um, port band %.2f um, utilization %.3f" \
   $core_width $core_height $channel $band [expr {$cell_area / ($core_width * $core_height)}]]
+puts "floorplan: channel rows [join $channel_rows { | }], split rows {$split_rows}"
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -90,20 +119,20 @@ initialize_floorplan \
 # -----------------------------------------------------------------------------
 set core_left   $core_margin
 set core_top    [expr {$core_margin + $core_height}]
-set sram_bottom [expr {$core_top - $column_height}]
 
-# West edge of each column, west to east
-set column_x [list \
-  $core_left \
-  [expr {$core_left + $sram_width + $channel}] \
-  [expr {$core_left + 2 * $sram_width + $channel}] \
-  [expr {$core_left + 3 * $sram_width + 2 * $channel}]]
-set column_orient {MY R0 MY R0}
+# West edge of each column, west to east: a west and an east column a channel
+set column_x {}
+set column_orient {}
+set channels {}
+for {set c 0} {$c < $channel_count} {incr c} {
+  set west [expr {$core_left + $c * (2 * $sram_width + $channel)}]
+  set east [expr {$west + $sram_width + $channel}]
+  lappend column_x $west $east
+  lappend column_orient MY R0
+  lappend channels [list [expr {$west + $sram_width}] $east]
+}
 
-# Spans of channel A, the middle column pair and channel B, for the pins
-set channels [list \
-  [list [expr {$core_left + $sram_width}] [lindex $column_x 1]] \
-  [list [expr {[lindex $column_x 2] + $sram_width}] [lindex $column_x 3]]]
+# Span of the column pair between channels A and B, for the pins
 set middle_span [list [lindex $column_x 1] [expr {[lindex $column_x 2] + $sram_width}]]
 
 # Slot k of a column lies k SRAMs and gaps below the north edge
@@ -112,61 +141,43 @@ proc slot_y {k} {
   return [expr {$core_top - ($k + 1) * $sram_height - $k * $sram_gap}]
 }
 
-# Slots {column k} of a channel from north to south, the outer column first
-# where both stand level
-proc channel_slots {outer inner} {
-  global outer_count inner_count
-  set slots {}
-  for {set k 0} {$k < $outer_count} {incr k} {
-    lappend slots [list $outer $k]
-    if {$k < $inner_count} {
-      lappend slots [list $inner $k]
-    }
-  }
-  return $slots
-}
-
-# Rows of channel B count from the south, so its slots go in reverse
-set row_slots {}
-foreach channel_index {0 1} slots [list [channel_slots 0 1] [lreverse [channel_slots 3 2]]] {
-  set next 0
-  foreach row [lindex $channel_rows $channel_index] {
-    dict set row_slots $row [lrange $slots $next [expr {$next + 2}]]
-    incr next 3
-  }
-}
-if {$middle_row >= 0} {
-  dict set row_slots $middle_row [list \
-    [list 0 $outer_count] [list 1 $inner_count] [list 3 $outer_count]]
-}
-
+# Slots {column k} of channel c in fill order: channels A and C from the
+# north, B from the south, the west column first at each level. Slots left
+# empty are those at the north end, the east column's first in channel B,
+# so that the B-C pair is open at the north end.
 set placement {}
-dict for {row slots} $row_slots {
-  for {set kind 0} {$kind < 3} {incr kind} {
-    set index [expr {3 * $row + $kind}]
-    lassign [lindex $slots $kind] column k
+for {set c 0} {$c < $channel_count} {incr c} {
+  set levels {}
+  for {set k 0} {$k < $column_slots} {incr k} { lappend levels $k }
+  set taken [lindex $channel_srams $c]
+  set empty [expr {$channel_capacity - [llength $taken]}]
+  set slots {}
+  foreach k $levels {
+    set pair [list [list [expr {2 * $c}] $k] [list [expr {2 * $c + 1}] $k]]
+    if {$c % 2 == 1} {
+      set pair [lreverse $pair]
+    }
+    lappend slots {*}$pair
+  }
+  # The empty slots at the north end, then the fill order
+  set slots [lrange $slots $empty end]
+  if {$c % 2 == 1} {
+    set slots [lreverse $slots]
+  }
+  foreach index $taken slot $slots {
+    lassign $slot column k
     set inst [dict get $srams $index]
     set x [lindex $column_x $column]
     set y [snap_down [slot_y $k] $macro_y_grid]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
       -orientation [lindex $column_orient $column] -exact
     $inst setPlacementStatus FIRM
-    lappend placement [format "%2d  row %d  kind %d  column %d  %s  %8.3f %8.3f" \
-      $index $row $kind $column [lindex $column_orient $column] $x $y]
+    lappend placement [format "%2d  row %d  kind %d  channel %d  column %d  slot %d  %s  %8.3f %8.3f" \
+      $index [expr {$index / 3}] [expr {$index % 3}] $c $column $k [lindex $column_orient $column] $x $y]
   }
 }
 
-# The margin above the middle pair is no way across: the channels meet
-# through the gaps between SRAMs and over the port band
-set middle_left  [lindex $column_x 1]
-set middle_right [expr {[lindex $column_x 2] + $sram_width}]
-set tech [[ord::get_db] getTech]
-foreach layer $crossing_layers {
-  odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [dbu $middle_left] [dbu $core_top] [dbu $middle_right] [dbu $die_height]
-}
-
 set report [open $report_dir/2_floorplan_srams.txt w]
-puts $report "# SRAM  row  kind  column  orientation  x y (um)"
-puts $report [join $placement "\n"]
+puts $report "# SRAM  row  kind  channel  column  slot  orientation  x y (um)"
+puts $report [join [lsort -dictionary $placement] "\n"]
 close $report

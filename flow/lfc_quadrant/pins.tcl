@@ -3,9 +3,9 @@
 # Quadrant pins, all on the south (port) edge
 # -----------------------------------------------------------------------------
 # The gs_* and fuse_repair bits of a row stand under the channel that holds
-# the row; the fold interface, clock, reset and scan pins, and those of a
-# middle row, stand under the middle SRAM pair, above which the port band
-# holds their registers.
+# the row. The fold interface, clock, reset and scan pins, and those of a row
+# split between channels A and B, stand under the SRAM pair between those
+# channels, above which the port band holds their registers.
 
 proc port_bits {pattern} {
   set names {}
@@ -34,20 +34,26 @@ proc row_pins {row} {
   return $names
 }
 
-for {set channel_index 0} {$channel_index < 2} {incr channel_index} {
+set channel_index 0
+foreach channel_span $channels {
   set names {}
   foreach row [lindex $channel_rows $channel_index] {
-    lappend names {*}[row_pins $row]
+    if {[lsearch -exact $split_rows $row] < 0} {
+      lappend names {*}[row_pins $row]
+    }
   }
-  set_io_pin_constraint -pin_names $names -region [bottom_region [lindex $channels $channel_index]]
+  if {[llength $names]} {
+    set_io_pin_constraint -pin_names $names -region [bottom_region $channel_span]
+  }
+  incr channel_index
 }
 
 set names {}
 foreach pattern {fclk frst_n seq_* ld_* scan_*} {
   lappend names {*}[port_bits $pattern]
 }
-if {$middle_row >= 0} {
-  lappend names {*}[row_pins $middle_row]
+foreach row $split_rows {
+  lappend names {*}[row_pins $row]
 }
 set_io_pin_constraint -pin_names $names -region [bottom_region $middle_span]
 

@@ -6,38 +6,43 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Outline. The core holds a port band along the south edge and, above it, two
-# logic channels, each between a pair of SRAM columns:
+# Outline. The core holds a port band along the south edge and, above it,
+# three logic channels, each between a pair of SRAM columns:
 #
-#   | W_A (MY) | channel A | E_A (R0) | W_B (MY) | channel B | E_B (R0) |
+#   | W_A | ch A | E_A | W_B | ch B | E_B | W_C | ch C | E_C |
 #
-# Each channel holds floor(R/2) rows, three SRAMs a row. The outer columns
-# take ceil(3 floor(R/2) / 2) of them and the middle columns the rest, hung
-# from the north edge, which leaves a gap above the port band where the rows
-# that link across the middle meet. With an odd R the middle row fills that
-# gap, with one more SRAM at the foot of W_A, E_A and E_B (R = 7: columns of
-# 6, 5, 4 and 6 SRAMs).
+# West columns stand MY and east columns R0, so that every SRAM's pin edge
+# faces its channel. Every column holds column_slots SRAMs hung from the
+# north edge down to the port band. The rows fill the channels in a snake:
+# channel A from the north, channel B from the south, channel C from the
+# north, three SRAMs a row, so that the rows that link across a column pair
+# meet at the same end of both channels. A channel holds as many whole rows
+# as fit, and the row that does not fit is split with the next channel; it
+# meets across the A-B pair at the south end, over the port band. Slots left
+# empty stand at the north end of each channel, where the B-C pair is crossed
+# (R = 7: 8, 7 and 6 SRAMs, the split row being row 2).
 #
-# SRAMs of a column stand sram_gap apart: the gaps are the only ways for
-# horizontal wires (M2, M4) across the middle pair above the port band, whose
-# SRAMs block M1 to M4. The margin above the middle pair is blocked on those
-# layers, so that the router does not crowd into it.
+# SRAMs of a column stand sram_gap apart: the gaps are ways for horizontal
+# wires (M2, M4) across a column pair, whose SRAMs block M1 to M4.
 #
 #   core height = port_band + macro_halo + slots x 46.8 + (slots - 1) x sram_gap
-#   core area   = (SRAM area + cell area after the scan swap) / utilization
-#   core width  = core area / core height
-#   channel     = max(min_channel, (core width - 4 x 33.25) / 2)
+#   quadrant    = square die: Hq = 7/8 Wq + 3.75 um (see the top's settings)
+#   channel     = max(min_channel, (core width - 6 x 33.25) / 3)
 #
-# Utilization counts cells, taps and SRAMs over the core, as the sign-off
-# figure does. At 0.57 the logic fills about a fifth of the free rows, which
-# leaves the channels room for the 512 signal pins on each SRAM edge.
-# min_channel keeps room for those pins where the logic shrinks: 256 write
-# data wires along each column edge take about 10 um of M3 and M5.
+# The width follows from the top's square die rather than from a utilization:
+# with columns of four SRAMs the quadrant height is fixed, and a utilization
+# of 0.57 over the quadrant alone would give it channels of about 36 um and
+# the die an aspect of 1.2. The die's utilization (57% at start) is measured
+# over the whole cluster by the floorplan check. min_channel keeps room for
+# the SRAM pins: the 256 write data wires along each of the two column edges
+# take about 10 um of M3 and M5, and the rows' cells the rest.
 set sram_master   fakeram7_64x256
 set sram_pattern  {g_sram\\?\[([0-9]+)\\?\]}
-set utilization   0.57
+set column_slots  4
 set port_band     20.0
-set min_channel   20.0
+set min_channel   24.0
+set square_slope  0.875
+set square_offset 3.75
 set core_margin   1.08
 set macro_halo    2.0
 set sram_gap      4.32
