@@ -10,6 +10,7 @@
     "rtl/lfc_cfg_sram.sv",
     "rtl/lfc_tile.sv",
     "rtl/lfc_tile_row.sv",
+    "rtl/lfc_lane_assembly.sv",
     "rtl/lfc_quad_config.sv",
     "rtl/lfc_quadrant.sv"
   ],
@@ -29,8 +30,7 @@
   "bench": {
     "top": "lfc_cluster_tb",
     "files": [
-      "rtl/lfc_link_port.sv",
-      "rtl/lfc_neighbor_port.sv",
+      "rtl/lfc_pin_port.sv",
       "rtl/lfc_global_switch.sv",
       "rtl/lfc_fold_sequencer.sv",
       "rtl/lfc_loader.sv",

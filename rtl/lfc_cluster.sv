@@ -35,6 +35,8 @@ module lfc_cluster (
   logic                              fold_reset;
   logic                              fold_reset_n;
   logic                              fold_reset_arm;
+  logic [lfc_pkg::TOP_SRAMS-1:0]     select_reset;
+  logic [lfc_pkg::SWITCH_RESETS-1:0] switch_reset;
   logic                              config_reset;
 
   // Sequencer and loader
@@ -76,11 +78,15 @@ module lfc_cluster (
   // ---------------------------------------------------------------------------
   // Reset synchronizers
   // ---------------------------------------------------------------------------
-  lfc_reset_sync u_fold_reset_sync (
+  // The fold reset's last stage has a copy for each SRAM's share of the
+  // select word, which lies along the arms far from the south band
+  lfc_reset_sync #(
+    .COPIES (1 + lfc_pkg::TOP_SRAMS)
+  ) u_fold_reset_sync (
     .clk        (fclk),
     .rst_n      (frst_n),
     .scan_en    (scan_en),
-    .rst_active (fold_reset)
+    .rst_active ({select_reset, fold_reset})
   );
 
   lfc_reset_sync u_config_reset_sync (
@@ -96,6 +102,12 @@ module lfc_cluster (
   // the arm, because they lie a long hop from the south band
   always_ff @(posedge fclk) begin
     fold_reset_arm <= fold_reset;
+  end
+
+  // The switch registers take equal copies of it, one for each group of
+  // registers along the arm
+  always_ff @(posedge fclk) begin
+    switch_reset <= {lfc_pkg::SWITCH_RESETS{fold_reset}};
   end
 
   // ---------------------------------------------------------------------------
@@ -163,18 +175,19 @@ module lfc_cluster (
   );
 
   lfc_top_config u_top_config (
-    .fclk      (fclk),
-    .frst      (fold_reset),
-    .scan_en   (scan_en),
-    .seq_valid (seq_valid),
-    .seq_fold  (seq_fold),
-    .ld_valid  (ld_top_valid),
-    .ld_clear  (ld_clear),
-    .ld_sram   (ld_sram[2:0]),
-    .ld_word   (ld_word),
-    .ld_lane   (ld_lane),
-    .ld_data   (ld_data),
-    .select    (select)
+    .fclk         (fclk),
+    .frst         (fold_reset),
+    .select_reset (select_reset),
+    .scan_en      (scan_en),
+    .seq_valid    (seq_valid),
+    .seq_fold     (seq_fold),
+    .ld_valid     (ld_top_valid),
+    .ld_clear     (ld_clear),
+    .ld_sram      (ld_sram[2:0]),
+    .ld_word      (ld_word),
+    .ld_lane      (ld_lane),
+    .ld_data      (ld_data),
+    .select       (select)
   );
 
   // ---------------------------------------------------------------------------
@@ -182,7 +195,7 @@ module lfc_cluster (
   // ---------------------------------------------------------------------------
   lfc_global_switch u_global_switch (
     .fclk     (fclk),
-    .frst     (fold_reset_arm),
+    .frst     (switch_reset),
     .select   (select),
     .gs_out   (gs_out),
     .gs_in    (gs_in),
@@ -194,29 +207,29 @@ module lfc_cluster (
     .nbe_out  (nbe_out_d)
   );
 
-  lfc_link_port u_link_port (
+  lfc_pin_port #(.WIDTH (256)) u_link_port (
     .fclk        (fclk),
     .frst        (fold_reset_arm),
-    .link_in     (link_in),
-    .link_out    (link_out),
+    .pin_in      (link_in),
+    .pin_out     (link_out),
     .to_switch   (link_in_q),
     .from_switch (link_out_d)
   );
 
-  lfc_neighbor_port u_nbw_port (
+  lfc_pin_port #(.WIDTH (128)) u_nbw_port (
     .fclk        (fclk),
     .frst        (fold_reset_arm),
-    .track_in    (nbw_in),
-    .track_out   (nbw_out),
+    .pin_in      (nbw_in),
+    .pin_out     (nbw_out),
     .to_switch   (nbw_in_q),
     .from_switch (nbw_out_d)
   );
 
-  lfc_neighbor_port u_nbe_port (
+  lfc_pin_port #(.WIDTH (128)) u_nbe_port (
     .fclk        (fclk),
     .frst        (fold_reset_arm),
-    .track_in    (nbe_in),
-    .track_out   (nbe_out),
+    .pin_in      (nbe_in),
+    .pin_out     (nbe_out),
     .to_switch   (nbe_in_q),
     .from_switch (nbe_out_d)
   );

@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 module lfc_global_switch (
   input  logic                                 fclk,
-  input  logic                                 frst,
+  input  logic [lfc_pkg::SWITCH_RESETS-1:0]    frst,
   input  logic [lfc_pkg::GS_SELECT_BITS-1:0]   select,
   input  logic [4*lfc_pkg::GS_TRACKS-1:0]      gs_out,
   output logic [4*lfc_pkg::GS_TRACKS-1:0]      gs_in,
@@ -47,7 +47,7 @@ module lfc_global_switch (
       end
 
       always_ff @(posedge fclk) begin
-        if (frst) begin
+        if (frst[q]) begin
           gs_in[TRACKS * q + i] <= 1'b0;
         end else begin
           gs_in[TRACKS * q + i] <= source[code];
@@ -80,7 +80,7 @@ module lfc_global_switch (
     end
 
     always_ff @(posedge fclk) begin
-      if (frst) begin
+      if (frst[4 + j / 64]) begin
         link_out[j] <= 1'b0;
       end else begin
         link_out[j] <= source[code];
@@ -112,11 +112,16 @@ module lfc_global_switch (
     assign east_source[3] = nbw_in[j];
 
     always_ff @(posedge fclk) begin
-      if (frst) begin
+      if (frst[8]) begin
         nbw_out[j] <= 1'b0;
-        nbe_out[j] <= 1'b0;
       end else begin
         nbw_out[j] <= west_source[west_code];
+      end
+    end
+    always_ff @(posedge fclk) begin
+      if (frst[9]) begin
+        nbe_out[j] <= 1'b0;
+      end else begin
         nbe_out[j] <= east_source[east_code];
       end
     end

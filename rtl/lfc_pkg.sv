@@ -26,4 +26,8 @@ package lfc_pkg;
   localparam int GS_SELECT_BITS = 2048;
   localparam int LINK_CODE_BITS = (128 * ROWS + 1280 <= 2048) ? 3 : 2;
 
+  // Fold reset copies of the switch registers: one a quadrant's gs_in, four
+  // over the chip link outputs, one each for the neighbour outputs
+  localparam int SWITCH_RESETS  = 10;
+
 endpackage

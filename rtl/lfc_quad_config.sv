@@ -32,16 +32,7 @@ module lfc_quad_config (
   logic [2:0]            ld_lane_q;
   logic [31:0]           ld_data_q;
 
-  logic [2:0]            lane_count;
-  logic [4:0]            tag_sram;
-  logic [5:0]            tag_word;
-  logic                  tag_match;
-  logic                  lane_accept;
-  logic                  clear_step;
-  logic                  word_done;
   logic [255:0]          lane_data;
-
-  logic [QUAD_SRAMS-1:0] write_request;
   logic [QUAD_SRAMS-1:0] sram_ce;
   logic [QUAD_SRAMS-1:0] sram_we;
   logic [5:0]            sram_addr [ROWS];
@@ -82,68 +73,29 @@ module lfc_quad_config (
   end
 
   // ---------------------------------------------------------------------------
-  // Lane assembly
+  // Lane assembly and SRAM pin registers
   // ---------------------------------------------------------------------------
-  // Lane 0 restarts with its tag, lane n needs lanes 0..n-1 of the same tag held.
-  // A held lane sent again (a request repeated across a configuration reset)
-  // overwrites itself and keeps the count.
-  assign tag_match = (tag_sram == ld_sram_q) && (tag_word == ld_word_q);
-  assign clear_step = ld_valid_q && ld_clear_q;
-  assign lane_accept = ld_valid_q && !ld_clear_q && ((ld_lane_q == 3'd0) || (tag_match && lane_count != 3'd0 && ld_lane_q <= lane_count));
-  assign word_done = lane_accept && (ld_lane_q == 3'd7);
-
-  // A clear step also drops a partly assembled word
-  always_ff @(posedge fclk) begin
-    if (rst) begin
-      lane_count <= '0;
-    end else if (lane_accept) begin
-      if (ld_lane_q == 3'd0 || ld_lane_q == lane_count) begin
-        lane_count <= ld_lane_q + 3'd1;
-      end
-    end else if (ld_valid_q) begin
-      lane_count <= '0;
-    end
-  end
-
-  always_ff @(posedge fclk) begin
-    if (rst) begin
-      tag_sram <= '0;
-      tag_word <= '0;
-    end else if (lane_accept) begin
-      tag_sram <= ld_sram_q;
-      tag_word <= ld_word_q;
-    end
-  end
-
-  // Lane registers drive the SRAM write data directly, and a clear step zeroes them
-  for (genvar n = 0; n < 8; n++) begin : g_lane
-    always_ff @(posedge fclk) begin
-      if (clear_step) begin
-        lane_data[32 * n +: 32] <= '0;
-      end else if (lane_accept && ld_lane_q == 3'(n)) begin
-        lane_data[32 * n +: 32] <= ld_data_q;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // SRAM pin registers
-  // ---------------------------------------------------------------------------
-  // A fold read wins over a write, which the loader never sends while running
-  for (genvar s = 0; s < QUAD_SRAMS; s++) begin : g_sram_pins
-    assign write_request[s] = clear_step || (word_done && ld_sram_q == 5'(s));
-
-    always_ff @(posedge fclk) begin
-      sram_ce[s] <= seq_valid || write_request[s];
-      sram_we[s] <= write_request[s] && !seq_valid;
-    end
-  end
-
-  for (genvar r = 0; r < ROWS; r++) begin : g_address
-    always_ff @(posedge fclk) begin
-      sram_addr[r] <= seq_valid ? seq_fold : ld_word_q;
-    end
-  end
+  // One address copy per row of SRAMs
+  lfc_lane_assembly #(
+    .SRAMS          (QUAD_SRAMS),
+    .INDEX_BITS     (5),
+    .ADDRESS_COPIES (ROWS)
+  ) u_lanes (
+    .fclk      (fclk),
+    .rst       (rst),
+    .seq_valid (seq_valid),
+    .seq_fold  (seq_fold),
+    .ld_valid  (ld_valid_q),
+    .ld_clear  (ld_clear_q),
+    .ld_sram   (ld_sram_q),
+    .ld_word   (ld_word_q),
+    .ld_lane   (ld_lane_q),
+    .ld_data   (ld_data_q),
+    .lane_data (lane_data),
+    .sram_ce   (sram_ce),
+    .sram_we   (sram_we),
+    .sram_addr (sram_addr)
+  );
 
   // ---------------------------------------------------------------------------
   // Configuration SRAMs

@@ -2,16 +2,19 @@
 // lfc_reset_sync.sv
 // Reset synchronizer with synchronous reset output
 // -----------------------------------------------------------------------------
-module lfc_reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic scan_en,
-  output logic rst_active
+module lfc_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  output logic [COPIES-1:0] rst_active
 );
 
   logic first_qn;
   logic release_n;
-  logic [1:0] reset_pipe;
+  logic reset_stage;
+  logic [COPIES-1:0] reset_pipe;
 
   // Asynchronous assert, synchronous release
   // The cells hold the complement (QN). The first stage clears (QN = 1) and the
@@ -32,12 +35,13 @@ module lfc_reset_sync (
     .QN     (release_n)
   );
 
-  // Timed reset pipeline
+  // Timed reset pipeline. The last stage is built in copies that are equal
+  // at every edge, so that each far group of loads has a register of its own.
   always_ff @(posedge clk) begin
-    reset_pipe[0] <= ~release_n;
-    reset_pipe[1] <= reset_pipe[0];
+    reset_stage <= ~release_n;
+    reset_pipe  <= {COPIES{reset_stage}};
   end
 
-  assign rst_active = reset_pipe[1] & ~scan_en;
+  assign rst_active = reset_pipe & {COPIES{~scan_en}};
 
 endmodule

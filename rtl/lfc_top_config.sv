@@ -5,6 +5,7 @@
 module lfc_top_config (
   input  logic                                fclk,
   input  logic                                frst,
+  input  logic [lfc_pkg::TOP_SRAMS-1:0]       select_reset,
   input  logic                                scan_en,
   input  logic                                seq_valid,
   input  logic [5:0]                          seq_fold,
@@ -23,83 +24,36 @@ module lfc_top_config (
   // Bits of the select word that the switch fields use, the rest stay 0
   localparam int USED_BITS   = 8 * lfc_pkg::GS_TRACKS + 256 * lfc_pkg::LINK_CODE_BITS + 512;
 
-  logic [2:0]           lane_count;
-  logic [2:0]           tag_sram;
-  logic [5:0]           tag_word;
-  logic                 tag_match;
-  logic                 lane_accept;
-  logic                 clear_step;
-  logic                 word_done;
   logic [255:0]         lane_data;
-
-  logic [SRAMS-1:0]     write_request;
   logic [SRAMS-1:0]     sram_ce;
   logic [SRAMS-1:0]     sram_we;
-  logic [5:0]           sram_addr;
+  logic [5:0]           sram_addr [1];
   logic [256*SRAMS-1:0] read_data;
 
   logic                 fetch_valid;
-  logic                 read_valid;
 
   // ---------------------------------------------------------------------------
-  // Lane assembly
+  // Lane assembly and SRAM pin registers
   // ---------------------------------------------------------------------------
-  // Lane 0 restarts with its tag, lane n needs lanes 0..n-1 of the same tag held.
-  // A held lane sent again (a request repeated across a configuration reset)
-  // overwrites itself and keeps the count.
-  assign tag_match = (tag_sram == ld_sram) && (tag_word == ld_word);
-  assign clear_step = ld_valid && ld_clear;
-  assign lane_accept = ld_valid && !ld_clear && ((ld_lane == 3'd0) || (tag_match && lane_count != 3'd0 && ld_lane <= lane_count));
-  assign word_done = lane_accept && (ld_lane == 3'd7);
-
-  always_ff @(posedge fclk) begin
-    if (frst) begin
-      lane_count <= '0;
-    end else if (lane_accept) begin
-      if (ld_lane == 3'd0 || ld_lane == lane_count) begin
-        lane_count <= ld_lane + 3'd1;
-      end
-    end else if (ld_valid) begin
-      lane_count <= '0;
-    end
-  end
-
-  always_ff @(posedge fclk) begin
-    if (frst) begin
-      tag_sram <= '0;
-      tag_word <= '0;
-    end else if (lane_accept) begin
-      tag_sram <= ld_sram;
-      tag_word <= ld_word;
-    end
-  end
-
-  // Lane registers drive the SRAM write data, and a clear step zeroes them
-  for (genvar n = 0; n < 8; n++) begin : g_lane
-    always_ff @(posedge fclk) begin
-      if (clear_step) begin
-        lane_data[32 * n +: 32] <= '0;
-      end else if (lane_accept && ld_lane == 3'(n)) begin
-        lane_data[32 * n +: 32] <= ld_data;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // SRAM pin registers
-  // ---------------------------------------------------------------------------
-  for (genvar g = 0; g < SRAMS; g++) begin : g_sram_pins
-    assign write_request[g] = clear_step || (word_done && ld_sram == 3'(g));
-
-    always_ff @(posedge fclk) begin
-      sram_ce[g] <= seq_valid || write_request[g];
-      sram_we[g] <= write_request[g] && !seq_valid;
-    end
-  end
-
-  always_ff @(posedge fclk) begin
-    sram_addr <= seq_valid ? seq_fold : ld_word;
-  end
+  lfc_lane_assembly #(
+    .SRAMS      (SRAMS),
+    .INDEX_BITS (3)
+  ) u_lanes (
+    .fclk      (fclk),
+    .rst       (frst),
+    .seq_valid (seq_valid),
+    .seq_fold  (seq_fold),
+    .ld_valid  (ld_valid),
+    .ld_clear  (ld_clear),
+    .ld_sram   (ld_sram),
+    .ld_word   (ld_word),
+    .ld_lane   (ld_lane),
+    .ld_data   (ld_data),
+    .lane_data (lane_data),
+    .sram_ce   (sram_ce),
+    .sram_we   (sram_we),
+    .sram_addr (sram_addr)
+  );
 
   // ---------------------------------------------------------------------------
   // Configuration SRAMs
@@ -109,7 +63,7 @@ module lfc_top_config (
       .clk     (fclk),
       .ce      (sram_ce[g]),
       .we      (sram_we[g]),
-      .addr    (sram_addr),
+      .addr    (sram_addr[0]),
       .wd      (lane_data),
       .rd      (read_data[256 * g +: 256]),
       .scan_en (scan_en)
@@ -119,24 +73,41 @@ module lfc_top_config (
   // ---------------------------------------------------------------------------
   // Select pipeline
   // ---------------------------------------------------------------------------
-  // Zeros whenever no fold is in flight, so the switch selects code 0 while halted
+  // Zeros whenever no fold is in flight, so the switch selects code 0 while
+  // halted. Each SRAM's share of the select word has its own copies of the
+  // fold reset and of the read valid, since the shares lie far apart along
+  // the arms.
   always_ff @(posedge fclk) begin
     if (frst) begin
       fetch_valid <= 1'b0;
-      read_valid <= 1'b0;
     end else begin
       fetch_valid <= seq_valid;
-      read_valid <= fetch_valid;
     end
   end
 
-  always_ff @(posedge fclk) begin
-    if (frst) begin
-      select[USED_BITS-1:0] <= '0;
-    end else if (read_valid) begin
-      select[USED_BITS-1:0] <= read_data[USED_BITS-1:0];
-    end else begin
-      select[USED_BITS-1:0] <= '0;
+  for (genvar g = 0; g < SRAMS; g++) begin : g_select
+    localparam int LOW  = 256 * g;
+    localparam int BITS = (USED_BITS - LOW < 256) ? USED_BITS - LOW : 256;
+    if (LOW < USED_BITS) begin : g_used
+      logic read_valid;
+
+      always_ff @(posedge fclk) begin
+        if (select_reset[g]) begin
+          read_valid <= 1'b0;
+        end else begin
+          read_valid <= fetch_valid;
+        end
+      end
+
+      always_ff @(posedge fclk) begin
+        if (select_reset[g]) begin
+          select[LOW +: BITS] <= '0;
+        end else if (read_valid) begin
+          select[LOW +: BITS] <= read_data[LOW +: BITS];
+        end else begin
+          select[LOW +: BITS] <= '0;
+        end
+      end
     end
   end
 
