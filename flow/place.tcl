@@ -25,7 +25,11 @@ buffer_ports
 # Legalize and repair
 detailed_placement
 estimate_parasitics -placement
-repair_design
+if {[info exists max_wire_length]} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 repair_tie_fanout -separation 1.0 [lindex $::env(TIE_CELLS) 0]/[lindex $::env(TIE_CELLS) 1]
 repair_tie_fanout -separation 1.0 [lindex $::env(TIE_CELLS) 2]/[lindex $::env(TIE_CELLS) 3]
 detailed_placement

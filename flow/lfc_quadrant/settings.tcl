@@ -71,6 +71,12 @@ set strap_offset  1.5
 # -----------------------------------------------------------------------------
 set place_density 0.55
 
+# The SRAM write data fans out to every SRAM along the channels' pin edges.
+# The placement estimate read such a net as met, and after routing one
+# BUFx12f drove 140 fF over eight SRAMs with 1.4 ns of slew (-26.6 ps): no
+# net runs longer than this without a repeater.
+set max_wire_length 100
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -83,8 +89,9 @@ set cts_root       BUFx12f_ASAP7_75t_L
 set hold_margin    10
 
 # Routed repair reads most nets by a quick extraction, which read hold up to
-# 20 ps better than the full extraction of the reports: it aims that far over
-set routed_hold_margin 25
+# 20 ps better than the full extraction of the reports, and the final hold
+# came out at -7.6 ps after aiming 25 ps over: it aims 35 ps over
+set routed_hold_margin 35
 
 # Clock wires are estimated as M4, where the router takes most of them, in
 # place of the kit's generic clock values (about 2.5 times the resistance)
