@@ -94,6 +94,9 @@ proc set_wire_values {} {
     hook wire_values $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
   set_dont_use $::env(DONT_USE)
+  if {[info exists ::repair_dont_use]} {
+    set_dont_use $::repair_dont_use
+  }
 }
 
 proc load_stage {stage} {

@@ -106,6 +106,22 @@ foreach iterm $sram_clock_pins {
   }
   set parent [[$leaf_driver findITerm A] getNet]
 
+  # A level may hang its SRAMs some levels up the tree, so that they launch
+  # their read data early
+  set levels [expr {[info exists sram_clock_lead_levels] ? $sram_clock_lead_levels : 0}]
+  for {set level 0} {$level < $levels} {incr level} {
+    set upper "NULL"
+    foreach pin [$parent getITerms] {
+      if {[$pin isOutputSignal]} {
+        set upper [$pin getInst]
+      }
+    }
+    if {$upper eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$upper getMaster] getName]]} {
+      break
+    }
+    set parent [[$upper findITerm A] getNet]
+  }
+
   set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$count"]
   set net [odb::dbNet_create $block "sram_clk_$count"]
   $net setSigType CLOCK

@@ -21,7 +21,9 @@ proc cluster_geometry {} {
   }
   lassign [dict get $geometry quadrant sw] sw_x1 sw_y1 sw_x2 sw_y2
   lassign [dict get $geometry quadrant se] se_x1 se_y1 se_x2 se_y2
+  lassign [dict get $geometry quadrant nw] nw_x1 nw_y1 nw_x2 nw_y2
   dict set geometry arm_centre_x [expr {($sw_x2 + $se_x1) / 2.0}]
+  dict set geometry arm_centre_y [expr {($sw_y2 + $nw_y1) / 2.0}]
   dict set geometry south_top $sw_y1
 
   foreach lib [[ord::get_db] getLibs] {

@@ -36,15 +36,22 @@ place_pin -pin_name fclk -layer $pin_layers_v \
 # -----------------------------------------------------------------------------
 # Interfaces by edge
 # -----------------------------------------------------------------------------
-# Chip link, north edge above the quadrants
+# Chip link, north edge above the vertical arm, and neighbour tracks, west
+# and east edges beside the horizontal arm. The pins gather at the arms' ends
+# so that straight wires join them to the switch registers at the crossing;
+# spread along whole edges, the far pins added up to 230 um to paths that
+# cross the die (-465 ps at global route).
+set arm_centre_y [dict get $geometry arm_centre_y]
 set_io_pin_constraint -pin_names [ports_like {link_in* link_out*}] \
-  -region [format "top:%.3f-%.3f" $band [expr {$die_x2 - $band}]]
+  -region [format "top:%.3f-%.3f" [expr {$arm_centre_x - $link_pin_window / 2.0}] \
+    [expr {$arm_centre_x + $link_pin_window / 2.0}]]
 
-# Neighbour tracks beside the quadrants
+set nb_low  [expr {$arm_centre_y - $nb_pin_window / 2.0}]
+set nb_high [expr {$arm_centre_y + $nb_pin_window / 2.0}]
 set_io_pin_constraint -pin_names [ports_like {nbw_in* nbw_out*}] \
-  -region [format "left:%.3f-%.3f" $south_top [expr {$die_y2 - $band}]]
+  -region [format "left:%.3f-%.3f" $nb_low $nb_high]
 set_io_pin_constraint -pin_names [ports_like {nbe_in* nbe_out*}] \
-  -region [format "right:%.3f-%.3f" $south_top [expr {$die_y2 - $band}]]
+  -region [format "right:%.3f-%.3f" $nb_low $nb_high]
 
 # Fuse settings beside the keep-out, east of the SRAM blocks
 set_io_pin_constraint -pin_names [ports_like {fuse_repair*}] \

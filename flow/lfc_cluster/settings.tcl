@@ -111,6 +111,12 @@ set pin_layers_h     M4
 set pin_layers_v     M5
 set corner_avoidance 14.0
 
+# Spans of the link pins (north edge, centred on the vertical arm) and of the
+# neighbour pins (west and east edges, centred on the horizontal arm), about
+# 0.6 um a pin
+set link_pin_window  320.0
+set nb_pin_window    160.0
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
@@ -141,6 +147,14 @@ set wire_estimate_from_rules 0
 # -----------------------------------------------------------------------------
 set place_density 0.60
 
+# The top's nets are long hops along the arms. Repair built them from BUFx2
+# to BUFx5 at about 100 ps a stage of 150 um (1.1 ns across the die at global
+# route); a BUFx12f drives such a stage of M6 or M7 in about 50 ps. Those
+# buffers stay out, and no net runs further than this without a repeater.
+set repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*
+                     BUFx5_ASAP7_75t_* BUFx6f_ASAP7_75t_*}
+set max_wire_length 150
+
 # Scan: chains 0 to 15 belong to the quadrants and pass through their pins;
 # the top's own flops form chains of one clock domain each. No chain ends on
 # a synchronizer's first stage.
@@ -165,6 +179,12 @@ set clock_rc_layer     M5
 # by a buffer of its own beside the nearest leaf
 set sram_clock_pin     clk
 set sram_clock_buffer  BUFx8_ASAP7_75t_L
+
+# The SRAM read data crosses the die to the select registers. Hung on a leaf,
+# the SRAMs were clocked 72 ps after those registers and missed by 249 ps at
+# global route. Four levels up (about 40 ps a level) they launch early, and
+# their inputs, whose registers stand beside them, gain hold margin.
+set sram_clock_lead_levels 4
 set clock_sink_masters {^(SDF[HL]|DFF|DHL|DLL)}
 
 # Leaves in the east band beside the keep-out, sized for revision B's 512
