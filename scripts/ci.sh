@@ -39,8 +39,8 @@ signoff_step() {
 # Function and logic, beside the layout flow
 # -----------------------------------------------------------------------------
 function_checks() {
-  signoff_step function-quadrant signoff/lfc_quadrant.toml -j 3 --only lock,design,bench,mutants &
-  signoff_step function-cluster signoff/lfc_cluster.toml -j 3 --only lock,design,bench,mutants &
+  signoff_step function-quadrant signoff/lfc_quadrant.toml -j 3 --only lock,design,bench,coverage,mutants &
+  signoff_step function-cluster signoff/lfc_cluster.toml -j 3 --only lock,design,bench,coverage,mutants &
   step reset-x make reset-x
   wait
 }
@@ -49,7 +49,7 @@ function_checks() {
 # Layout flow at full size, as far as it goes
 # -----------------------------------------------------------------------------
 QUADRANT_STAGE=${QUADRANT_STAGE:-finish}
-CLUSTER_STAGE=${CLUSTER_STAGE:-groute}
+CLUSTER_STAGE=${CLUSTER_STAGE:-route}
 
 layout_flow() {
   step flow-quadrant make "$QUADRANT_STAGE-quadrant"
@@ -81,8 +81,15 @@ for level in quadrant cluster; do
   step vt-share-$level python3 scripts/listed.py vt-share-lfc_$level -- make check-vt-$level CHECK_STAGE=$([ $level = quadrant ] && echo final || echo 3_place)
   step skew-$level python3 scripts/listed.py skew-lfc_$level -- make check-skew-$level SKEW_STAGE=$([ $level = quadrant ] && echo final || echo 4_cts)
 done
+# Flat timing across the hierarchy and the scan coverage, on each level's
+# last database
+step flat-quadrant make flat-quadrant
+step flat-cluster make flat-cluster FLAT_STAGE_lfc_cluster=$(ls build/lfc_cluster/[0-9]_*.odb | sort | tail -1 | xargs basename | sed 's/\.odb$//')
+step scan-coverage-quadrant make scan-coverage-quadrant
+step scan-coverage-cluster make scan-coverage-cluster
 step flow-gate make flow-gate
-step bad-cases make verify-bad-cases check-floorplan-cases flow-gate-cases listed-cases
+step bad-cases make verify-bad-cases check-floorplan-cases flow-gate-cases listed-cases \
+  flat-bad-cases scan-coverage-cases
 
 echo
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"

@@ -61,7 +61,11 @@ def level_results(build, level):
             raise RuntimeError(f"{congestion} is missing")
         results["overflow"] = float(congestion.read_text().count("violation type"))
     if stage >= "6_route":
-        drc = reports / "6_route_drc.rpt"
+        # The route after the routed repair writes its own report, which
+        # holds what is left
+        drc = reports / "6_route_drc_eco.rpt"
+        if not drc.is_file():
+            drc = reports / "6_route_drc.rpt"
         if not drc.is_file():
             raise RuntimeError(f"{drc} is missing")
         results["drc"] = float(drc.read_text().count("violation type"))
