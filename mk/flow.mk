@@ -87,8 +87,8 @@ level_cluster  := lfc_cluster
 
 # A level's settings.mk may set LEVEL_THREADS, LEVEL_PNR_SLVT (1 lets repair
 # take SLVT cells), LEVEL_BLACKBOXES (modules that synthesis keeps as boxes),
-# LEVEL_LEFS and LEVEL_LIBS_SS, _TT, _FF (views of hardened blocks), with the
-# level's name (lfc_quadrant) in place of LEVEL.
+# LEVEL_LEFS, LEVEL_BLOCK_GDS and LEVEL_LIBS_SS, _TT, _FF (views and layouts
+# of hardened blocks), with the level's name (lfc_quadrant) in place of LEVEL.
 -include $(wildcard flow/*/settings.mk)
 
 # $(call level_rules,SHORT,LEVEL)
@@ -185,7 +185,7 @@ $$($(1)_build)/6_route.odb: $$($(1)_build)/6_route.odb.md5
 
 # Fill, final database, DEF, netlist and GDS
 $$($(1)_build)/7_finish.odb.md5: $$($(1)_build)/6_route.odb flow/finish.tcl flow/layout.py \
-  flow/report.tcl $$($(1)_scripts) FORCE
+  flow/merge_blocks.py flow/report.tcl $$($(1)_scripts) $$($(2)_BLOCK_GDS) FORCE
 	$$(call stamp,$$($(1)_words))
 
 $$($(1)_build)/7_finish.odb: $$($(1)_build)/7_finish.odb.md5
@@ -196,6 +196,9 @@ $$($(1)_build)/7_finish.odb: $$($(1)_build)/7_finish.odb.md5
 	  $$(klayout_command) -r flow/layout.py -rd def_file=$$($(1)_build)/final.def \
 	  -rd gds=$$($(1)_build)/final.gds > $$($(1)_build)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $$($(1)_build)/logs/7_gds.log ; exit 1 ; }
+	$$(if $$($(2)_BLOCK_GDS),@BLOCK_GDS="$$($(2)_BLOCK_GDS)" \
+	  $$(klayout_command) -r flow/merge_blocks.py -rd gds=$$($(1)_build)/final.gds \
+	  >> $$($(1)_build)/logs/7_gds.log 2>&1 || { tail -20 $$($(1)_build)/logs/7_gds.log ; exit 1 ; })
 
 # Abstract for the level above: LEF and one timing view a corner, each
 # corner in a session of its own

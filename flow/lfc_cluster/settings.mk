@@ -13,6 +13,7 @@ lfc_cluster_ABSTRACT := $(BUILD_ROOT)/lfc_quadrant/abstract
 lfc_cluster_view = $(or $(firstword $(wildcard $(lfc_cluster_ABSTRACT)/lfc_quadrant_$(1).lib \
                      $(lfc_cluster_ABSTRACT)/lfc_quadrant_$(2).lib)),$(lfc_cluster_ABSTRACT)/lfc_quadrant_$(1).lib)
 lfc_cluster_LEFS    := $(lfc_cluster_ABSTRACT)/lfc_quadrant.lef
+lfc_cluster_BLOCK_GDS := $(BUILD_ROOT)/lfc_quadrant/final.gds
 lfc_cluster_LIBS_SS := $(call lfc_cluster_view,ss,SS)
 lfc_cluster_LIBS_TT := $(call lfc_cluster_view,tt,TT)
 lfc_cluster_LIBS_FF := $(call lfc_cluster_view,ff,FF)
