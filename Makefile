@@ -18,6 +18,9 @@ help:
 	@echo "make place-quadrant     quadrant through placement (also floorplan-, cts-, route-, finish-)"
 	@echo "make place-cluster      top level through placement"
 	@echo "make ci                 what continuous integration runs"
+	@echo "make flat-cluster       flat timing and skew across the hierarchy (also flat-quadrant)"
+	@echo "make scan-coverage-quadrant  stuck-at coverage of the scan logic (also -cluster)"
+	@echo "make ir-sum             the two levels' IR drops summed, after make signoff"
 	@echo "make signoff            both levels to GDS, then the sign-off command and own checks"
 
 # -----------------------------------------------------------------------------
@@ -32,6 +35,7 @@ signoff-function:
 signoff: finish-quadrant abstract-quadrant finish-cluster
 	signoff run signoff/lfc_quadrant.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/lfc_cluster.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) flat-cluster ir-sum
 
 # -----------------------------------------------------------------------------
 # Pictures for the README
@@ -40,7 +44,7 @@ signoff: finish-quadrant abstract-quadrant finish-cluster
 
 pictures: doc/layout.png doc/layout_quadrant.png
 
-doc/layout.png: build/lfc_cluster/3_place.def scripts/picture.py
+doc/layout.png: build/lfc_cluster/final.def scripts/picture.py
 	MACRO_LEFS="$(MACRO_LEFS) build/lfc_quadrant/abstract/lfc_quadrant.lef" \
 	  $(klayout_command) -r scripts/picture.py -rd def_file=$< -rd png=$@
 

@@ -52,6 +52,11 @@ reason = "repair fuses are set before the fold reset is released and never chang
 # -----------------------------------------------------------------------------
 # Scan and structure
 # -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["rp_rdata[6]", "rp_rdata[7]", "rp_rdata[9]", "rp_rdata[11]", "rp_rdata[13]", "rp_rdata[14]", "rp_rdata[15]", "rp_rdata[16]", "rp_rdata[19]", "rp_rdata[20]", "rp_rdata[21]", "rp_rdata[23]", "rp_rdata[24]", "rp_rdata[25]", "rp_rdata[28]", "rp_rdata[29]", "rp_rdata[31]"]
+reason = "register port read bits that no register uses (none of CTRL, FOLDS, STATUS or INFO sets them) are tied to 0"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
