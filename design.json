@@ -65,7 +65,8 @@
       "+test=latency +seed=7",
       "+test=shift +seed=8",
       "+test=lanes +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=config_pattern +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

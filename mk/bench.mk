@@ -13,6 +13,8 @@ BENCH_RTL := rtl/lfc_pkg.sv $(filter-out rtl/lfc_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_MODELS := $(sort $(wildcard sim/cells/*.sv)) sim/fakeram7_64x256.sv
 BENCH_TB := tb/lfc_model_pkg.sv tb/lfc_image_pkg.sv tb/lfc_cluster_tb.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+BENCH_INCLUDES := tb/lfc_cluster_dut.svh
+BENCH_INCDIRS := $(sort $(dir $(BENCH_INCLUDES)))
 
 BENCH_RUNS := \
   +test=workload,+seed=1 \
@@ -24,7 +26,8 @@ BENCH_RUNS := \
   +test=latency,+seed=7 \
   +test=shift,+seed=8 \
   +test=lanes,+seed=9 \
-  +test=random,+seed=10
+  +test=random,+seed=10 \
+  +test=config_pattern,+seed=11
 
 # Same period as the sign-off run adds
 BENCH_PERIOD ?= +period_ns=0.833
@@ -50,7 +53,7 @@ bench: $(BENCH_DIR)/files.f
 	  name=$$(echo $$run | tr -d '+' | tr '=,' '-_'); \
 	  args=$$(echo $$run | tr ',' ' '); \
 	  start=$$(date +%s.%N); \
-	  $(SIM) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	  $(SIM) sim $(addprefix -I ,$(BENCH_INCDIRS)) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps \
 	    --cache $(BENCH_DIR)/sim/cache --threads $(BENCH_THREADS) $$args $(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/sim/$$name.log 2>&1; \
 	  status=$$?; \
@@ -68,10 +71,10 @@ bench: $(BENCH_DIR)/files.f
 # -----------------------------------------------------------------------------
 # Verilator, as the sign-off builds the bench
 # -----------------------------------------------------------------------------
-$(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_FILES)
+$(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_FILES) $(BENCH_INCLUDES)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f \
+	  --top-module $(BENCH_TOP) $(addprefix -I,$(BENCH_INCDIRS)) -f $(BENCH_DIR)/files.f \
 	  --Mdir $(BENCH_DIR)/verilator/obj -o ../$(BENCH_TOP) -j $(BENCH_THREADS) \
 	  > $(BENCH_DIR)/verilator/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1)
 

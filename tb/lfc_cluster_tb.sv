@@ -18,54 +18,7 @@ module lfc_cluster_tb;
   localparam int INPUT_ACTIVE = 2;
   localparam int INPUT_PULSES = 3;
 
-  // ---------------------------------------------------------------------------
-  // Device under test
-  // ---------------------------------------------------------------------------
-  logic               fclk = 1'b0;
-  logic               cclk = 1'b0;
-  logic               frst_n = 1'b0;
-  logic               crst_n = 1'b0;
-  logic [255:0]       link_in = '0;
-  logic [255:0]       link_out;
-  logic [127:0]       nbw_in = '0;
-  logic [127:0]       nbw_out;
-  logic [127:0]       nbe_in = '0;
-  logic [127:0]       nbe_out;
-  logic               fsync_in = 1'b0;
-  logic               rp_req = 1'b0;
-  logic               rp_we = 1'b0;
-  logic [15:0]        rp_addr = '0;
-  logic [31:0]        rp_wdata = '0;
-  logic               rp_ack;
-  logic [31:0]        rp_rdata;
-  logic [12*R-1:0]    fuse_repair = '1;
-  logic               scan_en = 1'b0;
-  logic [CHAINS-1:0]  scan_in = '0;
-  logic [CHAINS-1:0]  scan_out;
-
-  lfc_cluster dut (
-    .fclk        (fclk),
-    .cclk        (cclk),
-    .frst_n      (frst_n),
-    .crst_n      (crst_n),
-    .link_in     (link_in),
-    .link_out    (link_out),
-    .nbw_in      (nbw_in),
-    .nbw_out     (nbw_out),
-    .nbe_in      (nbe_in),
-    .nbe_out     (nbe_out),
-    .fsync_in    (fsync_in),
-    .rp_req      (rp_req),
-    .rp_we       (rp_we),
-    .rp_addr     (rp_addr),
-    .rp_wdata    (rp_wdata),
-    .rp_ack      (rp_ack),
-    .rp_rdata    (rp_rdata),
-    .fuse_repair (fuse_repair),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
+  `include "lfc_cluster_dut.svh"
 
   // ---------------------------------------------------------------------------
   // Run control
@@ -73,10 +26,6 @@ module lfc_cluster_tb;
   string    test_name = "workload";
   int       seed = 1;
   real      fclk_period_ns = 0.833;
-  real      fclk_high_ns = 0.417;
-  real      fclk_low_ns = 0.416;
-  real      cclk_high_ns = 2.5;
-  real      cclk_low_ns = 2.5;
   lfc_model model;
   lfc_image image;
   longint   fold_cycle = 0;
@@ -85,32 +34,6 @@ module lfc_cluster_tb;
     $display("BENCH FAIL %s: %s (at %0t ps, fold cycle %0d)", test_name, message, $time, fold_cycle);
     $fatal(1, "BENCH FAIL");
   endtask
-
-  function automatic void set_fclk(real period_ns);
-    fclk_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
-    fclk_low_ns = period_ns - fclk_high_ns;
-  endfunction
-
-  // ---------------------------------------------------------------------------
-  // Clocks: fclk from the period plusarg, cclk 5 ns at an unrelated phase
-  // ---------------------------------------------------------------------------
-  initial begin
-    fclk = 1'b0;
-    #(0.211);
-    forever begin
-      #(fclk_low_ns) fclk = 1'b1;
-      #(fclk_high_ns) fclk = 1'b0;
-    end
-  end
-
-  initial begin
-    cclk = 1'b0;
-    #(1.737);
-    forever begin
-      #(cclk_low_ns) cclk = 1'b1;
-      #(cclk_high_ns) cclk = 1'b0;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Fold clock side: compare, drive the next inputs, step the model
@@ -133,6 +56,10 @@ module lfc_cluster_tb;
   // Start of the run under test: outputs stay 0 until fold 0's results arrive
   longint   zero_until = -1;
   longint   first_result = -1;
+
+  // Output bits seen high inside a detection window
+  bit       counting_ones = 1'b0;
+  longint   output_ones = 0;
 
   function automatic bit [127:0] random_bits128();
     return {$urandom(), $urandom(), $urandom(), $urandom()};
@@ -189,6 +116,7 @@ module lfc_cluster_tb;
         fail($sformatf("outputs before fold 0's results (expected 0 up to cycle %0d)", zero_until));
       end
       if (zero_until >= 0 && fold_cycle == zero_until + 1) first_result = (actual != '0) ? fold_cycle : -1;
+      if (counting_ones) output_ones += $countones(actual);
     end
 
     // Workload counter: each chain adds one every second cycle
@@ -263,6 +191,10 @@ module lfc_cluster_tb;
   longint    rp_done = 0;
   bit        rp_local = 1'b0;
   int        rp_awake = 0;
+  int        rp_edges = 0;
+
+  // Rising cclk edges since crst_n rose
+  always @(posedge cclk) rp_edges = crst_n ? rp_edges + 1 : 0;
 
   always @(negedge cclk) begin
     model.cclk_now++;
@@ -274,6 +206,7 @@ module lfc_cluster_tb;
         bit [31:0] expected;
         bit [31:0] mask;
         if ($isunknown(rp_rdata)) fail("rp_rdata unknown with rp_ack");
+        if (rp_edges < 5) fail($sformatf("rp_ack on cclk edge %0d after crst_n rose, inside the port's reset", rp_edges));
         if (rp_local && rp_wait != 0) begin
           fail($sformatf("%s 0x%04h answered on the cclk side %0d cycles late",
                          rp_current.write ? "write" : "read", rp_current.address, rp_wait));
@@ -384,6 +317,17 @@ module lfc_cluster_tb;
     read_check(INFO_ADDRESS, INFO_VALUE, "INFO");
     read_check(CTRL_ADDRESS, 32'h0, "CTRL after reset");
     read_check(FOLDS_ADDRESS, 32'h3F, "FOLDS after reset");
+  endtask
+
+  // The repair setting changes only while the fold reset holds
+  task automatic fuse_reset(logic [12*R-1:0] fuses);
+    frst_level = 1'b0;
+    fclk_cycles(4);
+    fuse_repair = fuses;
+    fclk_cycles(10);
+    frst_level = 1'b1;
+    fclk_cycles(4);
+    rp_write(STATUS_ADDRESS, 32'h2);
   endtask
 
   task automatic fold_reset(int cycles);
@@ -595,8 +539,7 @@ module lfc_cluster_tb;
     input_mode = INPUT_RANDOM;
 
     for (int pattern = 0; pattern < 6; pattern++) begin
-      frst_level = 1'b0;
-      fclk_cycles(4);
+      logic [12*R-1:0] fuses;
       for (int q = 0; q < n_quads; q++) begin
         for (int r = 0; r < n_rows; r++) begin
           int setting;
@@ -604,13 +547,10 @@ module lfc_cluster_tb;
             5:       setting = ((q + r) % 2 == 0) ? 4 + (r + q) % 4 : (2 * r + q) % 5;
             default: setting = (pattern + r + 2 * q) % 5;
           endcase
-          fuse_repair[3 * R * q + 3 * r +: 3] = 3'(setting);
+          fuses[3 * R * q + 3 * r +: 3] = 3'(setting);
         end
       end
-      fclk_cycles(10);
-      frst_level = 1'b1;
-      fclk_cycles(4);
-      rp_write(STATUS_ADDRESS, 32'h2);
+      fuse_reset(fuses);
       set_folds(1);
       run_sync();
       fclk_cycles(40);
@@ -738,6 +678,17 @@ module lfc_cluster_tb;
     fclk_cycles(40);
     halt();
     status_check(1'b0, 1'b1, 1'b0, "STATUS at the end");
+
+    // Configuration reset during a clear: the fold side ends the clear without an
+    // acknowledge, and the request held across the reset clears again
+    rp_post(1'b1, CTRL_ADDRESS, 32'h4);
+    cclk_cycles(3);
+    config_reset_assert();
+    cclk_cycles(9);
+    config_reset_release();
+    rp_drain();
+    image.erase();
+    status_check(1'b0, 1'b0, 1'b0, "STATUS after a clear cut by the configuration reset");
   endtask
 
   // Fold sync in mid user cycle, broadcast and single writes to one word, writes while running
@@ -970,6 +921,11 @@ module lfc_cluster_tb;
     rp_post(1'b1, {7'(2 * 21 + 5), 6'd0, 3'd4}, $urandom());
     for (int lane = 5; lane < 8; lane++) rp_post(1'b1, {7'(2 * 21 + 2), 6'd0, 3'(lane)}, $urandom());
 
+    // Another quadrant's lane between lanes leaves the word whole
+    for (int lane = 0; lane < 4; lane++) rp_post(1'b1, {7'(0 * 21 + 0), 6'd0, 3'(lane)}, $urandom());
+    rp_post(1'b1, {7'(1 * 21 + 4), 6'd0, 3'd0}, $urandom());
+    for (int lane = 4; lane < 8; lane++) rp_post(1'b1, {7'(0 * 21 + 0), 6'd0, 3'(lane)}, $urandom());
+
     // A held lane sent again overwrites it; lane 0 sent again restarts the word
     for (int lane = 0; lane < 6; lane++) rp_post(1'b1, {7'(3 * 21 + 4), 6'd0, 3'(lane)}, $urandom());
     rp_post(1'b1, {7'(3 * 21 + 4), 6'd0, 3'd3}, $urandom());
@@ -1020,6 +976,97 @@ module lfc_cluster_tb;
     run_sync();
     fclk_cycles(80);
     halt();
+  endtask
+
+  // Select word of the detection runs: pins to the row ends (the even rows of quadrants 0
+  // and 1 through quadrants 2 and 3), and every row end of every quadrant to a pin
+  function automatic void pattern_inputs(int f);
+    for (int q = 0; q < n_quads; q++) begin
+      for (int i = 0; i < n_gs; i++) begin
+        if (q < 2 && (i / 16) % 2 == 0) image.gs_in_code(f, q, i, 0);
+        else image.gs_in_code(f, q, i, 2 + i % 2);
+      end
+    end
+    for (int j = 0; j < n_link; j++) image.link_code(f, j, j / GS);
+    for (int j = 0; j < n_nb; j++) begin
+      image.nbw_code(f, j, (j < GS) ? 1 : 2);
+      image.nbe_code(f, j, (j < GS) ? 1 : 3);
+    end
+  endfunction
+
+  // Parity LUTs reading one side per input, complemented in fold 1. Half the LUTs of a fold
+  // give 1 from zero inputs, so that a bank that keeps its word after a halt shows.
+  function automatic void pattern_luts();
+    for (int r = 0; r < n_rows; r++) begin
+      for (int c = 0; c < n_cols; c++) begin
+        for (int j = 0; j < 4; j++) begin
+          image.lut(-1, r, c, 0, j, (j % 2 == 0) ? 16'h6996 : 16'h9669);
+          image.lut(-1, r, c, 1, j, (j % 2 == 0) ? 16'h9669 : 16'h6996);
+          for (int i = 0; i < 4; i++) begin
+            int side_code;
+            int code;
+            case (i)
+              0:       side_code = 12;
+              1:       side_code = 4;
+              2:       side_code = 0;
+              default: side_code = 8;
+            endcase
+            code = side_code + (j + r + c) % 4;
+            image.select(-1, r, c, 0, 4 * j + i, code);
+            image.select(-1, r, c, 1, 4 * j + i, 15 - code);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // The loaded program without repair, then with every row repaired
+  task automatic pattern_detect(int folds, int setting);
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [12*R-1:0] fuses;
+      for (int q = 0; q < n_quads; q++) begin
+        for (int r = 0; r < n_rows; r++) begin
+          fuses[3 * R * q + 3 * r +: 3] = (pass == 0) ? 3'd7 : 3'((setting + q + r) % 4);
+        end
+      end
+      fuse_reset(fuses);
+      set_folds(folds);
+      output_ones = 0;
+
+      // Two runs, so that the second starts from banks that the first left. Ones are counted
+      // only while the program runs, because a halt alone sends the LUT outputs on.
+      repeat (2) begin
+        run_free();
+        fclk_cycles(8);
+        counting_ones = 1'b1;
+        fclk_cycles(16);
+        counting_ones = 1'b0;
+        halt();
+      end
+      if (output_ones == 0) fail($sformatf("no pattern reached the outputs (pass %0d)", pass));
+    end
+  endtask
+
+  // LUTs and selects on switch code 0, then each path type alone
+  task automatic run_config_pattern();
+    power_up();
+    clear_config();
+    input_mode = INPUT_RANDOM;
+
+    pattern_inputs(0);
+    pattern_luts();
+    load_image();
+    pattern_detect(2, 0);
+
+    image.switch_all(0, 2);
+    load_image();
+    pattern_detect(1, 1);
+
+    for (int parity = 0; parity < 2; parity++) begin
+      image.switch_turns(0, parity);
+      load_image();
+      pattern_detect(1, 2 + parity);
+    end
   endtask
 
   // Random configuration, repair settings and stimulus
@@ -1090,17 +1137,18 @@ module lfc_cluster_tb;
     for (int i = 0; i < 4 * R; i++) fuse_repair[3 * i +: 3] = 3'($urandom_range(7));
 
     case (test_name)
-      "workload":      run_workload();
-      "load_run_halt": run_load_run_halt();
-      "repair":        run_repair();
-      "resets":        run_resets();
-      "sync":          run_sync_writes();
-      "routing":       run_routing();
-      "latency":       run_latency();
-      "shift":         run_shift();
-      "lanes":         run_lanes();
-      "random":        run_random();
-      default:         fail("unknown test");
+      "workload":       run_workload();
+      "load_run_halt":  run_load_run_halt();
+      "repair":         run_repair();
+      "resets":         run_resets();
+      "sync":           run_sync_writes();
+      "routing":        run_routing();
+      "latency":        run_latency();
+      "shift":          run_shift();
+      "lanes":          run_lanes();
+      "random":         run_random();
+      "config_pattern": run_config_pattern();
+      default:          fail("unknown test");
     endcase
 
     rp_drain();

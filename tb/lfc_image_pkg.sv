@@ -144,6 +144,25 @@ package lfc_image_pkg;
       for (int lane = 0; lane < 8; lane++) switch_code(q, r, c, f, 8 * out_side + lane, 0);
     endfunction
 
+    // Every outgoing track of every tile takes the same code
+    function void switch_all(int f, int code);
+      for (int r = 0; r < n_rows; r++) begin
+        for (int c = 0; c < n_cols; c++) begin
+          for (int o = 0; o < 32; o++) switch_code(-1, r, c, f, o, code);
+        end
+      end
+    endfunction
+
+    // Turns only, codes 1 and 3 on alternate tiles, so that paths run as staircases to the
+    // row ends
+    function void switch_turns(int f, int parity);
+      for (int r = 0; r < n_rows; r++) begin
+        for (int c = 0; c < n_cols; c++) begin
+          for (int o = 0; o < 32; o++) switch_code(-1, r, c, f, o, ((r + c) % 2 == parity) ? 1 : 3);
+        end
+      end
+    endfunction
+
     // A switch-box path on one lane with the same routing in every quadrant: it enters logical
     // column 0 of the row from the west row end, holds the value in the latches of `length` tiles
     // in turn and leaves at a row end. Returns the gs_out index of the exit, or -1.

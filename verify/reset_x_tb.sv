@@ -7,72 +7,12 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int ROWS   = lfc_pkg::ROWS;
-  localparam int CHAINS = lfc_pkg::SCAN_CHAINS;
+  localparam int ROWS = lfc_pkg::ROWS;
 
   // Both resets are held for this many cclk cycles (8 is the minimum)
   localparam int RESET_CYCLES = 10;
 
-  // ---------------------------------------------------------------------------
-  // Device under test
-  // ---------------------------------------------------------------------------
-  logic                fclk = 1'b0;
-  logic                cclk = 1'b0;
-  logic                frst_n = 1'b0;
-  logic                crst_n = 1'b0;
-  logic [255:0]        link_in = '0;
-  logic [255:0]        link_out;
-  logic [127:0]        nbw_in = '0;
-  logic [127:0]        nbw_out;
-  logic [127:0]        nbe_in = '0;
-  logic [127:0]        nbe_out;
-  logic                fsync_in = 1'b0;
-  logic                rp_req = 1'b0;
-  logic                rp_we = 1'b0;
-  logic [15:0]         rp_addr = '0;
-  logic [31:0]         rp_wdata = '0;
-  logic                rp_ack;
-  logic [31:0]         rp_rdata;
-  logic [12*ROWS-1:0]  fuse_repair = '0;
-  logic                scan_en = 1'b0;
-  logic [CHAINS-1:0]   scan_in = '0;
-  logic [CHAINS-1:0]   scan_out;
-
-  lfc_cluster dut (
-    .fclk        (fclk),
-    .cclk        (cclk),
-    .frst_n      (frst_n),
-    .crst_n      (crst_n),
-    .link_in     (link_in),
-    .link_out    (link_out),
-    .nbw_in      (nbw_in),
-    .nbw_out     (nbw_out),
-    .nbe_in      (nbe_in),
-    .nbe_out     (nbe_out),
-    .fsync_in    (fsync_in),
-    .rp_req      (rp_req),
-    .rp_we       (rp_we),
-    .rp_addr     (rp_addr),
-    .rp_wdata    (rp_wdata),
-    .rp_ack      (rp_ack),
-    .rp_rdata    (rp_rdata),
-    .fuse_repair (fuse_repair),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
-
-  // ---------------------------------------------------------------------------
-  // Clocks
-  // ---------------------------------------------------------------------------
-  always begin
-    #0.417 fclk = 1'b1;
-    #0.416 fclk = 1'b0;
-  end
-
-  always begin
-    #2.5 cclk = ~cclk;
-  end
+  `include "../tb/lfc_cluster_dut.svh"
 
   // ---------------------------------------------------------------------------
   // Output monitor

@@ -8,12 +8,20 @@ module DHLx1_ASAP7_75t_L (
   output logic Q
 );
 
-  // An event process rather than always_latch, so that a flop on the opening
-  // edge samples the old output in every simulator
-  always @(CLK or D) begin
-    if (CLK) begin
-      Q <= D;
-    end
+  logic open_phase;
+  logic held;
+
+  // The phase flag follows the clock one update late, so a flop on the
+  // opening edge still samples the held value. Q must not decode CLK itself,
+  // because Verilator settles such logic before the flops of that edge.
+  always_ff @(posedge CLK or negedge CLK) begin
+    open_phase <= CLK;
   end
+
+  always_ff @(negedge CLK) begin
+    held <= D;
+  end
+
+  assign Q = open_phase ? D : held;
 
 endmodule

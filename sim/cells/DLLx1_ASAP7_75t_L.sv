@@ -8,12 +8,18 @@ module DLLx1_ASAP7_75t_L (
   output logic Q
 );
 
-  // An event process rather than always_latch, so that a flop on the opening
-  // edge samples the old output in every simulator
-  always @(CLK or D) begin
-    if (!CLK) begin
-      Q <= D;
-    end
+  logic open_phase;
+  logic held;
+
+  // Open from the falling edge, after the flops of that edge have sampled Q
+  always_ff @(posedge CLK or negedge CLK) begin
+    open_phase <= !CLK;
   end
+
+  always_ff @(posedge CLK) begin
+    held <= D;
+  end
+
+  assign Q = open_phase ? D : held;
 
 endmodule
