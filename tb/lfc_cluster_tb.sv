@@ -198,7 +198,9 @@ module lfc_cluster_tb;
 
   always @(negedge cclk) begin
     model.cclk_now++;
-    rp_reset_cycles = crst_n ? 0 : rp_reset_cycles + 1;
+    // The reset synchronizer is held off while scan_en is high and its stages
+    // hold shifted data, so the count starts again when a shift ends
+    rp_reset_cycles = (crst_n || scan_en) ? 0 : rp_reset_cycles + 1;
     rp_awake = crst_n ? rp_awake + 1 : 0;
 
     if (rp_busy) begin
