@@ -45,6 +45,27 @@ modes  = ["func"]
 reason = "each reset pin drives its domain's reset synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_loader.req", "u_loader.ack", "u_loader.running_flag", "u_loader.fold_reset_event", "u_loader.fold_reset_taken"]
+reason = "the register port's request and acknowledge, the running flag and the fold reset's event and its answer cross between cclk and fclk each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_loader.hold_quadrants", "u_loader.hold_top", "u_loader.hold_ctrl", "u_loader.hold_folds", "u_loader.hold_sram", "u_loader.hold_word", "u_loader.hold_lane", "u_loader.hold_data"]
+reason = "the cclk side holds the request's target, address and data from raising req until the acknowledge returns; the fold side takes them when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_loader.error"]
+reason = "the fold side holds error with its acknowledge; the cclk side takes it into write_while_running when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "the scan inputs pass through to the quadrants' chains; in functional mode scan_en holds every scan flop on its functional input, and shift mode times them"
+
+[[crossing]]
 scheme = "static"
 from   = ["fuse_repair"]
 reason = "repair fuses are set before the fold reset is released and never change while the fabric runs"
