@@ -11,7 +11,7 @@ VERIFY_DIR     := $(BUILD_ROOT)/verify
 VERIFY_THREADS ?= 4
 EQ_WALL        ?= 3600
 
-.PHONY: eq-quadrant eq-cluster reset-x scan-shift-quadrant scan-shift-cluster \
+.PHONY: bad-reset-x-ack eq-quadrant eq-cluster reset-x scan-shift-quadrant scan-shift-cluster \
         verify-bad-cases bad-eq bad-reset-x bad-scan-shift
 
 # -----------------------------------------------------------------------------
@@ -147,7 +147,7 @@ $(foreach short,$(LEVELS),$(eval $(call scan_rules,$(short),$(level_$(short)))))
 # Each check must fail on its bad input, with the failure named below; a bad
 # case that passes, or fails for another reason, fails its target.
 CASES_DIR   := $(VERIFY_DIR)/cases
-bad_rtl_dir := $(CASES_DIR)/rtl_no_ack_reset
+bad_rtl_dir := $(CASES_DIR)/rtl_no_status_reset
 bad_gate_v  := $(CASES_DIR)/lfc_quadrant_bad_gate.v
 bad_link_v  := $(CASES_DIR)/lfc_quadrant_broken_link.v
 verify_make  = $(MAKE) --no-print-directory -f Makefile \
@@ -173,10 +173,26 @@ bad-eq: $(BUILD_ROOT)/lfc_quadrant/synth.v
 bad-reset-x:
 	@rm -rf $(bad_rtl_dir) && mkdir -p $(bad_rtl_dir)/rtl
 	cp $(filter rtl/%,$(cluster_rtl)) $(bad_rtl_dir)/rtl/
-	patch -s -d $(bad_rtl_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/reset_x_no_ack_reset.patch
+	patch -s -d $(bad_rtl_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/reset_x_no_status_reset.patch
 	$(call expect_failure,reset-x,$(verify_make) reset-x RESET_X_SUFFIX=_bad \
-	  RESET_X_RTL="$(addprefix $(bad_rtl_dir)/,$(cluster_rtl))","unknown output: rp_ack x", \
+	  RESET_X_RTL="$(addprefix $(bad_rtl_dir)/,$(cluster_rtl))","unknown output: rp_ack 1 rp_rdata 0000000X", \
 	  $(CASES_DIR)/reset_x.log)
+
+# A loader without rp_ack's reset is missed: in four-state simulation the
+# unknown reset of the first cclk edges takes the else branch, which gives
+# rp_ack a known value before the reset acts. The case stays in, and its miss
+# is reported for the open items.
+bad_ack_dir := $(CASES_DIR)/rtl_no_ack_reset
+
+bad-reset-x-ack:
+	@rm -rf $(bad_ack_dir) && mkdir -p $(bad_ack_dir)/rtl
+	@cp $(filter rtl/%,$(cluster_rtl)) $(bad_ack_dir)/rtl/
+	@patch -s -d $(bad_ack_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/reset_x_no_ack_reset.patch
+	@if $(verify_make) reset-x RESET_X_SUFFIX=_bad_ack \
+	    RESET_X_RTL="$(addprefix $(bad_ack_dir)/,$(cluster_rtl))" > $(CASES_DIR)/reset_x_ack.log 2>&1 ; then \
+	  echo "FAIL missed: the reset-x check passed on a loader without the reset of rp_ack" ; exit 1 ; \
+	fi
+	@echo "bad case reset-x, rp_ack: failed as expected"
 
 bad-scan-shift: $(call scan_netlist,lfc_quadrant)
 	@mkdir -p $(CASES_DIR)

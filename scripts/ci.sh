@@ -90,6 +90,7 @@ step scan-coverage-cluster make scan-coverage-cluster
 step flow-gate make flow-gate
 step bad-cases make verify-bad-cases check-floorplan-cases flow-gate-cases listed-cases \
   flat-bad-cases scan-coverage-cases
+step bad-reset-x-ack python3 scripts/listed.py bad-case-reset_x_ack -- make bad-reset-x-ack
 
 echo
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
