@@ -200,3 +200,45 @@ The cases of the second review are listed below.
        the 15 ps leaf shift.
      - Check of that rule on revision A's clock tree with revision B's load, before the tree is frozen
        (planned, the tree is not built yet).
+
+
+3 Findings of the layout runs
+=============================
+
+The first full-size layouts showed the cases below, which changed the floorplan and the RTL.
+They were found by the runs themselves, and the changed design has not had a review of its own yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R3-1
+     - Columns of up to six SRAMs made the quadrant 209.7 x 327.2 um and the die 455.5 x 775.4 um, an aspect of
+       1.70 against 1.10.
+     - major
+     - Six columns of four around three 24 um channels, the rows snaking through the channels and row 2 split
+       between channels A and B; the quadrant is 274.0 x 225.2 um and the die 584.0 x 542.2 um (section 13.1).
+     - Runs 008 and 010, and the floorplan check in CI.
+   * - R3-2
+     - Single registers drove far loads across the die: the fold reset's last stage 1,920 select registers,
+       the arm reset 960 switch registers and each port reset its output pins (-158 to -340 ps at global
+       route).
+     - major
+     - Copies of each register, equal to it at every edge, one for each far group of loads (commit cfbc749).
+     - Run 009; the eleven bench runs.
+   * - R3-3
+     - On the square die single-cycle paths cross half the die or more: top SRAM reads into the select
+       registers, neighbour tracks across the die, the quadrants' ``gs_out`` into the switch, and the loader
+       and sequencer into the quadrants' pins (-286 to -485 ps), and the 12 um arms cannot route the switch
+       (130,755 router violations left).
+     - critical
+     - Open. The layout fixes of run 009 (pins at the arms' ends, strong repeaters, early SRAM clocks) are
+       made; the quadrant's pins at the corner nearest the crossing, a shorter quadrant share of the interface
+       budget, one more cycle of address lead for the top SRAMs, and part of the switch in the south band are
+       still to be decided, since the arms may not be wider than 12 um.
+     - Runs 009 and 011.

@@ -24,6 +24,9 @@ South  ``fclk``, ``cclk``, ``frst_n``, ``crst_n``, ``fsync_in``,        131 + 12
        (21 each), ``fuse_repair`` (12R)
 =====  ===============================================================  ==========  ========
 
+The block is 584.0 x 542.2 um (run 011).
+The link pins stand within 160 um of the vertical arm's north end and the neighbour pins within 80 um of the
+horizontal arm's ends.
 On the south edge, ``fclk`` sits below the vertical arm of the spine, ``fuse_repair`` between the top SRAMs
 and the keep-out, and the other pins west of the top SRAMs.
 No pin is placed under the top SRAMs or along the keep-out.

@@ -345,8 +345,8 @@ Every bank lies within 40 um of its SRAM's pins.
 neighbour tracks.
 Every destination is a register (global-switch register) in the horizontal arm of the spine.
 The ``gs_in`` port of quadrant q is driven by its global-switch registers directly.
-``link_out``, ``nbw_out`` and ``nbe_out`` pass through one more pin register in ``lfc_link_port`` and
-``lfc_neighbor_port``, and every input pin is registered before it reaches the switch.
+``link_out``, ``nbw_out`` and ``nbe_out`` pass through one more pin register in their ports (``lfc_pin_port``),
+and every input pin is registered before it reaches the switch.
 
 7.2 Select word
 ---------------
@@ -615,7 +615,59 @@ Cell                               Type          Per unit                   Clus
 A quadrant at R = 7 therefore holds 1,152 high latches and 1,180 low latches, as the trial synthesis mapped.
 
 The stuck-at coverage of the scan logic is stated with these cells and their cones excluded.
-It is a figure to be measured on the netlist and has not been measured yet.
+It is measured on a level's netlist (``make scan-coverage-quadrant`` and ``scan-coverage-cluster``) for a
+full-scan test with one capture pulse.
+The chains load and unload every scan flop, every input port is set except ``scan_en``, which is held at 0,
+and the clocks rest low before the pulse.
+The outputs and the capture inputs of the scan flops are observed.
+Because the pulse rises before it falls, a falling-edge flop captures the values that the rising-edge flops of
+its domain have just taken.
+At the top each quadrant is a box whose outputs count as set inputs and whose inputs count as observed
+outputs.
+The faults are stuck-at 0 and stuck-at 1 on every connected signal pin of every cell, uncollapsed.
+
+The cells of the table and the configuration SRAMs give an unknown value (X) at their outputs and are not
+observed at their inputs, and the logic is evaluated with the values 0, 1 and X.
+A fault lies in their cones when it is on one of their pins, when all its paths to observed points end at
+their inputs, or when it could be detected only with their outputs at known values.
+The last case is found either from the structure (the fault site cannot take the value that excites it, or
+every path passes a gate whose other input is X) or by a SAT proof that fails with X and succeeds with their
+outputs free.
+Faults on the shift path, on the clock path of the scan flops and on a scan enable stuck at 0 are detected by
+the chain test.
+The other faults are detected by random patterns or by a pattern from a SAT proof, or are proven untestable.
+Fault coverage is detected / (total - excluded), and test coverage is detected / (total - excluded -
+untestable).
+The measurement fails when a fault is left neither detected nor proven untestable, or when a storage cell
+outside the chains is none of these.
+
+Both levels were measured on the final netlists of runs 010 and 011 (layout of commit 1ff9fa2), and the
+counts are given below.
+
+================================================================  ==========  ==========
+Faults                                                            Quadrant    Top
+================================================================  ==========  ==========
+Total                                                             419,822     218,730
+Detected by patterns (random and from SAT proofs)                 33,291      135,666
+Detected by the chain test                                        55,441      41,924
+Untestable                                                        616         412
+Excluded, feeding only the cells outside the chains               261,544     2,280
+Excluded, pins of the cells outside the chains                    35,874      8,376
+Excluded, set only through the cells outside the chains           21,610      25,534
+Excluded, observed only through the cells outside the chains      11,436      4,538
+Excluded, testable only with their outputs known (SAT proof)      10          0
+Undetected                                                        0           0
+Fault coverage                                                    99.31%      99.77%
+Test coverage                                                     100.00%     100.00%
+================================================================  ==========  ==========
+
+Nearly four fifths of the quadrant's faults lie in the cones, because most of the tile logic (LUTs and
+switch boxes) feeds only the fold latches, and it is tested by the configuration patterns of section 12.3.
+Most of the quadrant's untestable faults are on a cell input that shares its net with another input of the
+same cell (synthesis maps many smaller functions to AO32 cells in this way), and a few are on inputs that
+``scan_en`` holds.
+At the top most excluded faults are set only through the reset synchronizers, whose outputs count as
+unknown.
 
 12.3 Configuration-pattern test
 -------------------------------
@@ -640,17 +692,24 @@ Because configuration is not read back, SRAM faults are observed only through th
 
 ASAP7 is a FinFET process, so the SRAMs use only the orientations R0, R180, MX and MY.
 An SRAM is 33.25 x 46.8 um with all its pins on its west edge on M4.
-In a quadrant the SRAMs stand in four north-south columns, in pairs beside two logic channels.
+In a quadrant the SRAMs stand in six north-south columns of four, in pairs beside three logic channels.
 The column west of a channel is MY (pins facing east) and the column east of it R0 (pins facing west).
-Each channel holds R/2 rows (rounded down), each row a horizontal band of five sites facing its three SRAMs.
-The west channel holds the first rows from north to south, and the east channel the last rows from south to
-north, so the two rows that link across the middle pair of columns both lie at the south end.
-The SRAMs of a column stand a small gap apart, and these gaps, with the room left under the shorter middle
-columns, are where the north-south links cross between the channels.
-With an odd R the middle row sits at the south end between the channels, under the middle columns, and its
-three SRAMs stand at the foot of the first, second and fourth columns from the west.
-At R = 7 each channel holds three rows, row 3 is the middle row, and the columns hold 6, 5, 4 and 6 SRAMs from
-west to east.
+Each row is a horizontal band of five sites facing its three SRAMs.
+The rows fill the channels in a snake, channel A (west) from the north, channel B from the south and
+channel C from the north, so the rows that link across a column pair meet at the same end of both channels.
+A channel takes as many whole rows as its eight slots hold, and a row that does not fit is split with the
+next channel.
+At R = 7 channel A holds rows 0 and 1 and two SRAMs of row 2, channel B the third SRAM of row 2 and rows 3
+and 4, and channel C rows 5 and 6, so the channels hold 8, 7 and 6 SRAMs.
+Row 2 meets across the A-B column pair at the south end, over the port band, and rows 4 and 5 meet across
+the B-C pair at the north end, where the three empty slots leave the pair open.
+The SRAMs of a column stand a small gap apart, and these gaps are further ways across a column pair for
+horizontal wires.
+The quadrant's width is chosen for a square die (section 13.2) rather than from a utilization, because the
+columns of four fix its height: the channels are 24 um wide, which leaves room for the SRAM pins on both
+edges, and the die's utilization is measured over the whole cluster.
+Columns of four replace the plan's columns of up to six, which made the die 1.70 times as tall as wide
+(run 004).
 A band of about 20 um along the port edge holds the sequencer and loader registers and the lane assembly,
 and the ``gs_`` registers sit beside the row ends.
 The gap, the channel width and the outline are derived in the flow's floorplan settings, and the outline is
@@ -674,15 +733,16 @@ M1 to M7.
 The die outline follows from the quadrant outline, the spine and the bands, and is fixed at the first
 placement of the top, which the flow reports.
 The die must be near square, and the floorplan check holds its aspect ratio to at most 1.10.
-With the south band at one eighth of the height, that needs a quadrant about 1.15 times as wide as it is tall.
+With the south band at one eighth of the height, the die is square when the quadrant height is 7/8 of its
+width plus 3.75 um, so the quadrant is about 1.2 times as wide as it is tall.
 The pins are placed as follows.
 
 =====  ===================================================================
 Edge   Pins (revision A)
 =====  ===================================================================
-North  ``link_in``, ``link_out``
-West   ``nbw_in``, ``nbw_out``
-East   ``nbe_in``, ``nbe_out``
+North  ``link_in``, ``link_out``, within 160 um of the vertical arm
+West   ``nbw_in``, ``nbw_out``, within 80 um of the horizontal arm
+East   ``nbe_in``, ``nbe_out``, within 80 um of the horizontal arm
 South  clocks, resets, ``fsync_in``, register port, scan, and ``fuse_repair``
        beside the keep-out
 =====  ===================================================================
