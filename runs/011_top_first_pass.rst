@@ -31,10 +31,10 @@ a routed database and GDS of both levels were wanted for a first whole
 sign-off run, and the layout is not usable.
 
 The whole sign-off run, with four jobs beside other work, had not ended
-when this record was written: after more than two hours its DRC had done 279
-of 649 windows, and the mutants were still running, so drc, mutants, routing
-and record have no result here and the run's verdict is not known. The
-checks that ended gave:
+when this record was written: after more than two and a half hours its DRC
+had done 358 of 649 windows, and the mutants were still running, so drc,
+mutants and record have no result here and the run's verdict is not known.
+The checks that ended gave:
 
 =============  =====================================================================
 Check          Result
@@ -45,7 +45,7 @@ lvs            fail: the top's GDS held the quadrant as an empty cell; the
                quadrant's GDS is merged in by the flow since commit 8e7de21
 gatesim        fail: the shift run on the final netlist, 'rp_ack high during the
                configuration reset', a fault of the bench's check after a scan
-               shift, mended in commit bfd8fcc
+               shift, mended in commit bfd8fcc; a rerun passes 22 of 22
 crossings      fail: 498 crossings of the register port with no entry; listed
                after the run, and a rerun passes 8 of 8
 electrical     fail: slew over 320 ps at 374 to 506 pins, the nets that the router
@@ -55,6 +55,8 @@ slack          fail: setup -483.4 ps at SS (1,034 of 12,029 endpoints), -206.9 p
 clocks         fail: port skew 71.8 ps at the fsync_in register
 ir             fail: VDD 1.258% against the top's 1.2% share, at a clock buffer
                beside the top SRAMs at the south edge
+routing        fail: 40 of 44 items, the router's shorts and spacing faults on
+               M2 to M7 and V2 to V6
 other          lock, size, design, equiv, rtl, placement, bench, coverage, grid,
                parasitics, corners, power, exceptions, constrained, sdc and
                macros pass
