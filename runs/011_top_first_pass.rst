@@ -32,8 +32,8 @@ sign-off run, and the layout is not usable.
 
 The whole sign-off run, with four jobs beside other work, had not ended
 when this record was written: after more than two and a half hours its DRC
-had done 358 of 649 windows, and the mutants were still running, so drc,
-mutants and record have no result here and the run's verdict is not known.
+had done 400 of 649 windows, so drc and record have no result here and the
+run's verdict is not known.
 The checks that ended gave:
 
 =============  =====================================================================
@@ -57,6 +57,9 @@ ir             fail: VDD 1.258% against the top's 1.2% share, at a clock buffer
                beside the top SRAMs at the south edge
 routing        fail: 40 of 44 items, the router's shorts and spacing faults on
                M2 to M7 and V2 to V6
+mutants        open: 19 of 30 caught with the bench of before commit e723267,
+               against the open item of that time; CI's run with the new bench
+               (run 012) passes the check
 other          lock, size, design, equiv, rtl, placement, bench, coverage, grid,
                parasitics, corners, power, exceptions, constrained, sdc and
                macros pass
