@@ -42,7 +42,10 @@ Check          Result
 structure      fail: 17 constant outputs, the register port's unused read bits;
                listed under [[allow]] after the run, and a rerun passes
 lvs            fail: the top's GDS held the quadrant as an empty cell; the
-               quadrant's GDS is merged in by the flow since commit 8e7de21
+               quadrant's GDS is merged in by the flow since commit 8e7de21,
+               and a rerun on the merged GDS passes 6 of 7 items, the quadrant
+               drawn as in its library, and fails on 465 shorts that the
+               router left
 gatesim        fail: the shift run on the final netlist, 'rp_ack high during the
                configuration reset', a fault of the bench's check after a scan
                shift, mended in commit bfd8fcc; a rerun passes 22 of 22
