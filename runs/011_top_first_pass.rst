@@ -30,11 +30,11 @@ timing so far from met goes against the flow's own rule; it was done because
 a routed database and GDS of both levels were wanted for a first whole
 sign-off run, and the layout is not usable.
 
-The whole sign-off run, with four jobs beside other work, had not ended
-when this record was written: after more than two and a half hours its DRC
-had done 400 of 649 windows, so drc and record have no result here and the
-run's verdict is not known.
-The checks that ended gave:
+The whole sign-off run took 174 minutes with four jobs, beside other work,
+and ended ``SIGNOFF FAIL lfc_cluster (not signed off): 17 passed; failed:
+gatesim, structure, crossings, routing, ir, drc, lvs, slack, clocks,
+electrical, levels; open: mutants``. Its figures are written to
+``runs/signoff.csv``. The checks gave:
 
 =============  =====================================================================
 Check          Result
@@ -60,6 +60,9 @@ ir             fail: VDD 1.258% against the top's 1.2% share, at a clock buffer
                beside the top SRAMs at the south edge
 routing        fail: 40 of 44 items, the router's shorts and spacing faults on
                M2 to M7 and V2 to V6
+drc            fail: the quadrant's empty cell (mended as for lvs), and 12 spacing
+               rules on M2 to M7 and V4 to V6 along the horizontal arm
+levels         fail: the quadrant's own run (run 010) does not pass
 mutants        open: 19 of 30 caught with the bench of before commit e723267,
                against the open item of that time; CI's run with the new bench
                (run 012) passes the check
@@ -74,10 +77,11 @@ other          lock, size, design, equiv, rtl, placement, bench, coverage, grid,
        1034 of 12029 endpoints miss, by 125.7 ns in all
   fail drop/VDD: 1.2577 % (at most 1.2), 8.8 mV at sram_clkbuf_1 (249.642, 7.29)
 
-The two levels' VDD drops add to 2.47% (quadrant 1.21%, top 1.26%) and the
-VSS drops to at most 2.31%, under the 3% limit. These figures are read from
-the two runs' logs; ``make ir-sum`` needs the top's whole report, which the
-unfinished run has not written, so the summed drop stays open.
+``make ir-sum`` on the two whole runs' reports adds the drops to 2.470% on
+VDD (quadrant 1.212%, top 1.258%) and 2.048% on VSS (1.114% and 0.934%),
+under the 3% limit, and passes. Figures: 14,122 synthesized cells, cell area
+6,820 um2 outside the quadrants, die 316,630 um2, wire length 2.14 m, power
+109.5 mW at the workload (an estimate, the SRAM view being typical only).
 
 Flat timing across the hierarchy (the top's and the four quadrant copies'
 final netlists and parasitics, one session for each mode and corner):

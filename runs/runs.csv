@@ -9,5 +9,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 008,2026-12-21,e8d451a,lfc_quadrant,final database (columns of four; two layouts),0,0,-7.6,9311,0,,,runs/008_quadrant_reshape.rst
 009,2026-12-21,1ff9fa2,lfc_cluster,global route (five layouts on the square die),-285.8,-66322,-7.9,,,,,runs/009_top_timing_study.rst
 010,2026-12-21,1ff9fa2,lfc_quadrant,whole sign-off (FAIL: slack clocks record; drc open),-19.9,,-8.1,,2,7124,38767,runs/010_quadrant_first_pass.rst
-011,2026-12-21,1ff9fa2,lfc_cluster,whole sign-off (not ended: drc mutants routing record; failed: structure lvs gatesim crossings electrical slack clocks ir),-483.4,-125700,0,,130755,,14053,runs/011_top_first_pass.rst
+011,2026-12-21,1ff9fa2,lfc_cluster,whole sign-off (FAIL: gatesim structure crossings routing ir drc lvs slack clocks electrical levels; mutants open),-483.4,-125700,0,,130755,6820,14122,runs/011_top_first_pass.rst
 012,2026-12-21,fed8527,both,CI in a fresh clone (23 of 24 steps; the bad case mended),-484.4,,0,,130755,,,runs/012_ci_dry_run.rst
