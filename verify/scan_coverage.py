@@ -21,6 +21,8 @@ import sys
 import tempfile
 import time
 
+from netlist_text import plain, read_text
+
 STATEMENT = re.compile(r"(?:\\\S+\s|[^;\\])+;")
 INSTANCE = re.compile(r"(\\\S+\s|\w+)\s+(\\\S+\s|\w+)\s*\((.*)\)\s*;$", flags=re.S)
 PIN = re.compile(r"\.(\\\S+\s|\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
@@ -219,15 +221,9 @@ def load_cells(lib_dir, names):
 # -----------------------------------------------------------------------------
 # Netlist
 # -----------------------------------------------------------------------------
-def plain(name):
-    name = name.strip()
-    return name[1:].strip() if name.startswith("\\") else name
-
-
 class Netlist:
     def __init__(self, path):
-        with open(path) as handle:
-            text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
+        text = read_text(path)
         modules = re.findall(r"\bmodule\s+(\\\S+\s|\w+)", text)
         if len(modules) != 1:
             fail(f"{path}: holds {len(modules)} modules, a flat netlist of one is needed")
@@ -642,22 +638,18 @@ class Design:
                 for pin in cell.outputs:
                     if pin in nets:
                         source(nets[pin][0], ZERO)
-            elif kind == "outside":
+            elif kind in ("outside", "box"):
+                # Cells outside the chains give unknown values and observe
+                # nothing; a box's outputs are set and its inputs observed
+                output_value = UNKNOWN if kind == "outside" else INPUT
+                input_list = model.sinks if kind == "outside" else model.observed
                 for pin, bits in nets.items():
                     direction = self.pin_direction(cell_name, pin)
                     for net in bits:
                         if direction == "output":
-                            source(net, UNKNOWN)
+                            source(net, output_value)
                         elif direction == "input":
-                            model.sinks.append(branch(net))
-            elif kind == "box":
-                for pin, bits in nets.items():
-                    direction = self.pin_direction(cell_name, pin)
-                    for net in bits:
-                        if direction == "output":
-                            source(net, INPUT)
-                        elif direction == "input":
-                            model.observed.append(branch(net))
+                            input_list.append(branch(net))
 
         for port in self.netlist.outputs:
             model.observed.append(branch(self.resolve(port)))

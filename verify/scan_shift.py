@@ -20,6 +20,8 @@ import argparse
 import re
 import sys
 
+from netlist_text import plain, read_text
+
 QUADRANTS = 4
 QUADRANT_CHAINS = 4
 QUADRANT_NAMES = ("u_quad_nw", "u_quad_ne", "u_quad_sw", "u_quad_se")
@@ -97,17 +99,11 @@ def expected_chains(args):
 # -----------------------------------------------------------------------------
 # Netlists
 # -----------------------------------------------------------------------------
-def plain(name):
-    name = name.strip()
-    return name[1:].strip() if name.startswith("\\") else name
-
-
 class Netlist:
     """Drivers of the nets of a flat netlist, for tracing chains backwards"""
 
     def __init__(self, path):
-        with open(path) as handle:
-            text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
+        text = read_text(path)
         self.path = path
         self.scan_flops = {}
         self.drivers = {}
