@@ -30,6 +30,10 @@ flow-gate                PASS    setup and router misses listed as open
 bad-cases                FAIL    the reset check passed on its bad case
 =======================  ======  ====================================================
 
+The function checks gave 28 of 30 mutants caught at each level (93.3%, at
+least 85%), with 20 of 20 control mutants at the quadrant and 15 of 20 at the
+top (at least 70%), and 100% of lines and branches at both levels.
+
 The four-state reset check passed on its bad case, a loader without the
 reset of rp_ack. In four-state simulation the unknown reset of the first
 cclk edges takes the else branch, which gives rp_ack a known value before
