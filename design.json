@@ -13,6 +13,7 @@
     "rtl/lfc_lane_assembly.sv",
     "rtl/lfc_quad_config.sv",
     "rtl/lfc_quadrant.sv",
+    "rtl/lfc_fold_feed.sv",
     "rtl/lfc_pin_port.sv",
     "rtl/lfc_global_switch.sv",
     "rtl/lfc_fold_sequencer.sv",

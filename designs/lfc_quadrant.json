@@ -30,6 +30,7 @@
   "bench": {
     "top": "lfc_cluster_tb",
     "files": [
+      "rtl/lfc_fold_feed.sv",
       "rtl/lfc_pin_port.sv",
       "rtl/lfc_global_switch.sv",
       "rtl/lfc_fold_sequencer.sv",

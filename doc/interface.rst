@@ -233,9 +233,9 @@ Setting it while running makes the next ``fsync_in`` restart the user cycle at f
 A run starts from the zero state.
 Without ``sync_enable`` the sequencer issues fold 0 in the cycle after the fold side takes the write.
 With ``sync_enable`` it issues fold 0 in the cycle starting at edge E + 1 after ``fsync_in`` is high at edge
-E, and the tiles apply it from edge E + 4.
+E, and the tiles apply it from edge E + 5.
 A halt stops the sequencer at once, whatever fold it has reached.
-With n the cycle of the last issued fold, the fold side raises its acknowledge at the edge ending cycle n + 8.
+With n the cycle of the last issued fold, the fold side raises its acknowledge at the edge ending cycle n + 9.
 From then on the output pins and every fabric register hold 0, so the outputs read 0 by the time software sees
 ``rp_ack``.
 A clear runs as 64 one-cycle steps, and the fold side raises its acknowledge 65 ``fclk`` edges after the edge

@@ -243,11 +243,11 @@ and an output pin in the fourth cycle after that fold.
 While the fabric is halted, and while the fold reset is active, every bank holds zeros (LUT contents 0,
 switch code 0), and so does the select pipeline of the global switch.
 Let n be the cycle in which the sequencer held the last issued fold.
-The output pins (``link_out``, ``nbw_out``, ``nbe_out``) hold 0 from cycle n + 8, and every fold latch,
-row-end latch and register of the fabric and the global switch holds 0 from cycle n + 9, whatever the inputs
+The output pins (``link_out``, ``nbw_out``, ``nbe_out``) hold 0 from cycle n + 9, and every fold latch,
+row-end latch and register of the fabric and the global switch holds 0 from cycle n + 10, whatever the inputs
 do.
 Note that a zero select code is not a constant: code 0 routes another quadrant's ``gs_out``, which is why the
-outputs take 8 cycles to clear.
+outputs take 9 cycles to clear.
 A run therefore always starts from the zero state, and the outputs stay 0 until the results of fold 0
 reach them.
 
@@ -255,21 +255,25 @@ reach them.
 5 Fold pipeline
 ===============
 
-The fold address leads its configuration by three cycles (the limit is four).
+The fold address leads its configuration by four cycles, the limit.
+The sequencer and the loader stand at the foot of the vertical arm, a long hop from the quadrants' control
+pins, so the address and the load lanes pass through one feed register stage (``lfc_fold_feed``) beside each
+quadrant's control pins and beside the top SRAMs, and that hop has a cycle of its own.
 The pipeline is given below for the cycle n in which the sequencer's output register holds fold k.
 
 ======  ================================================================================
 Cycle   Action
 ======  ================================================================================
-n       Sequencer register holds ``seq_valid`` = 1, ``seq_fold`` = k, driving the quadrant ports.
-n+1     Quadrant address register (driving the SRAM ``addr_in`` and ``ce_in``) and the top SRAMs'
+n       Sequencer register holds ``seq_valid`` = 1, ``seq_fold`` = k.
+n+1     Feed registers hold k, driving the quadrant ports and the top configuration.
+n+2     Quadrant address register (driving the SRAM ``addr_in`` and ``ce_in``) and the top SRAMs'
         address register hold k.
-n+2     SRAMs are read at the edge starting n+2 and ``bank_load`` is valid.
-        Switch-box banks load on the falling edge inside n+2.
-        The global-switch select pipeline register in the south band loads at the end of n+2.
-n+3     LUT and select banks hold fold k (loaded at the edge starting n+3).
+n+3     SRAMs are read at the edge starting n+3 and ``bank_load`` is valid.
+        Switch-box banks load on the falling edge inside n+3.
+        The global-switch select pipeline register beside each top SRAM loads at the end of n+3.
+n+4     LUT and select banks hold fold k (loaded at the edge starting n+4).
         The tiles apply fold k, and the global-switch registers load with fold k's selects at the
-        end of n+3.
+        end of n+4.
 ======  ================================================================================
 
 
@@ -431,7 +435,7 @@ Register port  S     2.5 ns                  2,357 ps      (5000 - 2500 - 25) / 
   Whenever the registered ``fsync_in`` is high while armed or running, the next issued fold is 0.
 
 If ``fsync_in`` is high at rising edge E, the sequencer register holds fold 0 in the cycle starting at edge
-E+1, and the tiles apply fold 0 in the cycle starting at edge E+4 (fold j at E+4+j while no further sync
+E+1, and the tiles apply fold 0 in the cycle starting at edge E+5 (fold j at E+5+j while no further sync
 arrives).
 While the registered ``fsync_in`` stays high, fold 0 is issued in every cycle.
 A sync in the middle of a user cycle cuts it short: the folds already issued complete, the next issued fold
@@ -487,7 +491,7 @@ Writing CTRL with run = 1 while halted starts a run (armed first if ``sync_enabl
 Without ``sync_enable`` the sequencer issues fold 0 in the cycle after the fold side takes the write.
 Writing run = 0 while running halts it.
 The sequencer stops issuing, the pipeline drains, and the banks load zeros.
-With n the cycle of the last issued fold, the fold side raises its acknowledge at the edge ending cycle n + 8,
+With n the cycle of the last issued fold, the fold side raises its acknowledge at the edge ending cycle n + 9,
 when the outputs hold the zero state of section 4.3.
 
 Writing clear = 1 while halted zeroes every configuration SRAM of the cluster, words 0 to 63, in 64 one-cycle

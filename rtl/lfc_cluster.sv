@@ -59,6 +59,17 @@ module lfc_cluster (
   logic [2:0]                        ld_lane;
   logic [31:0]                       ld_data;
 
+  // Fold feed stages: one for each quadrant, one for the top SRAMs
+  logic [4:0]                        feed_valid_in;
+  logic [4:0]                        feed_seq_valid;
+  logic [5:0]                        feed_seq_fold [5];
+  logic [4:0]                        feed_ld_valid;
+  logic [4:0]                        feed_ld_clear;
+  logic [4:0]                        feed_ld_sram [5];
+  logic [5:0]                        feed_ld_word [5];
+  logic [2:0]                        feed_ld_lane [5];
+  logic [31:0]                       feed_ld_data [5];
+
   // Global switch
   logic [lfc_pkg::GS_SELECT_BITS-1:0] select;
   logic [4*TRACKS-1:0]               gs_in;
@@ -174,19 +185,48 @@ module lfc_cluster (
     .ld_data          (ld_data)
   );
 
+  // The address and the load lanes reach the quadrants and the top SRAMs
+  // through one register stage, beside each quadrant's control pins and beside
+  // the top SRAMs, so that the hop from the sequencer and the loader has a
+  // cycle of its own. The fold address therefore leads its configuration by
+  // four cycles. Stage 4 feeds the top configuration.
+  assign feed_valid_in = {ld_top_valid, ld_valid};
+
+  for (genvar f = 0; f < 5; f++) begin : g_feed
+    lfc_fold_feed u_feed (
+      .fclk         (fclk),
+      .seq_valid_in (seq_valid),
+      .seq_fold_in  (seq_fold),
+      .ld_valid_in  (feed_valid_in[f]),
+      .ld_clear_in  (ld_clear),
+      .ld_sram_in   (ld_sram),
+      .ld_word_in   (ld_word),
+      .ld_lane_in   (ld_lane),
+      .ld_data_in   (ld_data),
+      .seq_valid    (feed_seq_valid[f]),
+      .seq_fold     (feed_seq_fold[f]),
+      .ld_valid     (feed_ld_valid[f]),
+      .ld_clear     (feed_ld_clear[f]),
+      .ld_sram      (feed_ld_sram[f]),
+      .ld_word      (feed_ld_word[f]),
+      .ld_lane      (feed_ld_lane[f]),
+      .ld_data      (feed_ld_data[f])
+    );
+  end
+
   lfc_top_config u_top_config (
     .fclk         (fclk),
     .frst         (fold_reset),
     .select_reset (select_reset),
     .scan_en      (scan_en),
-    .seq_valid    (seq_valid),
-    .seq_fold     (seq_fold),
-    .ld_valid     (ld_top_valid),
-    .ld_clear     (ld_clear),
-    .ld_sram      (ld_sram[2:0]),
-    .ld_word      (ld_word),
-    .ld_lane      (ld_lane),
-    .ld_data      (ld_data),
+    .seq_valid    (feed_seq_valid[4]),
+    .seq_fold     (feed_seq_fold[4]),
+    .ld_valid     (feed_ld_valid[4]),
+    .ld_clear     (feed_ld_clear[4]),
+    .ld_sram      (feed_ld_sram[4][2:0]),
+    .ld_word      (feed_ld_word[4]),
+    .ld_lane      (feed_ld_lane[4]),
+    .ld_data      (feed_ld_data[4]),
     .select       (select)
   );
 
@@ -240,14 +280,14 @@ module lfc_cluster (
   lfc_quadrant u_quad_nw (
     .fclk        (fclk),
     .frst_n      (fold_reset_n),
-    .seq_valid   (seq_valid),
-    .seq_fold    (seq_fold),
-    .ld_valid    (ld_valid[0]),
-    .ld_clear    (ld_clear),
-    .ld_sram     (ld_sram),
-    .ld_word     (ld_word),
-    .ld_lane     (ld_lane),
-    .ld_data     (ld_data),
+    .seq_valid   (feed_seq_valid[0]),
+    .seq_fold    (feed_seq_fold[0]),
+    .ld_valid    (feed_ld_valid[0]),
+    .ld_clear    (feed_ld_clear[0]),
+    .ld_sram     (feed_ld_sram[0]),
+    .ld_word     (feed_ld_word[0]),
+    .ld_lane     (feed_ld_lane[0]),
+    .ld_data     (feed_ld_data[0]),
     .gs_in       (gs_in[0 +: TRACKS]),
     .gs_out      (gs_out[0 +: TRACKS]),
     .fuse_repair (fuse_stage[0 +: QUAD_FUSES]),
@@ -259,14 +299,14 @@ module lfc_cluster (
   lfc_quadrant u_quad_ne (
     .fclk        (fclk),
     .frst_n      (fold_reset_n),
-    .seq_valid   (seq_valid),
-    .seq_fold    (seq_fold),
-    .ld_valid    (ld_valid[1]),
-    .ld_clear    (ld_clear),
-    .ld_sram     (ld_sram),
-    .ld_word     (ld_word),
-    .ld_lane     (ld_lane),
-    .ld_data     (ld_data),
+    .seq_valid   (feed_seq_valid[1]),
+    .seq_fold    (feed_seq_fold[1]),
+    .ld_valid    (feed_ld_valid[1]),
+    .ld_clear    (feed_ld_clear[1]),
+    .ld_sram     (feed_ld_sram[1]),
+    .ld_word     (feed_ld_word[1]),
+    .ld_lane     (feed_ld_lane[1]),
+    .ld_data     (feed_ld_data[1]),
     .gs_in       (gs_in[TRACKS +: TRACKS]),
     .gs_out      (gs_out[TRACKS +: TRACKS]),
     .fuse_repair (fuse_stage[QUAD_FUSES +: QUAD_FUSES]),
@@ -278,14 +318,14 @@ module lfc_cluster (
   lfc_quadrant u_quad_sw (
     .fclk        (fclk),
     .frst_n      (fold_reset_n),
-    .seq_valid   (seq_valid),
-    .seq_fold    (seq_fold),
-    .ld_valid    (ld_valid[2]),
-    .ld_clear    (ld_clear),
-    .ld_sram     (ld_sram),
-    .ld_word     (ld_word),
-    .ld_lane     (ld_lane),
-    .ld_data     (ld_data),
+    .seq_valid   (feed_seq_valid[2]),
+    .seq_fold    (feed_seq_fold[2]),
+    .ld_valid    (feed_ld_valid[2]),
+    .ld_clear    (feed_ld_clear[2]),
+    .ld_sram     (feed_ld_sram[2]),
+    .ld_word     (feed_ld_word[2]),
+    .ld_lane     (feed_ld_lane[2]),
+    .ld_data     (feed_ld_data[2]),
     .gs_in       (gs_in[2 * TRACKS +: TRACKS]),
     .gs_out      (gs_out[2 * TRACKS +: TRACKS]),
     .fuse_repair (fuse_stage[2 * QUAD_FUSES +: QUAD_FUSES]),
@@ -297,14 +337,14 @@ module lfc_cluster (
   lfc_quadrant u_quad_se (
     .fclk        (fclk),
     .frst_n      (fold_reset_n),
-    .seq_valid   (seq_valid),
-    .seq_fold    (seq_fold),
-    .ld_valid    (ld_valid[3]),
-    .ld_clear    (ld_clear),
-    .ld_sram     (ld_sram),
-    .ld_word     (ld_word),
-    .ld_lane     (ld_lane),
-    .ld_data     (ld_data),
+    .seq_valid   (feed_seq_valid[3]),
+    .seq_fold    (feed_seq_fold[3]),
+    .ld_valid    (feed_ld_valid[3]),
+    .ld_clear    (feed_ld_clear[3]),
+    .ld_sram     (feed_ld_sram[3]),
+    .ld_word     (feed_ld_word[3]),
+    .ld_lane     (feed_ld_lane[3]),
+    .ld_data     (feed_ld_data[3]),
     .gs_in       (gs_in[3 * TRACKS +: TRACKS]),
     .gs_out      (gs_out[3 * TRACKS +: TRACKS]),
     .fuse_repair (fuse_stage[3 * QUAD_FUSES +: QUAD_FUSES]),

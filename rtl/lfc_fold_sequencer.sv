@@ -23,7 +23,7 @@ module lfc_fold_sequencer (
   logic       run;
   logic       sync_enable;
   logic [5:0] fold_count;
-  logic [2:0] drain_count;
+  logic [3:0] drain_count;
   logic       halt;
   logic       start;
   logic       restart;
@@ -106,18 +106,18 @@ module lfc_fold_sequencer (
     end
   end
 
-  // Drained in the eighth cycle after the last issued fold
+  // Drained in the ninth cycle after the last issued fold
   always_ff @(posedge fclk) begin
     if (frst) begin
       drain_count <= '0;
     end else if (seq_valid) begin
-      drain_count <= 3'd7;
-    end else if (drain_count != 3'd0) begin
-      drain_count <= drain_count - 3'd1;
+      drain_count <= 4'd8;
+    end else if (drain_count != 4'd0) begin
+      drain_count <= drain_count - 4'd1;
     end
   end
 
-  assign drained = !seq_valid && drain_count == 3'd0;
+  assign drained = !seq_valid && drain_count == 4'd0;
   assign running = run;
 
 endmodule

@@ -448,7 +448,7 @@ module lfc_cluster_tb;
 
     input_mode = INPUT_ACTIVE;
     run_sync();
-    first_fold = fsync_edge_cycle + 4;
+    first_fold = fsync_edge_cycle + 5;
     count_from = first_fold;
     count_to = first_fold + measured - 1;
     count_steps = 0;
@@ -663,7 +663,7 @@ module lfc_cluster_tb;
     rp_drain();
     fclk_cycles(5);
     fsync_pulse(1);
-    zero_until = fsync_edge_cycle + 5;
+    zero_until = fsync_edge_cycle + 6;
     fclk_cycles(70);
     status_check(1'b1, 1'b1, 1'b0, "STATUS after the fold reset in mid-run");
     rp_write(STATUS_ADDRESS, 32'h6);
@@ -833,7 +833,7 @@ module lfc_cluster_tb;
     rp_write(CTRL_ADDRESS, 32'h3);
     fclk_cycles(3);
     fsync_pulse(1);
-    zero_until = fsync_edge_cycle + 5;
+    zero_until = fsync_edge_cycle + 6;
     fclk_cycles(8);
     if (first_result != zero_until + 1) fail("no output in the first cycle of fold 0's results");
 

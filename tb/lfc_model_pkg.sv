@@ -50,7 +50,7 @@ package lfc_model_pkg;
   localparam int RUNNING_SETTLE = 8;
 
   // Fold cycles from the last issued fold to the end of the drain
-  localparam int DRAIN_CYCLES = 8;
+  localparam int DRAIN_CYCLES = 9;
 
   // Rising edge after the fall of frst_n from which the output pins hold 0: the pin registers take
   // the fold reset through two reset registers more than the rest of the top, whose registers clear
@@ -279,7 +279,7 @@ package lfc_model_pkg;
     bit       in_reset;
     int       fold_count;
     int       next_fold;
-    bit [6:0] slot [4];
+    bit [6:0] slot [5];
     bit       fsync_reg;
 
     // Fabric: high latches of each tile in this cycle, row-end latches, registers
@@ -399,7 +399,7 @@ package lfc_model_pkg;
       string text;
       text = $sformatf("%s, cycle %0d, %s", origin, cycle,
                        in_reset ? "in reset" : (!run ? "halted" : (armed ? "armed" : "running")));
-      if (slot[3][6]) text = {text, $sformatf(", tiles in fold %0d", slot[3][5:0])};
+      if (slot[4][6]) text = {text, $sformatf(", tiles in fold %0d", slot[4][5:0])};
       if (slot[0][6]) text = {text, $sformatf(", sequencer at fold %0d of %0d", slot[0][5:0], fold_count)};
       return text;
     endfunction
@@ -414,10 +414,10 @@ package lfc_model_pkg;
       int                gs_fold;
       bit [6:0]          issue;
 
-      lut_slot = slot[3];
-      switch_slot = slot[2];
+      lut_slot = slot[4];
+      switch_slot = slot[3];
 
-      // Tiles apply the LUT and select words of slot 3 and the switch-box word of slot 2
+      // Tiles apply the LUT and select words of slot 4 and the switch-box word of slot 3
       for (int q = 0; q < n_quads; q++) begin
         for (int r = 0; r < n_rows; r++) begin
           for (int c = 0; c < n_cols; c++) begin
@@ -494,6 +494,7 @@ package lfc_model_pkg;
           next_fold = (next_fold + 1) % fold_count;
         end
       end
+      slot[4] = slot[3];
       slot[3] = slot[2];
       slot[2] = slot[1];
       slot[1] = slot[0];
