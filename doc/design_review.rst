@@ -242,3 +242,64 @@ They were found by the runs themselves, and the changed design has not had a rev
        budget, one more cycle of address lead for the top SRAMs, and part of the switch in the south band are
        still to be decided, since the arms may not be wider than 12 um.
      - Runs 009 and 011.
+
+
+4 Review of the fold feed change
+================================
+
+The fold feed stage and the select registers in the south band (R3-3) were reviewed against the statement of
+work and the specification alone, by working a run, a halt, a sync, a clear, a lane write after a halt, each
+reset alone and scan shift through the changed pipeline.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R4-1
+     - A fold reset whose first edge comes one edge after a lane write to a top SRAM: the fold side had
+       acknowledged the lane at the edge that sent it, the top's lane assembly, now one feed stage further,
+       clears before the lane reaches it, and a one-cycle acknowledge pulse caught by the ``cclk`` side ends
+       the write, so lane 7 of a word is acknowledged and never written.
+     - minor
+     - The fold side acknowledges one edge after it sends a lane, so a reset that drops the lane also drops
+       its acknowledge (section 11.2).
+     - The eleven bench runs, whose reset runs place the fold reset at varied phases; no directed run hits
+       this exact edge, which is listed as a weakness.
+   * - R4-2
+     - The quadrant's port timing in the interface description still counted from the sequencer (applied in
+       n + 3).
+     - minor
+     - Counted from the cycle in which the ports hold the fold (interface description, section 4.2).
+     - Text.
+   * - R4-3
+     - The halt time in the interface description still read 8 cycles.
+     - minor
+     - 9 cycles (interface description, section 2.1).
+     - Text.
+   * - R4-4
+     - The reset rules listed neither the feed registers, which take no reset, nor the select registers'
+       reset in the south band.
+     - minor
+     - Both added (section 11.1).
+     - Four-state reset check (``make reset-x``).
+   * - R4-5
+     - The new hops had no derived budget, and the longest select hop is about 520 um, not 450.
+     - minor
+     - Section 6.3 derives the select, sequencer-to-feed and feed hops; the select hop comes to 444 ps
+       against 655.
+     - Top layout runs 013 and 014.
+   * - R4-6
+     - The floorplan section did not place the feed or select registers.
+     - minor
+     - Section 13.2 places them.
+     - Floorplan scripts (registers placed by their pins).
+
+The review found the pipeline, halt, sync, clear, scan and revision B cases sound with the change: the lead is
+four cycles, the halt acknowledge at n + 9 and the zero state from n + 9 and n + 10 hold, and the feed adds
+nothing to revision B's link paths or its count of moved instances.

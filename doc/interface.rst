@@ -73,7 +73,7 @@ All register port signals are sampled and driven on the rising edge of ``cclk``.
 * One request is outstanding at a time, so requests complete in the order they are made.
 
 While no reset is active, every request is acknowledged within 32 ``cclk`` cycles of being taken.
-This covers a clear (64 ``fclk`` cycles) and a halt (8 ``fclk`` cycles after the last issued fold) with their
+This covers a clear (64 ``fclk`` cycles) and a halt (9 ``fclk`` cycles after the last issued fold) with their
 crossings.
 
 For a request answered on the ``cclk`` side (section 3.1), ``rp_ack`` is high in the cycle right after the
@@ -363,8 +363,9 @@ At R = 7 ``gs_in`` and ``gs_out`` are 112 bits wide, ``fuse_repair`` is 21 bits 
 4.2 Behaviour at the ports
 --------------------------
 
-``seq_valid`` and ``seq_fold`` are the sequencer's output in cycle n of the fold pipeline.
-The quadrant registers them in n + 1, reads its SRAMs at the edge starting n + 2 and applies fold k in n + 3.
+``seq_valid`` and ``seq_fold`` come from the top's fold feed register, one cycle after the sequencer.
+If the ports hold fold k in cycle m, the quadrant registers it in m + 1, reads its SRAMs at the edge starting
+m + 2 and applies fold k in m + 3.
 
 ``ld_valid`` is high for one cycle per lane or clear step.
 The top never raises it while a fold is in flight (from a cycle with ``seq_valid`` high to three cycles after

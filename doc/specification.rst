@@ -338,6 +338,32 @@ why its read time carries 10% derate instead of 5%.
 Loop cells are LVT, and SLVT is used only where a leg needs it (at most 28% of all cells).
 Every bank lies within 40 um of its SRAM's pins.
 
+6.3 Top hops
+------------
+
+Every long hop of the top has a register at each end and one cycle to itself.
+Its bound is (833 - 25 uncertainty - 120 cluster skew) / 1.05 = 655 ps, from clock to setup.
+The estimates below take about 12 ohm and 0.15 to 0.18 fF a um of M6 or M7 wire, 65 ps for 240 um of it
+unbuffered, and a repeater stage in an arm at about 65 ps.
+
+=============================  ===========  =============================================================  ========
+Hop                            Length       Estimate                                                       Total
+=============================  ===========  =============================================================  ========
+Select register (south band)   up to        clock-to-output 112, repeater 35, 240 um of M7 70, two arm     444 ps
+to global-switch register      520 um       stages 130, 4:1 multiplexer 75, setup 22
+Sequencer or loader to fold    up to        clock-to-output 112, fanout of five, about 400 um of wire      about
+feed register                  420 um       with two repeaters, setup 22                                   550 ps
+Fold feed register to          under 30 um  within the 333 ps that the quadrant's input budget leaves
+quadrant pin                                outside                                                        short
+=============================  ===========  =============================================================  ========
+
+Top SRAMs 0, 1 and 2 hold the fields of quadrants on both sides of the vertical arm, so their select hops run
+up to 280 um along the arm after the 240 um from the south band.
+The feed stage was added after the sequencer's direct hop to the quadrants' pins missed by 483 ps at sign-off
+(run 011).
+The feed register's own hop into the quadrant is short, so its hold at FF meets the skew between the top's
+and the quadrant's registers, up to 120 ps, with delay cells beside the feed in the arm.
+
 
 7 Global switch
 ===============
@@ -519,7 +545,10 @@ release both reach the logic on a clock edge as timed paths.
 ``scan_en`` holds the synchronous resets inactive.
 Every other register clears synchronously while its domain's reset is active.
 The exceptions take no reset: registers that drive SRAM pins or hold crossing data, the first stage of each
-``lfc_sync``, the input pin registers of the chip link and neighbour tracks, and the ``fuse_repair`` registers.
+``lfc_sync``, the input pin registers of the chip link and neighbour tracks, the ``fuse_repair`` registers,
+and the fold feed registers (``lfc_fold_feed``).
+A feed register copies a sequencer or loader register, so its valid bits are 0 from the 4th edge, and its
+data bits, like their sources, are used only with ``ld_valid``.
 The banks clear because the row clock gates are forced on during the fold reset while ``bank_load`` is 0.
 The quadrant's ``frst_n`` port carries the top's synchronous fold reset and is registered once more inside the
 quadrant before it fans out.
@@ -535,7 +564,8 @@ below.
 =====================================================  ================================  ==============
 Registers                                              Further reset registers           Cleared from
 =====================================================  ================================  ==============
-Other registers of the top                             none                              3rd edge
+Other registers of the top, the select registers      none                              3rd edge
+beside the top SRAMs included
 Quadrant registers                                     one, inside the quadrant          4th edge
 Global-switch registers                                one, in the horizontal arm        4th edge
 Output pin registers (``link_out``, ``nbw_out``,       two, in the arm and in the port   5th edge
@@ -555,6 +585,8 @@ A fold reset (``frst_n`` low, ``crst_n`` high) does the following.
   ``nbe_in`` and ``fsync_in`` have no effect.
 * The fold side's acknowledge clears, and crossing writes are not acknowledged until the reset ends, so the
   ``cclk`` side waits.
+  The fold side raises its acknowledge one edge after it sends a lane, when the lane has passed the fold
+  feed stage, so that a reset that drops the lane also drops its acknowledge.
   A crossing write that meets the reset is performed again after it ends, even if it took effect before, and
   is acknowledged once.
   Every crossing write can be repeated without harm (interface description, section 3.3).
@@ -726,8 +758,11 @@ quadrant routes on M1 to M5 with its supply pins on M5.
 
 The quadrants sit 2x2 around a cross-shaped spine of 12 um arms, and 12 um I/O bands run along the north,
 west and east edges.
-The south band is one eighth of the die height and holds the eight top SRAMs, the sequencer, the loader and
-the south pins.
+The south band is one eighth of the die height and holds the eight top SRAMs, the select pipeline registers
+above each SRAM's read pins, the sequencer, the loader, the top's fold feed stage and the south pins.
+The global-switch registers and their multiplexers stand in the horizontal arm, spread evenly along it in the
+order of the pins that they serve, and each quadrant's fold feed stage stands in the arm below its control
+pins.
 The quadrants are placed NW R0 (N), NE MY (FN), SW MX (FS) and SE R180 (S), so every port edge faces the
 horizontal arm, where the global switch sits.
 The southeast corner holds a keep-out for the chip's fuse bank, one eighth of each adjoining side, with no

@@ -106,6 +106,7 @@ module lfc_loader (
   logic        waiting;
   logic        abandoned;
   logic        ack;
+  logic        ack_launch;
   logic        error;
   logic        running_flag;
   logic        fold_reset_event;
@@ -307,7 +308,7 @@ module lfc_loader (
     .q   (port_live)
   );
 
-  assign execute = req_sync && port_live && !ack && !waiting;
+  assign execute = req_sync && port_live && !ack && !ack_launch && !waiting;
   assign fabric_busy = running || !drained;
   assign sram_write = |hold_quadrants || hold_top;
   assign clear_request = hold_ctrl && hold_data[2];
@@ -333,6 +334,17 @@ module lfc_loader (
   assign wait_start = ctrl_write && !ctrl_run;
   assign finished = drained && !clear_active;
 
+  // A command is acknowledged one edge after it is executed, once its lane has
+  // passed the fold feed stage. A fold reset in that edge drops the
+  // acknowledge with the lane, so the cclk side repeats the write.
+  always_ff @(posedge fclk) begin
+    if (frst) begin
+      ack_launch <= 1'b0;
+    end else begin
+      ack_launch <= execute && !wait_start;
+    end
+  end
+
   always_ff @(posedge fclk) begin
     if (frst) begin
       waiting <= 1'b0;
@@ -351,7 +363,7 @@ module lfc_loader (
         abandoned <= 1'b1;
       end
 
-      if (execute && !wait_start) begin
+      if (ack_launch) begin
         ack <= 1'b1;
       end else if (waiting && finished) begin
         ack <= req_sync && !abandoned;
