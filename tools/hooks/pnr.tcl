@@ -29,3 +29,8 @@ proc hook_routed_repair {hold_margin rules} {
 proc hook_extract {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Every port keeps a buffer of its own through all later repairs
+proc hook_keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
