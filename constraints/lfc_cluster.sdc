@@ -157,6 +157,14 @@ set_input_delay {*}$fclk_outside -min 0                 [get_ports scan_en]
 set_input_delay {*}$cclk_outside -max $cclk_scan_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$cclk_outside -min 0                 -add_delay [get_ports scan_en]
 
+if {$scan_free} {
+  # Layout steps only: scan_en is held in either mode at sign-off, so its
+  # setup to the SE pins at the fold clock is never real; its tree still
+  # gets built to the slew limits. Left timed, it missed by 2.1 ns across
+  # the die and took the repair's effort from the real paths.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # -----------------------------------------------------------------------------
 # Clock domain crossings
 # -----------------------------------------------------------------------------

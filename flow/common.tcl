@@ -47,6 +47,7 @@ set signal_layers      M1-M7
 set clock_layers       M3-M7
 set layer_adjust       {}
 set wire_estimate_from_rules 1
+set groute_setup_options {}
 
 # Level settings
 if {[file exists $level_dir/settings.tcl]} {

@@ -19,7 +19,7 @@ global_route -allow_congestion -verbose \
 estimate_parasitics -global_routing
 
 # Repair on routed estimates, then route the changes again
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$groute_setup_options
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

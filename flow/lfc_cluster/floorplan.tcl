@@ -201,3 +201,7 @@ foreach {name corner orientation} $quadrants {
   placement_blockage [list [microns [$bounds xMin]] [microns [$bounds yMin]] \
     [microns [$bounds xMax]] [microns [$bounds yMax]]]
 }
+
+# Every port keeps its own buffer: repair took the buffers of two fuse pins
+# away and left the pins on a register's D (sign-off's port_buffers, run 011)
+hook keep_port_buffers

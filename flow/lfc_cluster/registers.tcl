@@ -5,8 +5,9 @@
 # The pipeline gives every long hop a register at each end: pin registers in
 # the bands beside their pins, global-switch registers in the horizontal arm
 # beside the quadrant pin or band that they feed, the select pipeline beside
-# the switch registers that it steers, and the loader and sequencer at the
-# foot of the vertical arm. Timing-driven placement
+# the SRAMs that fill it, the fold feed registers beside the quadrants'
+# control pins, and the loader and sequencer at the foot of the vertical arm.
+# Timing-driven placement
 # alone pulls these registers to the middle of their hops (the vertical arm),
 # so they are put in their places here and held FIRM through the first global
 # placement; the scan stitching releases them before legalization. Each is
@@ -147,6 +148,7 @@ proc aim {inst area x y} {
 }
 
 set arm_y [expr {($arm_low + $arm_high) / 2.0}]
+set arm_centre_x [dict get $geometry arm_centre_x]
 
 # Global-switch registers of the quadrants' gs_in, beside each pin
 foreach {name corner orientation} $quadrants {
@@ -158,7 +160,12 @@ foreach {name corner orientation} $quadrants {
 }
 
 # Ports: pin registers by their pins, and the switch registers behind the
-# output pins in the arm, below the pin or at the arm's end for a side band
+# output pins in the arm, below the pin for the chip link. A neighbour
+# output's switch register takes the other edge's track as well, so at the
+# arm's end that track crossed the die in one hop (-204 ps at global route,
+# run 015), and at the crossing (run 014) those registers crowded it to 226%
+# of what detailed routing can fill. They stand between the two, on their
+# own side of the crossing.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   switch -glob $name {
@@ -180,28 +187,32 @@ foreach bterm [$block getBTerms] {
   set switch_register [lindex [feeding_registers [[$pin_register findITerm D] getNet] 2] 0]
   switch $area {
     north { aim $switch_register arm $x $arm_y }
-    west  { aim $switch_register arm $band $arm_y }
-    east  { aim $switch_register arm [expr {$die_x2 - $band}] $arm_y }
+    west  { aim $switch_register arm [expr {$arm_centre_x - $neighbor_switch_offset}] $arm_y }
+    east  { aim $switch_register arm [expr {$arm_centre_x + $neighbor_switch_offset}] $arm_y }
   }
 }
 
-# Select pipeline: the registers that each SRAM's read data fills. They are
-# placed once the switch registers have their places (below), so that the
-# long hop from the south band is the SRAM's read, which has the cycle to
-# itself, and not the select bit on its way through the switch.
-set select_registers {}
+# Select pipeline: the registers that each SRAM's read data fills stand
+# above the SRAM's read pins, in the south band. Placed beside the switch
+# registers instead (run 011), their 1,920 read nets took repeaters every
+# 150 um up the 12 um vertical arm and crowded both arms, and the SRAM's
+# slow read still missed by 214 ps. From the south band the long hop is the
+# select bit on its way into the switch, which has the cycle to itself.
 foreach inst [insts_of_master $sram_master] {
   foreach iterm [$inst getITerms] {
     if {![string match rd_out* [[$iterm getMTerm] getName]]} continue
-    lappend select_registers {*}[loaded_registers [$iterm getNet] 2]
+    lassign [iterm_centre $iterm] x y
+    foreach register [loaded_registers [$iterm getNet] 2] {
+      aim $register south $x $y
+    }
   }
 }
 
 # Loader and sequencer: their registers take the crossings from the register
-# port and drive the quadrants' seq_ and ld_ pins, so they stay together at
-# the foot of the vertical arm, where the crossings are short and every
-# quadrant is one hop up the arm
-set arm_foot_x [dict get $geometry arm_centre_x]
+# port and drive the fold feed registers, so they stay together at the foot
+# of the vertical arm, where the crossings are short and every feed is one
+# hop up the arm
+set arm_foot_x $arm_centre_x
 foreach inst [$block getInsts] {
   foreach unit $south_units {
     if {[string match $unit.* [$inst getName]] && [is_register $inst]} {
@@ -276,19 +287,15 @@ foreach item $arm_items {
   incr rank
 }
 
-# Each select register goes beside the switch register that its bit steers
-foreach register $select_registers {
-  set output "NULL"
-  foreach iterm [$register getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
-  }
-  if {$output eq "NULL"} continue
-  set steered [lindex [loaded_registers [$output getNet] 4] 0]
-  if {$steered ne "" && [dict exists $targets [$steered getName]]} {
-    lassign [dict get $targets [$steered getName]] inst area x y
-    aim $register $area $x $y
+# Fold feed registers: each drives one quadrant's seq_ and ld_ pins, so it
+# stands in the arm below them, where the pin hop is short and the hop from
+# the foot of the vertical arm has the cycle to itself
+foreach {name corner orientation} $quadrants {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![string match {seq_*} [[$iterm getMTerm] getName]] &&
+        ![string match {ld_*} [[$iterm getMTerm] getName]]} continue
+    lassign [iterm_centre $iterm] x y
+    aim [driving_register [$iterm getNet]] arm $x $arm_y
   }
 }
 

@@ -96,6 +96,11 @@ set track_m5      {0.012 0.048}
 # the floorplan check holds its density to this bound.
 set east_reserve_density 0.40
 
+# Distance of the neighbour outputs' switch registers from the crossing: the
+# far edge's track then makes a hop of about 370 um and the pin hop about
+# 210 um, where the arm's end gave 570 and 0
+set neighbor_switch_offset 80.0
+
 # Units whose registers stand together at the foot of the vertical arm
 set south_units {u_loader u_sequencer}
 
@@ -150,10 +155,17 @@ set place_density 0.60
 # The top's nets are long hops along the arms. Repair built them from BUFx2
 # to BUFx5 at about 100 ps a stage of 150 um (1.1 ns across the die at global
 # route); a BUFx12f drives such a stage of M6 or M7 in about 50 ps. Those
-# buffers stay out, and no net runs further than this without a repeater.
+# buffers stay out.
+#
+# M6 and M7 carry about 12 ohm and 0.15 to 0.18 fF a um, so 300 um of either
+# takes about 65 ps and 150 ps of slew unbuffered, no slower than two repeater
+# stages, and a repeater over a quadrant is legalized into an arm. Bounded at
+# 150 um (run 011), the arms held 11,300 buffers and inverters after
+# placement and did not route. Nets now run up to the length that the slew
+# limit allows, and repair still buffers any that break it.
 set repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*
                      BUFx5_ASAP7_75t_* BUFx6f_ASAP7_75t_*}
-set max_wire_length 150
+set max_wire_length 350
 
 # Scan: chains 0 to 15 belong to the quadrants and pass through their pins;
 # the top's own flops form chains of one clock domain each. No chain ends on
@@ -194,6 +206,14 @@ set east_leaf_buffer   BUFx12f_ASAP7_75t_L
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
+# Setup repair at global route only sizes cells. Its buffers went into the
+# arms, each a segment of wire along the arm: 7,448 of them made 430 mm of
+# horizontal wire there (run 016), more than its tracks hold, where an
+# unbuffered hop could leave the arm over the quadrants on M6 and M7. In run
+# 014 the repair's 5,775 buffers raised the crowded share of the die from 6%
+# to 10%.
+set groute_setup_options {-skip_buffering}
+
 # Over the quadrants only M6 and M7 are free: the abstract blocks M1 to M5
 set signal_layers  M2-M7
 set clock_layers   M4-M7
