@@ -34,3 +34,9 @@ proc hook_extract {rules} {
 proc hook_keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
+
+# Setup repair on global routes gives long late nets wider wires, up to this
+# many times the least width
+proc hook_wide_late_nets {widths} {
+  set_opt_config -wide_late_nets $widths
+}
