@@ -115,8 +115,8 @@ module lfc_cluster (
     fold_reset_arm <= fold_reset;
   end
 
-  // The switch registers take equal copies of it, one for each group of
-  // registers along the arm
+  // The switch registers take equal copies of it, one for every 16 of them,
+  // each beside its group along the arm
   always_ff @(posedge fclk) begin
     switch_reset <= {lfc_pkg::SWITCH_RESETS{fold_reset}};
   end

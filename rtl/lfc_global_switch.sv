@@ -46,8 +46,11 @@ module lfc_global_switch (
         assign source[3] = nbe_in[NEIGHBOR];
       end
 
+      localparam int RESET = lfc_pkg::GS_RESET_BASE + q * ((TRACKS + lfc_pkg::RESET_GROUP - 1) / lfc_pkg::RESET_GROUP)
+                             + i / lfc_pkg::RESET_GROUP;
+
       always_ff @(posedge fclk) begin
-        if (frst[q]) begin
+        if (frst[RESET]) begin
           gs_in[TRACKS * q + i] <= 1'b0;
         end else begin
           gs_in[TRACKS * q + i] <= source[code];
@@ -80,7 +83,7 @@ module lfc_global_switch (
     end
 
     always_ff @(posedge fclk) begin
-      if (frst[4 + j / 64]) begin
+      if (frst[lfc_pkg::LINK_RESET_BASE + j / lfc_pkg::RESET_GROUP]) begin
         link_out[j] <= 1'b0;
       end else begin
         link_out[j] <= source[code];
@@ -112,14 +115,14 @@ module lfc_global_switch (
     assign east_source[3] = nbw_in[j];
 
     always_ff @(posedge fclk) begin
-      if (frst[8]) begin
+      if (frst[lfc_pkg::WEST_RESET_BASE + j / lfc_pkg::RESET_GROUP]) begin
         nbw_out[j] <= 1'b0;
       end else begin
         nbw_out[j] <= west_source[west_code];
       end
     end
     always_ff @(posedge fclk) begin
-      if (frst[9]) begin
+      if (frst[lfc_pkg::EAST_RESET_BASE + j / lfc_pkg::RESET_GROUP]) begin
         nbe_out[j] <= 1'b0;
       end else begin
         nbe_out[j] <= east_source[east_code];

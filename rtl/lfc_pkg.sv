@@ -26,8 +26,13 @@ package lfc_pkg;
   localparam int GS_SELECT_BITS = 2048;
   localparam int LINK_CODE_BITS = (128 * ROWS + 1280 <= 2048) ? 3 : 2;
 
-  // Fold reset copies of the switch registers: one a quadrant's gs_in, four
-  // over the chip link outputs, one each for the neighbour outputs
-  localparam int SWITCH_RESETS  = 10;
+  // Fold reset copies of the switch registers, one for every 16 of them:
+  // the quadrants' gs_in first, then the chip link and the neighbour outputs
+  localparam int RESET_GROUP     = 16;
+  localparam int GS_RESET_BASE   = 0;
+  localparam int LINK_RESET_BASE = 4 * ((GS_TRACKS + RESET_GROUP - 1) / RESET_GROUP);
+  localparam int WEST_RESET_BASE = LINK_RESET_BASE + 256 / RESET_GROUP;
+  localparam int EAST_RESET_BASE = WEST_RESET_BASE + 128 / RESET_GROUP;
+  localparam int SWITCH_RESETS   = EAST_RESET_BASE + 128 / RESET_GROUP;
 
 endpackage
