@@ -81,6 +81,8 @@ for level in quadrant cluster; do
   step vt-share-$level python3 scripts/listed.py vt-share-lfc_$level -- make check-vt-$level CHECK_STAGE=$([ $level = quadrant ] && echo final || echo 3_place)
   step skew-$level python3 scripts/listed.py skew-lfc_$level -- make check-skew-$level SKEW_STAGE=$([ $level = quadrant ] && echo final || echo 4_cts)
 done
+# East band leaves of the top under revision B's load, on its latest stage
+step east-leaves python3 scripts/listed.py east-leaves-lfc_cluster -- make check-east-leaves
 # Flat timing across the hierarchy and the scan coverage, on each level's
 # last database
 step flat-quadrant make flat-quadrant
@@ -89,7 +91,7 @@ step scan-coverage-quadrant make scan-coverage-quadrant
 step scan-coverage-cluster make scan-coverage-cluster
 step flow-gate make flow-gate
 step bad-cases make verify-bad-cases check-floorplan-cases flow-gate-cases listed-cases \
-  flat-bad-cases scan-coverage-cases
+  flat-bad-cases scan-coverage-cases check-east-leaves-cases
 step bad-reset-x-ack python3 scripts/listed.py bad-case-reset_x_ack -- make bad-reset-x-ack
 
 echo
