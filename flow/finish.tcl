@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-load_stage 6_route
+load_stage 6_eco
 clock_tree_done
 
 # Hold on a full extraction in a fresh session, which reads some scan-shift

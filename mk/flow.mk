@@ -113,7 +113,7 @@ $(1)_words = $$(TOOL_WORDS) | $$(KIT_WORDS) | $$($(1)_env) | $$($(1)_slvt) | $$(
 $$($(1)_build)/%: THREADS = $$($(1)_threads)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) \
-        finish-$(1) abstract-$(1)
+        eco-$(1) finish-$(1) abstract-$(1)
 
 synth-$(1):     $$($(1)_build)/synth.v
 floorplan-$(1): $$($(1)_build)/2_floorplan.odb
@@ -121,6 +121,7 @@ place-$(1):     $$($(1)_build)/3_place.odb
 cts-$(1):       $$($(1)_build)/4_cts.odb
 groute-$(1):    $$($(1)_build)/5_groute.odb
 route-$(1):     $$($(1)_build)/6_route.odb
+eco-$(1):       $$($(1)_build)/6_eco.odb
 finish-$(1):    $$($(1)_build)/7_finish.odb
 abstract-$(1):  $$($(1)_build)/abstract/$(2).lef
 
@@ -183,8 +184,18 @@ $$($(1)_build)/6_route.odb: $$($(1)_build)/6_route.odb.md5
 	$$(call pnr_stage,$(1),route,6_route)
 	$$(call pnr_reports,$(1),6_route)
 
+# ECO on the routed database: extraction, threshold recovery, clock moves,
+# repair and incremental route
+$$($(1)_build)/6_eco.odb.md5: $$($(1)_build)/6_route.odb flow/eco.tcl flow/report.tcl \
+  $$($(1)_scripts) FORCE
+	$$(call stamp,$$($(1)_words))
+
+$$($(1)_build)/6_eco.odb: $$($(1)_build)/6_eco.odb.md5
+	$$(call pnr_stage,$(1),eco,6_eco)
+	$$(call pnr_reports,$(1),6_eco)
+
 # Fill, final database, DEF, netlist and GDS
-$$($(1)_build)/7_finish.odb.md5: $$($(1)_build)/6_route.odb flow/finish.tcl flow/layout.py \
+$$($(1)_build)/7_finish.odb.md5: $$($(1)_build)/6_eco.odb flow/finish.tcl flow/layout.py \
   flow/merge_blocks.py flow/report.tcl $$($(1)_scripts) $$($(2)_BLOCK_GDS) FORCE
 	$$(call stamp,$$($(1)_words))
 

@@ -20,7 +20,7 @@ EQ_WALL        ?= 3600
 # Verilog of a saved stage, for example build/verify/netlist/lfc_quadrant/
 # 5_groute.v. The latest stage of a level is the last one saved, or placement
 # (where the chains are stitched) if none is.
-layout_stages := 7_finish 6_route 5_groute 4_cts 3_place
+layout_stages := 7_finish 6_eco 6_route 5_groute 4_cts 3_place
 latest_stage   = $(or $(firstword $(foreach stage,$(layout_stages), \
                    $(if $(wildcard $(BUILD_ROOT)/$(1)/$(stage).odb),$(stage)))),3_place)
 stage_netlist  = $(VERIFY_DIR)/netlist/$(1)/$(2).v

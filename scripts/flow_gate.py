@@ -15,6 +15,7 @@ from pathlib import Path
 LEVELS = ["lfc_quadrant", "lfc_cluster"]
 SUMMARY = re.compile(r"^(\d+_\w+) (\w+): setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps$")
 STATUS = re.compile(r"^(\w+)\s+(-?[\d.]+)$")
+STAGES = ["2_floorplan", "3_place", "4_cts", "5_groute", "6_route", "6_eco", "7_finish"]
 
 
 def pending_keys(path):
@@ -41,7 +42,10 @@ def level_results(build, level):
         last[mode] = (stage, float(setup), float(hold))
     if not last:
         raise RuntimeError(f"{summary} holds no stage")
-    stage = max(entry[0] for entry in last.values())
+    for mode, entry in last.items():
+        if entry[0] not in STAGES:
+            raise RuntimeError(f"{summary}: stage {entry[0]} of mode {mode} is not a stage of the flow")
+    stage = max((entry[0] for entry in last.values()), key=STAGES.index)
     results = {}
     for mode, (mode_stage, setup, hold) in last.items():
         if mode_stage != stage:
@@ -60,15 +64,17 @@ def level_results(build, level):
         if not congestion.is_file():
             raise RuntimeError(f"{congestion} is missing")
         results["overflow"] = float(congestion.read_text().count("violation type"))
-    if stage >= "6_route":
-        # The route after the routed repair writes its own report, which
-        # holds what is left
-        drc = reports / "6_route_drc_eco.rpt"
-        if not drc.is_file():
-            drc = reports / "6_route_drc.rpt"
-        if not drc.is_file():
-            raise RuntimeError(f"{drc} is missing")
-        results["drc"] = float(drc.read_text().count("violation type"))
+    if STAGES.index(stage) >= STAGES.index("6_route"):
+        # The last detailed route writes the report that holds what is left:
+        # the ECO's once it has run, else the route after the routed repair
+        if STAGES.index(stage) >= STAGES.index("6_eco"):
+            names = ["6_eco_drc.rpt"]
+        else:
+            names = ["6_route_drc_eco.rpt", "6_route_drc.rpt"]
+        found = [reports / name for name in names if (reports / name).is_file()]
+        if not found:
+            raise RuntimeError(f"{reports / names[-1]} is missing")
+        results["drc"] = float(found[0].read_text().count("violation type"))
     return stage, results
 
 

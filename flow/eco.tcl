@@ -1,0 +1,684 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# ECO on the routed database, ahead of finish
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+# A level's settings.tcl may set any of these first
+proc eco_default {name value} {
+  if {![info exists ::$name]} {
+    set ::$name $value
+  }
+}
+
+# Extraction model of each corner, by index into the kit's rules
+eco_default eco_rc_models {slow 0 fast 0}
+
+# Threshold recovery: fast and slow flavour of one footprint, the share of
+# fast cells to reach, and the setup slack at SS that a cell must keep
+eco_default eco_vt_pair    {_ASAP7_75t_SL _ASAP7_75t_L}
+eco_default eco_vt_share   0.27
+eco_default eco_vt_margin  25
+
+# Sign-off's extraction read setup about 3 ps worse than the flow's, and hold
+# on the fold-loop latch paths about 10 ps worse at FF (run 010), so both
+# margins clear that gap.
+eco_default eco_setup_margin 5
+eco_default eco_hold_margin  14
+
+# Clock pins moved to another net of their own tree. Registers on port
+# paths are held this near the mean arrival: sign-off allows 5% of the
+# period, and read the worst register of run 010 about 7 ps further out
+# than the flow read the routed database. Ports held constant at sign-off
+# are left out. A net is taken within reach of the pin, up to a fanout, at
+# most a few times, and only where it gains. Macros short of setup are
+# clocked earlier through their own clock buffer, and the registers most
+# short of setup, up to a count, later.
+eco_default eco_port_spread  30
+eco_default eco_static_ports {scan_en}
+eco_default eco_leaf_reach   25
+eco_default eco_leaf_fanout  24
+eco_default eco_leaf_adds    2
+eco_default eco_clock_gain   3
+eco_default eco_setup_moves  200
+
+# Delay cells put on the data pins that hold repair leaves: the cell, its
+# setup cost at SS (about twice its 8 ps at FF) and at most this many a pin
+eco_default eco_delay_cell  BUFx2_ASAP7_75t_L
+eco_default eco_delay_cost  20
+eco_default eco_delay_limit 3
+
+# Detailed route calls at most, while violations are left
+eco_default eco_route_rounds 3
+
+# -----------------------------------------------------------------------------
+# Helpers
+# -----------------------------------------------------------------------------
+# Parasitics of the routed wires, extracted and read for each corner on its
+# own, as sign-off reads them
+proc extract_corners {} {
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  if {![info exists ::env(LIB_FILES_FAST)] || $::env(LIB_FILES_FAST) eq ""} {
+    extract_wires
+    return
+  }
+  foreach {corner model} $::eco_rc_models {
+    set spef $::build_dir/6_eco_$corner.spef
+    define_process_corner -ext_model_index $model $corner
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+    write_spef $spef
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
+}
+
+# Standard cells, and those of the fast flavour: {total fast}
+proc vt_count {} {
+  set fast_suffix [lindex $::eco_vt_pair 0]
+  set total 0
+  set fast 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getName] eq $::env(TAP_CELL)} {
+      continue
+    }
+    incr total
+    if {[string match *$fast_suffix [$master getName]]} {
+      incr fast
+    }
+  }
+  return [list $total $fast]
+}
+
+proc vt_share_text {} {
+  lassign [vt_count] total fast
+  return [format "%d of %d cells (%.1f%%)" $fast $total [expr {100.0 * $fast / max(1, $total)}]]
+}
+
+# Worst slacks and the share, for the log and the report
+proc eco_state {} {
+  return [format "setup WNS %.1f ps, hold WNS %.1f ps, SLVT %s" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [vt_share_text]]
+}
+
+# Worst setup slack through a cell, at its outputs; a cell on no timed path
+# has all the slack there is
+proc cell_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Fast cells to their slow twins, those with the most slack first, until the
+# share is reached. Each cell's slack is read again just before its swap, so
+# that earlier swaps on the same path count.
+proc recover_vt {} {
+  global eco_vt_pair eco_vt_share eco_vt_margin
+  lassign $eco_vt_pair fast_suffix slow_suffix
+  lassign [vt_count] total fast
+  set excess [expr {$fast - int(floor($eco_vt_share * $total))}]
+  if {$excess <= 0} {
+    return 0
+  }
+
+  set candidates {}
+  foreach cell [get_cells -quiet * -filter "ref_name =~ *$fast_suffix"] {
+    set slack [cell_slack $cell]
+    if {$slack <= $eco_vt_margin} {
+      continue
+    }
+    set twin [regsub "$fast_suffix\$" [get_property $cell ref_name] $slow_suffix]
+    set lib_cell [lindex [get_lib_cells -quiet */$twin] 0]
+    if {$lib_cell ne ""} {
+      lappend candidates [list $slack $cell $lib_cell]
+    }
+  }
+
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$swapped >= $excess} {
+      break
+    }
+    lassign $candidate - cell lib_cell
+    if {[cell_slack $cell] <= $eco_vt_margin} {
+      continue
+    }
+    replace_cell $cell $lib_cell
+    incr swapped
+  }
+  return $swapped
+}
+
+# Data pins of registers and latches short of the hold margin
+proc hold_short_pins {} {
+  set short {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $::eco_hold_margin} {
+      lappend short $pin
+    }
+  }
+  return $short
+}
+
+# Setup slack that a delay cell in front of a data pin would take from: the
+# pin's own, and that of the register's outputs, since a latch passes the
+# delay on. A latch that borrows reads 0 at its data pin, so it gets none.
+proc setup_room {pin} {
+  set room [get_property $pin slack_max]
+  if {$room eq ""} {
+    set room 1e30
+  }
+  return [expr {min($room, [cell_slack [get_cells -of_objects $pin]])}]
+}
+
+# Delay cells in front of data pins that repair left short of the hold
+# margin, where setup has room for them. They are kept from later repairs,
+# which would take them out again.
+proc pad_hold {pins} {
+  global eco_delay_cell eco_delay_cost eco_delay_limit eco_hold_margin eco_setup_margin
+  set padded 0
+  foreach pin $pins {
+    for {set count 0} {$count < $eco_delay_limit} {incr count} {
+      if {[get_property $pin slack_min] >= $eco_hold_margin
+          || [setup_room $pin] < $eco_setup_margin + $eco_delay_cost} {
+        break
+      }
+      set cell [insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin \
+        -buffer_name eco_hold -net_name eco_hold]
+      $cell setDoNotTouch 1
+      incr padded
+    }
+  }
+  return $padded
+}
+
+# Rising-edge arrival at a pin, midway between early and late, at the slow
+# corner
+proc pin_arrival {name} {
+  set scene {}
+  if {[llength [sta::scenes]] > 1} {
+    set scene [list -scene slow]
+  }
+  with_output_to_variable text {
+    report_arrival {*}$scene [get_pins $name]
+  }
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  global buffer_masters
+  set master [[$inst getMaster] getName]
+  if {![dict exists $buffer_masters $master]} {
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    dict set buffer_masters $master [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
+  }
+  return [dict get $buffer_masters $master]
+}
+
+# Nets of the clock trees above the register sinks, each with its root: the
+# first driver above it that is no buffer (a clock gate, an inverter or the
+# port), so that a pin moved between two of them keeps its gating and
+# polarity. Each net's arrival is that at its driver.
+proc clock_tree_nets {} {
+  global tree_root tree_arrival tree_adds buffer_masters
+  set tree_root {}
+  set tree_arrival {}
+  set tree_adds {}
+  set buffer_masters {}
+  set ::pin_homes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $::clock_sink_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [clock_iterm $inst]
+    if {$iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    set path {}
+    while {![dict exists $tree_root [$net getName]]} {
+      lappend path $net
+      set driver [net_driver $net]
+      set input ""
+      if {$driver ne "" && [is_buffer [$driver getInst]]} {
+        foreach pin [[$driver getInst] getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            set input [$pin getNet]
+          }
+        }
+      }
+      if {$input eq ""} {
+        set root [expr {$driver eq "" ? [$net getName] : [[$driver getInst] getName]}]
+        break
+      }
+      set net $input
+    }
+    if {[dict exists $tree_root [$net getName]]} {
+      set root [dict get $tree_root [$net getName]]
+    }
+    foreach step $path {
+      dict set tree_root [$step getName] $root
+    }
+  }
+  set block [ord::get_db_block]
+  dict for {name root} $tree_root {
+    set driver [net_driver [$block findNet $name]]
+    if {$driver ne ""} {
+      set arrival [pin_arrival [iterm_name $driver]]
+      if {$arrival ne ""} {
+        dict set tree_arrival $name $arrival
+      }
+    }
+  }
+}
+
+# Moves a pin to another net, keeping the net it first stood on; returns
+# the net it left
+proc hang_pin {iterm net_name} {
+  global pin_homes
+  set old [[$iterm getNet] getName]
+  if {![dict exists $pin_homes $iterm]} {
+    dict set pin_homes $iterm $old
+  }
+  $iterm disconnect
+  $iterm connect [[ord::get_db_block] findNet $net_name]
+  return $old
+}
+
+# Wires of the nets that a moved pin left or joined are destroyed, so that
+# the incremental route wires them anew. Moves taken back leave them as
+# they were.
+proc rewire_moved_pins {} {
+  global pin_homes
+  set block [ord::get_db_block]
+  set nets {}
+  dict for {iterm home} $pin_homes {
+    set net [[$iterm getNet] getName]
+    if {$net ne $home} {
+      puts "eco: [iterm_name $iterm] moved from $home to $net"
+      dict set nets $home 1
+      dict set nets $net 1
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $nets]
+}
+
+# Hangs a clock pin on a nearby net of the same tree whose driver arrives
+# nearer to the target. Returns the net it left, or nothing where none gains
+# enough.
+proc rehang_pin {iterm target} {
+  global tree_root tree_arrival tree_adds eco_leaf_reach eco_leaf_fanout eco_leaf_adds eco_clock_gain
+  set block [ord::get_db_block]
+  set old [[$iterm getNet] getName]
+  if {![dict exists $tree_root $old]} {
+    return ""
+  }
+  set root [dict get $tree_root $old]
+  set here [pin_arrival [iterm_name $iterm]]
+  if {$here eq "" || ![dict exists $tree_arrival $old]} {
+    return ""
+  }
+  set offset [expr {$here - [dict get $tree_arrival $old]}]
+  lassign [inst_center [$iterm getInst]] x y
+  set reach [dbu $eco_leaf_reach]
+  set best ""
+  set best_gap [expr {abs($here - $target) - $eco_clock_gain}]
+  dict for {name arrival} $tree_arrival {
+    if {$name eq $old || [dict get $tree_root $name] ne $root
+        || ([dict exists $tree_adds $name] && [dict get $tree_adds $name] >= $eco_leaf_adds)} {
+      continue
+    }
+    set gap [expr {abs($arrival + $offset - $target)}]
+    if {$gap >= $best_gap} {
+      continue
+    }
+    set net [$block findNet $name]
+    set pins [$net getITerms]
+    if {[llength $pins] > $eco_leaf_fanout} {
+      continue
+    }
+    set near 0
+    foreach pin $pins {
+      lassign [inst_center [$pin getInst]] pin_x pin_y
+      if {abs($pin_x - $x) + abs($pin_y - $y) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      set best $name
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  dict incr tree_adds $best
+  return [hang_pin $iterm $best]
+}
+
+# Takes a move back
+proc unhang_pin {iterm old} {
+  dict incr ::tree_adds [[$iterm getNet] getName] -1
+  hang_pin $iterm $old
+}
+
+proc timing_state {} {
+  return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]]
+}
+
+# True if setup WNS, TNS and hold WNS are no worse than in state
+proc timing_kept {state} {
+  lassign $state setup tns hold
+  lassign [timing_state] new_setup new_tns new_hold
+  return [expr {$new_setup >= $setup - 1e-13 && $new_tns >= $tns - 1e-13 && $new_hold >= $hold - 1e-13}]
+}
+
+# Registers at the far ends of port paths, ports held at sign-off left out
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $::eco_static_ports} {
+      lappend inputs $port
+    }
+  }
+  set pins [concat [get_fanout -from $inputs -endpoints_only] \
+    [get_fanin -to [all_outputs] -startpoints_only]]
+  set block [ord::get_db_block]
+  set found {}
+  foreach pin $pins {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+      continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [regexp $::clock_sink_masters [[$inst getMaster] getName]]} {
+      dict set found $inst 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# Port registers that arrive further than the spread from the mean, moved
+# to a net at half the spread on their side where setup loses nothing. Hold
+# repair follows.
+proc even_port_clocks {} {
+  global eco_port_spread
+  set corner {}
+  if {[llength [sta::scenes]] > 1} {
+    set corner slow
+  }
+  set mean [mean_clock_arrival [get_full_name [lindex [all_clocks] 0]] {*}$corner]
+  set moved 0
+  foreach inst [port_registers] {
+    set iterm [clock_iterm $inst]
+    set arrival [pin_arrival [iterm_name $iterm]]
+    if {$arrival eq "" || abs($arrival - $mean) <= $eco_port_spread} {
+      continue
+    }
+    lassign [timing_state] setup tns
+    set side [expr {$arrival > $mean ? 1 : -1}]
+    set old [rehang_pin $iterm [expr {$mean + $side * $eco_port_spread / 2.0}]]
+    if {$old eq ""} {
+      continue
+    }
+    if {![timing_kept [list $setup $tns -1]]} {
+      unhang_pin $iterm $old
+    } else {
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc data_pin_owner {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  return $inst
+}
+
+# Input of a macro's own clock buffer, which is moved in place of the
+# macro's clock pin
+proc macro_clock_iterm {inst} {
+  set iterm [$inst findITerm $::sram_clock_pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "" || ![is_buffer [$driver getInst]] || [llength [[$iterm getNet] getITerms]] != 2} {
+    return ""
+  }
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      return $input
+    }
+  }
+  return ""
+}
+
+# Macros whose read paths fall short of the setup margin, clocked earlier
+# where that gains and costs no other slack; a move that does is taken back
+proc macro_clocks {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [macro_clock_iterm $inst]
+    if {$iterm eq ""} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set slack [cell_slack $cell]
+    if {$slack >= $::eco_setup_margin} {
+      continue
+    }
+    set state [timing_state]
+    set here [pin_arrival [iterm_name $iterm]]
+    set old [rehang_pin $iterm [expr {$here - ($::eco_setup_margin - $slack) - 2.0}]]
+    if {$old eq ""} {
+      continue
+    }
+    if {[cell_slack $cell] <= $slack + 1.0 || ![timing_kept $state]} {
+      unhang_pin $iterm $old
+    } else {
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Registers short of the setup margin, moved to a later net where that
+# gains and costs no other slack; a move that does is taken back
+proc setup_clocks {} {
+  set ends {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $::eco_setup_margin} {
+      lappend ends [list $slack $pin]
+    }
+  }
+  set moved 0
+  foreach end [lrange [lsort -real -index 0 $ends] 0 [expr {$::eco_setup_moves - 1}]] {
+    set pin [lindex $end 1]
+    set slack [get_property $pin slack_max]
+    set inst [data_pin_owner $pin]
+    if {$slack >= $::eco_setup_margin || $inst eq "" || [set iterm [clock_iterm $inst]] eq ""} {
+      continue
+    }
+    set state [timing_state]
+    set here [pin_arrival [iterm_name $iterm]]
+    set old [rehang_pin $iterm [expr {$here + ($::eco_setup_margin - $slack) + 2.0}]]
+    if {$old eq ""} {
+      continue
+    }
+    if {[get_property $pin slack_max] <= $slack + 1.0 || ![timing_kept $state]} {
+      unhang_pin $iterm $old
+    } else {
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Detailed route of what changed, run again while violations are left and
+# fall. A pin without access point (DRT-1231) can stop it on nets that the
+# ECO did not touch: their wires are then destroyed and the route run again.
+proc route_changes {drc_report} {
+  lassign [split $::signal_layers -] bottom top
+  set route [list detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $drc_report -verbose 1]
+  set left 1e9
+  for {set round 0} {$round < $::eco_route_rounds} {incr round} {
+    if {[catch {{*}$route} message]} {
+      if {![string match *DRT-1231* $message]} {
+        error $message
+      }
+      destroy_unreachable $message
+      continue
+    }
+    set handle [open $drc_report]
+    set count [regexp -all {violation type} [read $handle]]
+    close $handle
+    if {$count == 0 || $count >= $left} {
+      break
+    }
+    set left $count
+  }
+}
+
+proc destroy_unreachable {message} {
+  set block [ord::get_db_block]
+  foreach {- name} [regexp -all -inline {No access point for (\S+?)\.?(?:\s|$)} $message] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "eco: wires of [$net getName] destroyed after DRT-1231"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Load and extract
+# -----------------------------------------------------------------------------
+load_stage 6_route
+clock_tree_done
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_corners
+
+set before [eco_state]
+puts "eco: routed database: $before"
+
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Threshold recovery
+# -----------------------------------------------------------------------------
+set swapped [recover_vt]
+puts "eco: $swapped cells swapped to the slow threshold, [vt_share_text]"
+
+# -----------------------------------------------------------------------------
+# Port registers' clocks
+# -----------------------------------------------------------------------------
+clock_tree_nets
+set port_moves [even_port_clocks]
+puts "eco: $port_moves port registers moved to another clock net"
+
+# -----------------------------------------------------------------------------
+# Setup and hold repair
+# -----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $eco_setup_margin
+set macro_moves [macro_clocks]
+set setup_moves [setup_clocks]
+puts "eco: $macro_moves macros clocked earlier, $setup_moves registers that miss setup clocked later"
+repair_timing -hold -hold_margin $eco_hold_margin
+
+set short [hold_short_pins]
+set padded [pad_hold $short]
+puts "eco: [llength $short] data pins short of $eco_hold_margin ps hold after repair, $padded delay cells"
+
+# Setup once more around the moved clocks and delay cells, and hold after it
+if {$macro_moves || $setup_moves || $padded} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# Repair may take fast cells again
+set swapped_again [recover_vt]
+if {$swapped_again} {
+  puts "eco: $swapped_again more cells swapped after repair, [vt_share_text]"
+}
+
+# -----------------------------------------------------------------------------
+# Incremental route
+# -----------------------------------------------------------------------------
+set rewired [rewire_moved_pins]
+puts "eco: wires of $rewired clock nets destroyed for the route"
+detailed_placement
+global_route -end_incremental
+route_changes $report_dir/6_eco_drc.rpt
+
+set after [eco_state]
+puts "eco: after the ECO, on estimates for the changed nets: $after"
+
+set handle [open $report_dir/6_eco_changes.rpt w]
+puts $handle "routed database: $before"
+puts $handle "threshold swaps: $swapped, then $swapped_again after repair"
+puts $handle "clock pins moved: $port_moves port registers, $macro_moves macros earlier, $setup_moves registers that missed setup later"
+puts $handle "hold: [llength $short] data pins short of $eco_hold_margin ps after repair, $padded delay cells ($eco_delay_cell)"
+puts $handle "after the ECO, on estimates for the changed nets: $after"
+close $handle
+
+save_stage 6_eco
