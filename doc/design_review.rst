@@ -133,7 +133,8 @@ The findings of the plan review are listed below.
      - minor
      - The east-band leaves beside the keep-out are built from BUFx12f or stronger, so that revision B's load
        shifts them by 15 ps at most and keeps their slew within 60 ps.
-     - Revision A clock-tree report with revision B's load, and revision B sign-off (planned).
+     - ``make check-east-leaves``: on the global route of run 018, 18 BUFx12f leaves shift by 10.5 ps at
+       most and reach 40.2 ps of slew with revision B's 512 registers; revision B sign-off (planned).
 
 
 2 Second review
@@ -237,11 +238,13 @@ They were found by the runs themselves, and the changed design has not had a rev
        and sequencer into the quadrants' pins (-286 to -485 ps), and the 12 um arms cannot route the switch
        (130,755 router violations left).
      - critical
-     - Open. The layout fixes of run 009 (pins at the arms' ends, strong repeaters, early SRAM clocks) are
-       made; the quadrant's pins at the corner nearest the crossing, a shorter quadrant share of the interface
-       budget, one more cycle of address lead for the top SRAMs, and part of the switch in the south band are
-       still to be decided, since the arms may not be wider than 12 um.
-     - Runs 009 and 011.
+     - The address and load lanes pass a fold feed stage beside each quadrant's control pins, so the lead is
+       four cycles (commit cb86c09); the select registers stand beside their SRAMs; setup repair at global
+       route only sizes cells, since its buffers lined the arm with more wire than its tracks hold; the
+       switch registers of ``gs_in`` stand below their pins; a fold reset copy serves every 16 switch
+       registers. The quadrant's pins and budget share were left as they are.
+     - Runs 013 to 019 (runs/013): setup after routing -485 ps (run 011) to -31.6 ps (run 018), router
+       violations 130,755 to 142.
 
 
 4 Review of the fold feed change

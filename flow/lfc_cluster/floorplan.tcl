@@ -205,3 +205,6 @@ foreach {name corner orientation} $quadrants {
 # Every port keeps its own buffer: repair took the buffers of two fuse pins
 # away and left the pins on a register's D (sign-off's port_buffers, run 011)
 hook keep_port_buffers
+
+# Long late nets may take wider wires at global route
+hook wide_late_nets $wide_late_nets

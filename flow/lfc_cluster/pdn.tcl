@@ -25,7 +25,7 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch \
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch \
   -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -pitch $m5_pitch \
-  -offset 0.3 -extend_to_boundary
+  -offset $m5_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch $m6_pitch \
   -offset 0.513 -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \

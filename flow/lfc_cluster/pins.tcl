@@ -70,9 +70,18 @@ set_io_pin_constraint -pin_names $south -region $south_region
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
+# North and south edges: no pin beside the end of an M5 strap
+set strap_excludes {}
+for {set x $m5_offset} {$x < $die_x2} {set x [expr {$x + $m5_pitch / 2.0}]} {
+  foreach edge {top bottom} {
+    lappend strap_excludes -exclude [format "%s:%.3f-%.3f" $edge \
+      [expr {max(0.0, $x - $strap_clearance)}] [expr {min($die_x2, $x + $strap_clearance)}]]
+  }
+}
+
 # Edges under the SRAMs and along the keep-out take no pins
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
-  -corner_avoidance $corner_avoidance \
+  -corner_avoidance $corner_avoidance {*}$strap_excludes \
   -exclude [format "bottom:%.3f-%.3f" $west_block_x1 $west_block_x2] \
   -exclude [format "bottom:%.3f-%.3f" $east_block_x1 $east_block_x2] \
   -exclude [format "bottom:%.3f-%.3f" $keepout_x1 $die_x2] \

@@ -262,13 +262,20 @@ proc fanin_cone {register levels} {
   return $cone
 }
 
-# The switch registers keep their order along the arm but are spread evenly
-# over its length, so that no stretch of the 12 um arm holds more than its
-# share of registers, multiplexers and wires
+# The switch registers of the quadrants' gs_in stay below their pins, where
+# the hop into the quadrant is short: spread along the arm (run 017) they
+# stood up to 340 um from their pins and missed the quadrant's input budget
+# by 134 ps. The chip link and neighbour outputs' switch registers keep their
+# order along the arm but are spread evenly over its length, so that no
+# stretch of the 12 um arm holds more than its share of them.
 set arm_items {}
+set pinned_items {}
 dict for {name target} $targets {
   lassign $target inst area x y
-  if {$area eq "arm"} {
+  if {$area ne "arm"} continue
+  if {[string match *gs_in* $name]} {
+    lappend pinned_items $name
+  } else {
     lappend arm_items [list $x $name]
   }
 }
@@ -281,10 +288,15 @@ foreach item $arm_items {
   lassign [dict get $targets $name] inst area x y
   set x [expr {$arm_x1 + ($rank + 0.5) * $step}]
   dict set targets $name [list $inst $area $x $y]
+  incr rank
+}
+
+# Each switch register's multiplexer stands beside it
+foreach name [concat $pinned_items [lmap item $arm_items { lindex $item 1 }]] {
+  lassign [dict get $targets $name] inst area x y
   foreach gate [fanin_cone $inst 4] {
     aim $gate arm $x $y
   }
-  incr rank
 }
 
 # Fold feed registers: each drives one quadrant's seq_ and ld_ pins, so it

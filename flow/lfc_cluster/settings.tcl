@@ -122,6 +122,11 @@ set corner_avoidance 14.0
 set link_pin_window  320.0
 set nb_pin_window    160.0
 
+# M5 straps reach the north and south edges every half pitch, and a pin on
+# M5 beside a strap's end breaks its end-of-line keep-out (111 of the 144
+# violations left after routing in run 017), so pins keep this far from them
+set strap_clearance  0.3
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
@@ -131,6 +136,7 @@ set rail_width    0.018
 set rail_pitch    0.54
 set m5_width      0.12
 set m5_pitch      5.4
+set m5_offset     0.3
 set m6_width      0.288
 set m6_pitch      5.4
 set m7_width      0.544
@@ -213,6 +219,11 @@ set east_leaf_buffer   BUFx12f_ASAP7_75t_L
 # 014 the repair's 5,775 buffers raised the crowded share of the die from 6%
 # to 10%.
 set groute_setup_options {-skip_buffering}
+
+# Unbuffered, the long hops are slow by their resistance: the last 300 um of
+# a quadrant's gs_out into the switch took 284 ps for 46 fF (run 017), where
+# the arm's low layers carry it. Late nets get up to twice the least width.
+set wide_late_nets 2
 
 # Over the quadrants only M6 and M7 are free: the abstract blocks M1 to M5
 set signal_layers  M2-M7
