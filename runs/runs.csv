@@ -11,3 +11,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 010,2026-12-21,1ff9fa2,lfc_quadrant,whole sign-off (FAIL: slack clocks record; drc open),-19.9,,-8.1,,2,7124,38767,runs/010_quadrant_first_pass.rst
 011,2026-12-21,1ff9fa2,lfc_cluster,whole sign-off (FAIL: gatesim structure crossings routing ir drc lvs slack clocks electrical levels; mutants open),-483.4,-125700,0,,130755,6820,14122,runs/011_top_first_pass.rst
 012,2026-12-21,fed8527,both,CI in a fresh clone (23 of 24 steps; the bad case mended),-484.4,,0,,130755,,,runs/012_ci_dry_run.rst
+013,2026-12-22,cb86c09,lfc_cluster,global route (fold feed stage; select registers in the south band),-240.5,-36437,-8.3,45,,,14682,runs/013_top_fold_feed.rst
+014,2026-12-22,cb86c09,lfc_cluster,global route (scan_en setup false in layout; neighbour switch registers at the crossing),-298.9,-30857,0,3665,,,14682,runs/013_top_fold_feed.rst
+015,2026-12-22,cb86c09,lfc_cluster,global route (neighbour switch registers at the arms' ends),-205.3,-22302,-0.7,22545,,,14682,runs/013_top_fold_feed.rst
+016,2026-12-22,cb86c09,lfc_cluster,global route (neighbour switch registers 80 um from the crossing; routing stopped),-213.2,-24241,0,,,,14682,runs/013_top_fold_feed.rst
+017,2026-12-22,4100471,lfc_cluster,detailed route (no buffering at global route; every port buffered),-105.3,-1676,0,57,144,,14682,runs/013_top_fold_feed.rst
+018,2026-12-22,1e95b53,lfc_cluster,detailed route (gs_in switch registers below their pins; reset copy per 16; wide late nets),-31.6,-101,0,111,142,,14908,runs/013_top_fold_feed.rst
+019,2026-12-22,a3034f2,lfc_cluster,detailed route (pins clear of the M5 straps),3.0,0,10.7,1112,0,,14908,runs/013_top_fold_feed.rst

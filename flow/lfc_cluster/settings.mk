@@ -18,7 +18,12 @@ lfc_cluster_LIBS_SS := $(call lfc_cluster_view,ss,SS)
 lfc_cluster_LIBS_TT := $(call lfc_cluster_view,tt,TT)
 lfc_cluster_LIBS_FF := $(call lfc_cluster_view,ff,FF)
 
-# The views' content enters the top's floorplan stamp, so that a new abstract
-# redoes the top. Only the timing views are named: the LEF has a rule of its
-# own, which would rebuild the quadrant.
-$(BUILD_ROOT)/lfc_cluster/2_floorplan.odb.md5: $(wildcard $(lfc_cluster_ABSTRACT)/lfc_quadrant_*.lib)
+# The views' content enters the stamp of every stage of the top, so that a new
+# abstract redoes the top from synthesis: in the floorplan's stamp alone it
+# redid only a floorplan that came out the same, and the later stages kept
+# the placement made on the old views. Only the timing views are named: the
+# LEF has a rule of its own, which would rebuild the quadrant.
+lfc_cluster_STAGES := synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_groute.odb 6_route.odb \
+                      6_eco.odb 7_finish.odb
+$(foreach stage,$(lfc_cluster_STAGES),$(BUILD_ROOT)/lfc_cluster/$(stage).md5): \
+  $(wildcard $(lfc_cluster_ABSTRACT)/lfc_quadrant_*.lib)
