@@ -9,6 +9,31 @@ source flow/reports.tcl
 load_stage 3_place
 estimate_parasitics -placement
 
+# Clock port that a net traces back to through buffers alone, or "" (through
+# an inverter, a gate or none)
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # SRAM clock pins come off the clock before the tree: built with them, the
 # tree gives the SRAMs a branch of their own that arrives apart from the
 # registers that they feed.
@@ -16,7 +41,7 @@ set sram_clock_pins {}
 foreach inst [insts_of_master $sram_master] {
   set iterm [$inst findITerm $sram_clock_pin]
   if {[$iterm getNet] ne "NULL"} {
-    lappend sram_clock_pins $iterm
+    lappend sram_clock_pins $iterm [clock_port_of [$iterm getNet]]
     $iterm disconnect
   }
 }
@@ -61,6 +86,9 @@ proc ungated_leaf {net} {
   return 0
 }
 
+# Leaves by the clock port that they carry through buffers alone, so that an
+# SRAM hangs on its own clock, uninverted: by distance alone two of the top's
+# SRAMs took a leaf of the configuration clock (run 020)
 set leaves {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp $clock_sink_masters [[$inst getMaster] getName]]} {
@@ -73,8 +101,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set box [[$iterm getInst] getBBox]
-      if {[ungated_leaf $net]} {
-        dict set leaves [$net getName] [list $net [$box xCenter] [$box yCenter]]
+      set port [clock_port_of $net]
+      if {$port ne "" && [ungated_leaf $net]} {
+        dict set leaves [$net getName] [list $net [$box xCenter] [$box yCenter] $port]
       }
     }
   }
@@ -86,17 +115,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set count 0
-foreach iterm $sram_clock_pins {
+foreach {iterm sram_port} $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
   dict for {name leaf} $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net leaf_x leaf_y leaf_port
+    if {$leaf_port ne $sram_port} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of clock $sram_port for [[$iterm getInst] getName]/$sram_clock_pin"
   }
   set leaf_driver ""
   foreach pin [$best getITerms] {
@@ -116,7 +151,7 @@ foreach iterm $sram_clock_pins {
         set upper [$pin getInst]
       }
     }
-    if {$upper eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$upper getMaster] getName]]} {
+    if {$upper eq "NULL" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
       break
     }
     set parent [[$upper findITerm A] getNet]
