@@ -225,6 +225,14 @@ set groute_setup_options {-skip_buffering}
 # the arm's low layers carry it. Late nets get up to twice the least width.
 set wide_late_nets 2
 
+# ECO stage: the quadrant's margins come from its fold-loop latch paths,
+# which sign-off reads about 10 ps worse; the top's registers need no more
+# hold margin than the flow's own. Clock pins stay on their nets: the two
+# that the stage moved in run 020 cost 36 ps once the new wires were
+# extracted.
+set eco_hold_margin  $hold_margin
+set eco_setup_moves  0
+
 # Over the quadrants only M6 and M7 are free: the abstract blocks M1 to M5
 set signal_layers  M2-M7
 set clock_layers   M4-M7
