@@ -133,8 +133,8 @@ The findings of the plan review are listed below.
      - minor
      - The east-band leaves beside the keep-out are built from BUFx12f or stronger, so that revision B's load
        shifts them by 15 ps at most and keeps their slew within 60 ps.
-     - ``make check-east-leaves``: on the global route of run 018, 18 BUFx12f leaves shift by 10.5 ps at
-       most and reach 40.2 ps of slew with revision B's 512 registers; revision B sign-off (planned).
+     - ``make check-east-leaves``: on the final database of run 021, 14 BUFx12f leaves shift by 13.5 ps at
+       most and reach 52.9 ps of slew with revision B's 512 registers; revision B sign-off (planned).
 
 
 2 Second review
