@@ -6,7 +6,10 @@ Run 020 built both levels on the frozen RTL (commit 1e95b53) with the ECO
 stage between detailed routing and finish (commit dd14dc7): the quadrant from
 synthesis to its abstract (identical to run 010 through routing, at the same
 thread count), then the top from synthesis on that abstract. Run 021 built
-the top again after two mends that run 020 showed. Eight threads each.
+the top again after two mends that run 020 showed (commits e00d724 and
+ab805b1). Eight threads each. The first mend changed the clock tree script
+that both levels use; the quadrant, whose tree holds buffers alone on one
+clock, was not built again with it in this session.
 
 The quadrant
 ============

@@ -18,5 +18,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 017,2026-12-22,4100471,lfc_cluster,detailed route (no buffering at global route; every port buffered),-105.3,-1676,0,57,144,,14682,runs/013_top_fold_feed.rst
 018,2026-12-22,1e95b53,lfc_cluster,detailed route (gs_in switch registers below their pins; reset copy per 16; wide late nets),-31.6,-101,0,111,142,,14908,runs/013_top_fold_feed.rst
 019,2026-12-22,a3034f2,lfc_cluster,detailed route (pins clear of the M5 straps),3.0,0,10.7,1112,0,,14908,runs/013_top_fold_feed.rst
-020,2026-12-22,e00d724,both,quadrant through its ECO stage and whole sign-off; top through the ECO stage (SRAM clocks on cclk leaves),-6.4,-42.0,0,,0,,38767,runs/020_eco_and_top_close.rst
+020,2026-12-22,dd14dc7,both,quadrant through its ECO stage and whole sign-off; top through the ECO stage (SRAM clocks on cclk leaves),-6.4,-42.0,0,,0,,38767,runs/020_eco_and_top_close.rst
 021,2026-12-22,ab805b1,lfc_cluster,final database (top's own ECO margins; SRAM clocks on fclk leaves),11.3,0,10.4,,0,,14908,runs/020_eco_and_top_close.rst
