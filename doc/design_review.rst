@@ -243,8 +243,8 @@ They were found by the runs themselves, and the changed design has not had a rev
        route only sizes cells, since its buffers lined the arm with more wire than its tracks hold; the
        switch registers of ``gs_in`` stand below their pins; a fold reset copy serves every 16 switch
        registers. The quadrant's pins and budget share were left as they are.
-     - Runs 013 to 019 (runs/013): setup after routing -485 ps (run 011) to -31.6 ps (run 018), router
-       violations 130,755 to 142.
+     - Runs 013 to 021: setup after routing from -485 ps (run 011) to met (+11.3 ps at the final database,
+       run 021), router violations from 130,755 to none; at sign-off -21.3 ps on 10 endpoints (run 021).
 
 
 4 Review of the fold feed change

@@ -8,8 +8,8 @@ synthesis to its abstract (identical to run 010 through routing, at the same
 thread count), then the top from synthesis on that abstract. Run 021 built
 the top again after two mends that run 020 showed (commits e00d724 and
 ab805b1). Eight threads each. The first mend changed the clock tree script
-that both levels use; the quadrant, whose tree holds buffers alone on one
-clock, was not built again with it in this session.
+that both levels use; the quadrant's clock tree stage, run again with it on
+the same placement, gave a byte-identical database.
 
 The quadrant
 ============
