@@ -16,20 +16,20 @@ lfc_cluster,setup_slack_ns,-0.48335
 lfc_cluster,synth_cells,14122
 lfc_cluster,timed_endpoints,25125
 lfc_cluster,wire_length_um,2.14144e+06
-lfc_quadrant,bench_busy_from_ns,7314.8
-lfc_quadrant,bench_busy_to_ns,7746.3
-lfc_quadrant,bench_cycles,9350
+lfc_quadrant,bench_busy_from_ns,7315.6
+lfc_quadrant,bench_busy_to_ns,7747.1
+lfc_quadrant,bench_cycles,9356
 lfc_quadrant,bench_lut_evals_per_row_cycle,16
-lfc_quadrant,cell_area_um2,7123.82
+lfc_quadrant,cell_area_um2,7157.25
 lfc_quadrant,core_area_um2,60624.9
 lfc_quadrant,die_area_um2,61698.4
 lfc_quadrant,excepted_endpoints,88
 lfc_quadrant,exceptions,5
-lfc_quadrant,hold_slack_ns,-0.008135
+lfc_quadrant,hold_slack_ns,-0.005568
 lfc_quadrant,max_delays_ns,0.8
 lfc_quadrant,period_ns,0.833
-lfc_quadrant,power_mw,185.461
-lfc_quadrant,setup_slack_ns,-0.019917
+lfc_quadrant,power_mw,185.49
+lfc_quadrant,setup_slack_ns,-0.001803
 lfc_quadrant,synth_cells,38767
 lfc_quadrant,timed_endpoints,39705
-lfc_quadrant,wire_length_um,770164
+lfc_quadrant,wire_length_um,768474
