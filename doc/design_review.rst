@@ -238,8 +238,8 @@ They were found by the runs themselves, and the changed design has not had a rev
        and sequencer into the quadrants' pins (-286 to -485 ps), and the 12 um arms cannot route the switch
        (130,755 router violations left).
      - critical
-     - The address and load lanes pass a fold feed stage beside each quadrant's control pins, so the lead is
-       four cycles (commit cb86c09); the select registers stand beside their SRAMs; setup repair at global
+     - The address and load lanes pass a fold feed stage beside each quadrant's control pins, so the fold
+       address leads its configuration by four cycles (commit cb86c09); the select registers stand beside their SRAMs; setup repair at global
        route only sizes cells, since its buffers lined the arm with more wire than its tracks hold; the
        switch registers of ``gs_in`` stand below their pins; a fold reset copy serves every 16 switch
        registers. The quadrant's pins and budget share were left as they are.
@@ -303,6 +303,6 @@ The findings are listed below.
      - Section 13.2 places them.
      - Floorplan scripts (registers placed by their pins).
 
-The review found the pipeline, halt, sync, clear, scan and revision B cases sound with the change: the lead is
-four cycles, the halt acknowledge at n + 9 and the zero state from n + 9 and n + 10 hold, and the feed adds
+The review found the pipeline, halt, sync, clear, scan and revision B cases sound with the change: the fold address
+leads its configuration by four cycles, the halt acknowledge at n + 9 and the zero state from n + 9 and n + 10 hold, and the feed adds
 nothing to revision B's link paths or its count of moved instances.
