@@ -45,9 +45,16 @@ after the ECO stage    -5.8 ps                 -18.7 ps
 final                  -6.4 ps                 -19.3 ps
 =====================  ======================  ======================
 
-The trial's ECO stage made setup worse where it had made run 020 better;
-why was not read before this session stopped, so the change is not
-landed. Hold and skew of the trial were not measured.
+The trial's ECO stage made setup worse where it had made run 020 better,
+so the change is not landed. Its ECO report, read after the run, shows
+that the trial's routed database had more SLVT cells (35.1% against
+30.2%), so the stage swapped 4228 cells back (1718 in run 020), and that it
+moved the clock pins of 24 port registers (3 in run 020). The stage's own
+reading after these changes was still -8.0 ps, on estimates for the
+changed nets. The likely cause of the loss is those clock moves and swaps
+once their wires are extracted, as two clock moves at the top cost 36 ps in
+run 020. This has not been shown by a run. Hold and skew of the trial were
+not measured.
 
 Top: flow and sign-off differ on long unbuffered nets
 =====================================================
