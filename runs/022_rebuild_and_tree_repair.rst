@@ -11,7 +11,7 @@ Rebuild
 =======
 
 The quadrant took 17 minutes from synthesis to its abstract and the top
-about 20 minutes from synthesis to its final database. Every figure that
+6 minutes from synthesis to its final database (file times). Every figure that
 was compared came out as in runs 020 and 021: the quadrant's stage reports
 (final setup -6.4 ps), its ECO report (1718 threshold swaps, 3 port
 registers, 1 macro and 4 registers moved), the top's ECO report (8 port
