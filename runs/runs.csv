@@ -21,3 +21,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 020,2026-12-22,dd14dc7,both,quadrant through its ECO stage and whole sign-off; top through the ECO stage (SRAM clocks on cclk leaves),-6.4,-42.0,0,,0,,38767,runs/020_eco_and_top_close.rst
 021,2026-12-22,ab805b1,lfc_cluster,final database (top's own ECO margins; SRAM clocks on fclk leaves),11.3,0,10.4,,0,,14908,runs/020_eco_and_top_close.rst
 022,2026-12-22,33c1410,both,rebuild of runs 020 and 021 on a new machine (same figures); trial without the clock tree stage's separate clock-net repair (quadrant final -19.3 ps; not landed),-6.4,-42.0,0,,0,,38767,runs/022_rebuild_and_tree_repair.rst
+023,2026-12-22,e0ce8c4,lfc_cluster,whole sign-off of the rebuilt run 021 top with drc (SIGNOFF FAIL on the stale record only; setup -21.3 ps at sign-off; 3 V0.M1.AUX.3 markers); trials not landed: top ECO design repair (-156.5 ps) and quadrant without the clock-net repair (-14.2 ps at sign-off),-21.3,-79.5,10.8,,0,,14908,runs/023_top_whole_signoff.rst
