@@ -3,8 +3,9 @@
 # Fold clock skew over a level's registers, after the tree
 # -----------------------------------------------------------------------------
 # Reads a level's DEF from the clock tree on (TECH_LEF, CELL_LEFS,
-# MACRO_LEFS, LIB_FILES, SDC_FILE, RC_FILE), times it with propagated clocks
-# on placement estimates at the libraries' corner, and holds the spread of
+# MACRO_LEFS, LIB_FILES, SDC_FILE, RC_FILE, PLATFORM_DIR), times it with
+# propagated clocks at the libraries' corner, on extracted wires once routed
+# and on placement estimates before, and holds the spread of
 # rising-edge arrivals at the fclk registers to the specification's skew:
 # 60 ps within a quadrant, 120 ps across the cluster. At the top each
 # quadrant counts with its clock pin's arrival plus the insertion delay that
@@ -46,12 +47,30 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  source $::env(RC_FILE)
-  # Clock wires as the flow estimates them, on the layer the router takes
-  if {[info exists clock_rc_layer]} {
-    set_wire_rc -clock -layer $clock_rc_layer
+
+  # A routed layout is extracted, since placement estimates of the top's
+  # long clock wires on M4 to M7 read them up to 50 ps slow
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
   }
-  estimate_parasitics -placement
+  if {$routed} {
+    set spef [file rootname $::env(DEF)]_skew.spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+  } else {
+    # Clock wires as the flow estimates them, on the layer the router takes
+    source $::env(RC_FILE)
+    if {[info exists clock_rc_layer]} {
+      set_wire_rc -clock -layer $clock_rc_layer
+    }
+    estimate_parasitics -placement
+  }
 } message]} {
   result inputs 0 "the design could not be timed: $message"
   finish
@@ -106,23 +125,28 @@ proc insertion {lib_file pin_name} {
 set block [ord::get_db_block]
 if {[catch {
   set arrivals {}
+  set named {}
   set unclocked 0
   foreach pin [all_registers -clock fclk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[get_property $cell is_macro] || [$master isBlock]} continue
     set value [arrival $pin [regexp {^(SDF|DFF)L} [get_property $cell ref_name]]]
     if {$value eq ""} {
       incr unclocked
       continue
     }
     lappend arrivals $value
+    lappend named [list $value [get_full_name $pin]]
   }
   if {![llength $arrivals]} {
     error "no fclk register has an arrival"
   }
   set low  [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
-  set text [format "%d %s registers arrive from %.1f to %.1f ps" [llength $arrivals] $level $low $high]
+  set named [lsort -real -index 0 $named]
+  set text [format "%d %s registers arrive from %.1f (%s) to %.1f ps (%s)" [llength $arrivals] $level \
+    $low [lindex $named 0 1] $high [lindex $named end 1]]
 
   # Quadrants of the top, by their pins and views
   foreach inst [$block getInsts] {
