@@ -94,6 +94,30 @@ setup +4.8 ps on estimates for the changed nets, but -165.4 ps after it and
 were legalized into the arms, away from their wires. The change was
 dropped.
 
+Trials: wide wires on the long nets
+===================================
+
+The kit allows M6 and M7 wires of 0.032 um and then 0.16 um and up. A wire
+of 0.16 um has about a fifth of the resistance, so the far-end coupling
+would cost about a fifth of the delay. Two ways of choosing the nets were
+tried on the same placement and tree, and neither routed:
+
+* At global route, every net of 200 um or more between its pins (3858
+  nets) on 0.16 um of M6 and M7: the router's extra passes were still at
+  119,185 overflowed tracks after 20 passes (11,296 after all passes
+  without the rule), so the run was stopped.
+* In the ECO stage, only the nets that the open extractor (the one that
+  sign-off runs, on a DEF of the routed database) reads at 272 ps of slew or
+  more at a load pin: 465 nets. Unrouted and routed again with the wide
+  rule, they left 38,178 violations with 0.16 um on M6 and M7, and 28,516
+  with it on M7 alone, most of them "more nets than tracks" beside the
+  horizontal arm, and the router gave up.
+
+So the arms have no room for wide wires where these nets come down to
+their pins. A rule that widens only the stretch over a quadrant, or
+registers that split the longest nets at the arm, would be the next
+candidates; neither was written.
+
 Trial: the quadrant without the separate clock-net repair, at sign-off
 =====================================================================
 
