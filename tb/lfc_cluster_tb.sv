@@ -691,6 +691,7 @@ module lfc_cluster_tb;
     rp_drain();
     image.erase();
     status_check(1'b0, 1'b0, 1'b0, "STATUS after a clear cut by the configuration reset");
+
   endtask
 
   // Fold sync in mid user cycle, broadcast and single writes to one word, writes while running
@@ -996,24 +997,36 @@ module lfc_cluster_tb;
     end
   endfunction
 
-  // Parity LUTs reading one side per input, complemented in fold 1. Half the LUTs of a fold
-  // give 1 from zero inputs, so that a bank that keeps its word after a halt shows.
+  // Parity LUTs, complemented in fold 1. Half the LUTs of a fold give 1 from zero inputs, so
+  // that a bank that keeps its word after a halt shows.
   function automatic void pattern_luts();
     for (int r = 0; r < n_rows; r++) begin
       for (int c = 0; c < n_cols; c++) begin
         for (int j = 0; j < 4; j++) begin
           image.lut(-1, r, c, 0, j, (j % 2 == 0) ? 16'h6996 : 16'h9669);
           image.lut(-1, r, c, 1, j, (j % 2 == 0) ? 16'h9669 : 16'h6996);
+        end
+      end
+    end
+  endfunction
+
+  // Each input of a LUT reads its own side, turned by one side for each value of turn, on a
+  // lane pair set by the tile. Fold 1 takes the complement code, that is the opposite lane pair
+  // on another side, so the four turns give every select eight of its sixteen codes.
+  function automatic void pattern_selects(int turn);
+    for (int r = 0; r < n_rows; r++) begin
+      for (int c = 0; c < n_cols; c++) begin
+        for (int j = 0; j < 4; j++) begin
           for (int i = 0; i < 4; i++) begin
-            int side_code;
+            int side;
             int code;
             case (i)
-              0:       side_code = 12;
-              1:       side_code = 4;
-              2:       side_code = 0;
-              default: side_code = 8;
+              0:       side = WEST;
+              1:       side = EAST;
+              2:       side = NORTH;
+              default: side = SOUTH;
             endcase
-            code = side_code + (j + r + c) % 4;
+            code = 4 * ((side + turn) % 4) + (j + r + c) % 4;
             image.select(-1, r, c, 0, 4 * j + i, code);
             image.select(-1, r, c, 1, 4 * j + i, 15 - code);
           end
@@ -1057,8 +1070,16 @@ module lfc_cluster_tb;
 
     pattern_inputs(0);
     pattern_luts();
+    pattern_selects(0);
     load_image();
     pattern_detect(2, 0);
+
+    // Selects turned to the other sides, on the same LUTs
+    for (int turn = 1; turn < 4; turn++) begin
+      pattern_selects(turn);
+      load_image();
+      pattern_detect(2, turn);
+    end
 
     image.switch_all(0, 2);
     load_image();
