@@ -692,6 +692,19 @@ module lfc_cluster_tb;
     image.erase();
     status_check(1'b0, 1'b0, 1'b0, "STATUS after a clear cut by the configuration reset");
 
+    // A fold reset that ends just after a configuration reset begins still reads as seen. The
+    // cclk side recorded it before its own reset, and the fold side must not take that record
+    // once the configuration reset has begun.
+    frst_level = 1'b0;
+    fclk_cycles(40);
+    config_reset_assert();
+    frst_level = 1'b1;
+    cclk_cycles(9);
+    config_reset_release();
+    model.reset_seen = 1'b1;
+    cclk_cycles(4);
+    status_check(1'b0, 1'b1, 1'b0, "STATUS after a fold reset that ended inside the configuration reset");
+    rp_write(STATUS_ADDRESS, 32'h2);
   endtask
 
   // Fold sync in mid user cycle, broadcast and single writes to one word, writes while running
