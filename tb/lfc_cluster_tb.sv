@@ -1024,9 +1024,10 @@ module lfc_cluster_tb;
   endfunction
 
   // Each input of a LUT reads its own side, turned by one side for each value of turn, on a
-  // lane pair set by the tile. Fold 1 takes the complement code, that is the opposite lane pair
-  // on another side, so the four turns give every select eight of its sixteen codes.
-  function automatic void pattern_selects(int turn);
+  // lane set by the tile and moved by shift. Fold 1 takes the complement code, that is the
+  // opposite lane on another side, so four turns at shifts 0 and 2 give every select all sixteen
+  // of its codes.
+  function automatic void pattern_selects(int turn, int shift);
     for (int r = 0; r < n_rows; r++) begin
       for (int c = 0; c < n_cols; c++) begin
         for (int j = 0; j < 4; j++) begin
@@ -1039,7 +1040,7 @@ module lfc_cluster_tb;
               2:       side = NORTH;
               default: side = SOUTH;
             endcase
-            code = 4 * ((side + turn) % 4) + (j + r + c) % 4;
+            code = 4 * ((side + turn) % 4) + (j + r + c + shift) % 4;
             image.select(-1, r, c, 0, 4 * j + i, code);
             image.select(-1, r, c, 1, 4 * j + i, 15 - code);
           end
@@ -1083,15 +1084,15 @@ module lfc_cluster_tb;
 
     pattern_inputs(0);
     pattern_luts();
-    pattern_selects(0);
+    pattern_selects(0, 0);
     load_image();
     pattern_detect(2, 0);
 
-    // Selects turned to the other sides, on the same LUTs
-    for (int turn = 1; turn < 4; turn++) begin
-      pattern_selects(turn);
+    // Selects turned to the other sides and lanes, on the same LUTs
+    for (int step = 1; step < 8; step++) begin
+      pattern_selects(step % 4, 2 * (step / 4));
       load_image();
-      pattern_detect(2, turn);
+      pattern_detect(2, step % 4);
     end
 
     image.switch_all(0, 2);
