@@ -47,8 +47,12 @@ and routing (6 of 6, no router violation). Hold meets at every corner
 The only failed check, record, compared this run with the figures of run
 011 that ``runs/signoff.csv`` still held for the top. Its rows now hold the
 figures of this run. The drc check ran for the first time on the current
-top: three V0.M1.AUX.3 markers, the fault that the quadrant has too, where
-run 011 had 12 failing rules on the old layout. The deck judged a sample
+top: three V0.M1.AUX.3 markers, where run 011 had 12 failing rules on the
+old layout. All three lie inside quadrant copies. Mapped back through the
+copies' orientations, the first is the quadrant's own marker at (91.77,
+14.18) in the SE copy, and the other two are one spot of the quadrant at
+about (47.18, 21.72) in the SE and NE copies, which the quadrant's own run
+did not sample. The deck judged a sample
 of 649 of 3245 windows, as the command chooses; the other windows were not
 judged.
 
