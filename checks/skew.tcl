@@ -48,8 +48,8 @@ if {[catch {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 
-  # A routed layout is extracted, since placement estimates of the top's
-  # long clock wires on M4 to M7 read them up to 50 ps slow
+  # A routed layout is extracted, since placement estimates read the top's
+  # long clock wires on M4 to M7 slow (its latest register 58 ps later)
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {

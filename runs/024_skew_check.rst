@@ -13,7 +13,8 @@ now also leaves out every instance whose master is a block in the layout
 database.
 
 The check also timed a routed DEF on placement estimates, which read the
-top's long clock wires on M4 to M7 slow. A routed DEF is now extracted with
+top's long clock wires on M4 to M7 slow: on the same final DEF the latest
+top register arrived at 675.2 ps on estimates and at 617.3 ps extracted. A routed DEF is now extracted with
 the kit's rules, as the sign-off command extracts it; a placed DEF is still
 estimated as before.
 

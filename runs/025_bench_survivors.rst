@@ -11,7 +11,9 @@ the specification.
   select takes all sixteen of its codes where it took two.
 * The resets run ends with a fold reset that finishes just after a
   configuration reset begins. STATUS.fold_reset_seen must then read 1
-  (specification sections 10.2 and 11.2).
+  (specification sections 10.2 and 11.2). The reference model does not
+  follow this overlap by itself, so the test sets the model's expected bit
+  by hand before it reads STATUS.
 
 Each was seen to fail on its mutant applied by hand to a scratch copy of the
 RTL, which was then deleted. The sign-off command then ran on the unchanged
