@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 include mk/flow.mk
 include $(wildcard mk/bench.mk mk/checks.mk mk/verify.mk mk/ci.mk)
-include $(wildcard mk/flat.mk mk/coverage.mk)
+include $(wildcard mk/flat.mk mk/coverage.mk mk/revb.mk)
 
 SIGNOFF_JOBS ?= 4
 

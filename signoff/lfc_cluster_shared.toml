@@ -1,16 +1,7 @@
 # -----------------------------------------------------------------------------
-# lfc_cluster.toml
-# Sign-off configuration of the cluster top level
+# lfc_cluster_shared.toml
+# Cluster top sign-off settings of both revisions
 # -----------------------------------------------------------------------------
-include = "signoff/lfc_cluster.limits.toml"
-design  = "design.json"
-patience = 4
-
-[files]
-synth = "build/lfc_cluster/synth.v"
-def   = "build/lfc_cluster/final.def"
-gds   = "build/lfc_cluster/final.gds"
-
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
@@ -23,17 +14,6 @@ name = "lfc_quadrant"
 lef  = "build/lfc_quadrant/abstract/lfc_quadrant.lef"
 gds  = "build/lfc_quadrant/final.gds"
 lib  = { slow = "build/lfc_quadrant/abstract/lfc_quadrant_ss.lib", typical = "build/lfc_quadrant/abstract/lfc_quadrant_tt.lib", fast = "build/lfc_quadrant/abstract/lfc_quadrant_ff.lib" }
-
-# -----------------------------------------------------------------------------
-# Modes
-# -----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/lfc_cluster.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/lfc_cluster.sdc"]
 
 # -----------------------------------------------------------------------------
 # Crossings
@@ -91,8 +71,3 @@ reason = "scan flops are swapped in and chains stitched by location after the fl
 workload = "test=workload,seed=1"
 from_ns  = "busy_from_ns"
 to_ns    = "busy_to_ns"
-
-[frozen]
-start = "build/lfc_cluster/6_eco.odb"
-keep = ["clock_tree", "placement"]
-reason = "trial"
