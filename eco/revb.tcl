@@ -15,13 +15,14 @@ source $level_dir/geometry.tcl
 # stay at their pins.
 set link_pin_layer     M4
 set link_pin_gap       2.0
-set register_stretch   50.0
+set register_stretch   40.0
 set register_inset     6.0
 set pin_buffer_inset   2.0
 set setup_margin       5
 set route_rounds       3
 set rc_models          {slow 0 fast 0}
 set leaf_sinks_min     8
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # -----------------------------------------------------------------------------
 # Helpers
@@ -246,31 +247,34 @@ foreach name $link_pins {
   }
 }
 
-# Gates that feed only moved cells, walked back from the registers' inputs
-# and from the pin buffers: the first gate wherever it stands, the others
-# north of the arm
+# Cells that feed only moved cells, walked back from the registers' inputs
+# and from the output pins' buffers. Buffers go wherever they stand. The
+# first gate behind a data input moves with its register wherever it stands
+# (the output registers' reset gates stood by the switch registers in the
+# arm), and gates further back only from north of the arm.
 set owner [dict create]
+set removed [dict create]
 set frontier {}
 foreach inst $registers {
-  foreach net [input_nets $inst] {
-    lappend frontier [list $net $inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || ![signal_net [$iterm getNet]]} continue
+    set gates [expr {[[$iterm getMTerm] getName] eq "D" ? 0 : 1}]
+    lappend frontier [list [$iterm getNet] $inst $gates]
   }
 }
 foreach item $pin_cells {
   lassign $item inst name
   if {[[$block findBTerm $name] getIoType] ne "INPUT"} {
-    lappend frontier [list [lindex [input_nets $inst] 0] $inst]
+    lappend frontier [list [lindex [input_nets $inst] 0] $inst 0]
   }
 }
-set removed [dict create]
-for {set level 0} {$level < 16 && [llength $frontier]} {incr level} {
+for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
   set next {}
   foreach item $frontier {
-    lassign $item net register
+    lassign $item net register gates
     set driver [driver_of $net]
     if {$driver eq "NULL" || [dict exists $moved [$driver getName]] || [dict exists $removed [$driver getName]]} continue
     if {[$driver isBlock] || [is_register $driver]} continue
-    if {$level > 0 && [centre_y $driver] <= $north_limit} continue
     set own 1
     foreach load [loads_of $net] {
       if {![dict exists $moved [$load getName]] && ![dict exists $removed [$load getName]]} {
@@ -280,43 +284,48 @@ for {set level 0} {$level < 16 && [llength $frontier]} {incr level} {
     if {!$own} continue
     if {[master_kind $driver] eq "buffer"} {
       dict set removed [$driver getName] $driver
-    } else {
+    } elseif {$gates == 0 || [centre_y $driver] > $north_limit} {
       dict set moved [$driver getName] $driver
       dict set owner [$driver getName] $register
+      incr gates
+    } else {
+      continue
     }
     foreach input [input_nets $driver] {
-      lappend next [list $input $register]
+      lappend next [list $input $register $gates]
     }
   }
   set frontier $next
 }
 
-# Buffers and inverters north of the arm on the registers' output trees
+# The registers' output trees: buffers and inverters north of the arm, and
+# every one on the port reset copies' trees, whose gates have all moved
 set frontier {}
 foreach inst $registers {
-  lappend frontier [list [output_net $inst] $inst]
+  lappend frontier [list [output_net $inst] $inst [string match *port_reset* [$inst getName]]]
 }
 while {[llength $frontier]} {
   set next {}
   foreach item $frontier {
-    lassign $item net register
+    lassign $item net register anywhere
     if {![signal_net $net]} continue
     foreach load [loads_of $net] {
       set name [$load getName]
       if {[dict exists $moved $name] || [dict exists $removed $name]} continue
-      if {[master_kind $load] eq "logic" || [centre_y $load] <= $north_limit} continue
+      if {[master_kind $load] eq "logic"} continue
+      if {!$anywhere && [centre_y $load] <= $north_limit} continue
       if {[master_kind $load] eq "buffer"} {
         dict set removed $name $load
       } else {
         dict set moved $name $load
         dict set owner $name $register
       }
-      lappend next [list [output_net $load] $register]
+      lappend next [list [output_net $load] $register $anywhere]
     }
   }
   set frontier $next
 }
-puts [format "revb: %d registers, %d pin buffers, %d gates and inverters move; %d buffers north of the arm come out" \
+puts [format "revb: %d registers, %d pin buffers, %d gates and inverters move; %d buffers come out" \
   [llength $registers] [llength $pin_cells] [dict size $owner] [dict size $removed]]
 
 # -----------------------------------------------------------------------------
@@ -458,6 +467,39 @@ if {[llength $removed_names]} {
   remove_buffers {*}$removed_names
 }
 
+# Repair works only on the nets that changed: every other net and cell is
+# held as it is. Left free on global-route estimates, it put 8,071 buffers
+# into revision A's nets and the route did not converge.
+set free_nets [dict create]
+foreach name [dict keys $touched_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set free_nets $name 1
+  }
+}
+foreach name [dict keys $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {[signal_net $net]} {
+      dict set free_nets [$net getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[signal_net $net] && ![dict exists $free_nets [$net getName]]} {
+    lappend held_nets [$net getName]
+  }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $moved [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    lappend held_cells [$inst getName]
+  }
+}
+set_dont_touch [get_nets $held_nets]
+set_dont_touch [get_cells $held_cells]
+puts "revb: repair free on [dict size $free_nets] nets and [dict size $moved] cells"
+
 # The rest held while the moved cells are legalized
 set held {}
 foreach inst [$block getInsts] {
@@ -487,10 +529,17 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
 repair_timing -setup -setup_margin $setup_margin
+# Hold takes the kit's delay cells, which the flow keeps out elsewhere: the
+# input pins' hold delay took about seven buffers a pin in revision A
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 puts "revb: after repair: [worst_text]"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 -group_path_count 3
+
+unset_dont_touch [get_nets $held_nets]
+unset_dont_touch [get_cells $held_cells]
 
 foreach name $held {
   set inst [$block findInst $name]
