@@ -43,6 +43,21 @@ Port                   Dir  Width           Edge   Clock       Budget    Functio
 ``scan_out``           out  21              S                            scan chain outputs
 =====================  ===  ==============  =====  ==========  ========  ===================================
 
+In revision B the chip link moves to the east edge with budgets of 417 ps (50%) each way, and every other
+port keeps its edge and budget.
+The link pins stand on M4 north of the keep-out, below the ``nbe_`` pins, in the order given below.
+
+========================  ===========================================================================
+Item                      Revision B chip link
+========================  ===========================================================================
+Edge and layer            east, M4
+Span                      from 2 um below the lowest ``nbe_`` pin down to 14 um above the keep-out
+                          (216.9 um to 81.8 um from the south edge on revision A's die)
+Order from the north      ``link_in[0]``, ``link_out[0]``, ``link_in[1]``, ``link_out[1]``, and so on
+                          to ``link_out[255]``
+Pitch                     the span's free M4 tracks shared evenly, one pin to about 5.5 tracks (0.26 um)
+========================  ===========================================================================
+
 ``fuse_repair`` sits on the south edge beside the keep-out, 84 pins at R = 7.
 Row r of quadrant q takes ``fuse_repair[3Rq + 3r +: 3]``.
 It is registered on ``fclk`` beside the pins and carried to the rows through pipeline registers, so it must be

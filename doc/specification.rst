@@ -884,7 +884,9 @@ input and output budgets of 417 ps (50%).
 Revision B is a script on revision A's routed database.
 The quadrants stay as signed off, the clock tree is frozen (no clock cell added, moved or resized), and the
 512 link registers move into the east band, where they join existing clock leaves and scan chains.
-At most 8% of the top's instances may be added or moved (about 2,240 at the estimate of 28,000).
+At most 8% of the top's instances may be added or moved.
+Revision A's final top holds 36,160 placed cells by the sign-off command's placement count (on the layout of
+run 021), so the bound is 2,892 cells.
 The result must be proved equivalent to the unchanged RTL and signed off again.
 
 Because the port budgets count from the mean clock arrival at the port registers, revision A's frozen clock
@@ -897,3 +899,13 @@ What binds in revision B is the following.
 * The extra load shifts the east-band leaves by at most 15 ps and keeps their clock slew within 60 ps.
 
 These rules are checked on revision A's clock tree, with revision B's load, before it is frozen.
+
+The east pin plan keeps the link pins on M4, the layer of the east edge's other pins.
+They fill the edge from 2 um below the lowest ``nbe_`` pin down to the keep-out's corner clearance of 14 um,
+with ``link_in[j]`` above ``link_out[j]`` and j rising southwards, so each input and output pair stands
+together and the pins of one 32-bit reset group are neighbours.
+The 520 port registers (256 inputs, 256 outputs and the eight reset copies of the output groups) stand in
+the east band in the 40 um below the ``nbe_`` window, in pin order, where the band's clock leaves reach them.
+The buffer at each pin moves with it, and the first gate behind each output register's data input (its
+reset gate) moves with the register.
+Buffers that served revision A's north edge on these nets are removed, and repair rebuffers the new hops.
