@@ -3,10 +3,10 @@
 # Revision B chip link: pin plan, budgets, clock arrivals
 # -----------------------------------------------------------------------------
 
-set link_layer   M4
-set link_budget  417.0
-set arrival_band 30.0
-set pin_count    256
+set link_layer      M4
+set expected_budget 417.0
+set arrival_band    30.0
+set pin_count       256
 
 set passed 0
 set failed 0
@@ -140,14 +140,14 @@ for {set j 0} {$j < $pin_count} {incr j} {
   foreach {port direction} [list "link_in\[$j\]" in "link_out\[$j\]" out] {
     if {[catch {external_delay $port $direction} delay]} {
       lappend wrong "$port: $delay"
-    } elseif {abs($delay - $link_budget) > 0.5} {
+    } elseif {abs($delay - $expected_budget) > 0.5} {
       lappend wrong [format "%s %.1f ps" $port $delay]
     }
   }
 }
 result budgets [expr {![llength $wrong]}] [expr {[llength $wrong] ? \
-  "[llength $wrong] link ports not at $link_budget ps: [lrange $wrong 0 4]" : \
-  "every link port has a $link_budget ps external delay in mode $::env(SIGNOFF_MODE)"}]
+  "[llength $wrong] link ports not at $expected_budget ps: [lrange $wrong 0 4]" : \
+  "every link port has a $expected_budget ps external delay in mode $::env(SIGNOFF_MODE)"}]
 
 # -----------------------------------------------------------------------------
 # Port registers' clock arrivals
