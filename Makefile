@@ -11,7 +11,7 @@ include $(wildcard mk/flat.mk mk/coverage.mk mk/revb.mk)
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: help signoff-function signoff
+.PHONY: help signoff-function signoff signoff-revb
 
 help:
 	@echo "make bench              every testbench run in the simulator"
@@ -22,6 +22,7 @@ help:
 	@echo "make scan-coverage-quadrant  stuck-at coverage of the scan logic (also -cluster)"
 	@echo "make ir-sum             the two levels' IR drops summed, after make signoff"
 	@echo "make signoff            both levels to GDS, then the sign-off command and own checks"
+	@echo "make revb               revision B by ECO on revision A's final top (then signoff-revb)"
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -36,6 +37,12 @@ signoff: finish-quadrant abstract-quadrant finish-cluster
 	signoff run signoff/lfc_quadrant.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/lfc_cluster.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) flat-cluster ir-sum
+	$(MAKE) signoff-revb
+
+# Revision B, from revision A's final top
+signoff-revb: finish-revb
+	signoff run signoff/lfc_cluster_revb.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) check-revb
 
 # -----------------------------------------------------------------------------
 # Pictures for the README
