@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 include mk/flow.mk
 include $(wildcard mk/bench.mk mk/checks.mk mk/verify.mk mk/ci.mk)
-include $(wildcard mk/flat.mk mk/coverage.mk)
+include $(wildcard mk/flat.mk mk/coverage.mk mk/handoff.mk)
 
 SIGNOFF_JOBS ?= 4
 
@@ -22,6 +22,8 @@ help:
 	@echo "make scan-coverage-quadrant  stuck-at coverage of the scan logic (also -cluster)"
 	@echo "make ir-sum             the two levels' IR drops summed, after make signoff"
 	@echo "make signoff            both levels to GDS, then the sign-off command and own checks"
+	@echo "make handoff            views of the top for chip integration (REVISION=a or b, default both)"
+	@echo "make handoff-check      the views read back as an integrator reads them"
 
 # -----------------------------------------------------------------------------
 # Sign-off

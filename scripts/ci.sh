@@ -91,7 +91,7 @@ step scan-coverage-quadrant make scan-coverage-quadrant
 step scan-coverage-cluster make scan-coverage-cluster
 step flow-gate make flow-gate
 step bad-cases make verify-bad-cases check-floorplan-cases flow-gate-cases listed-cases \
-  flat-bad-cases scan-coverage-cases check-east-leaves-cases
+  flat-bad-cases scan-coverage-cases check-east-leaves-cases handoff-cases
 step bad-reset-x-ack python3 scripts/listed.py bad-case-reset_x_ack -- make bad-reset-x-ack
 
 echo
