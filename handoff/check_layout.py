@@ -124,6 +124,71 @@ report("ports", not absent and not extra and not doubled and {"VDD", "VSS"} <= s
        + (f"; labelled twice {' '.join(doubled[:8])}" if doubled else "")
        + ("" if {"VDD", "VSS"} <= set(names) else "; no VDD or VSS pin"))
 
+# Obstructions: every layer that the block routes on is closed outside the
+# keep-out, the keep-out is open on every layer, and the layers above are
+# left to the chip
+lef_text = open(lef).read()  # noqa: F821
+obstructions = defaultdict(list)
+layer = None
+for line in lef_text[lef_text.find("\n  OBS"):].splitlines()[1:]:
+    words = line.split()
+    if words[:1] == ["LAYER"]:
+        layer = words[1]
+    elif words[:1] == ["RECT"] and layer:
+        obstructions[layer].append(tuple(float(value) for value in words[1:5]))
+    elif words[:1] == ["END"]:
+        break
+
+width, height = lef_size if lef_size else (0.0, 0.0)
+share = float(os.environ.get("KEEPOUT_SHARE", "0.125"))
+margin = 0.1
+keepout = (width * (1 - share) + margin, 0.0, width, height * share - margin)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def union_area(rectangles, bound):
+    clipped = [(max(r[0], bound[0]), max(r[1], bound[1]), min(r[2], bound[2]), min(r[3], bound[3]))
+               for r in rectangles]
+    clipped = [r for r in clipped if r[2] > r[0] and r[3] > r[1]]
+    xs = sorted({x for r in clipped for x in (r[0], r[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((r[1], r[3]) for r in clipped if r[0] <= left and r[2] >= right)
+        covered, reach = 0.0, None
+        for bottom, top in spans:
+            if reach is None or bottom > reach:
+                covered += top - bottom
+                reach = top
+            elif top > reach:
+                covered += top - reach
+                reach = top
+        area += covered * (right - left)
+    return area
+
+
+intruders = sorted(name for name, rectangles in obstructions.items()
+                   if any(overlaps(rectangle, keepout) for rectangle in rectangles))
+report("keepout", lef_size is not None and not intruders,
+       f"({keepout[0]:.2f}, {keepout[1]:.2f}) to ({keepout[2]:.2f}, {keepout[3]:.2f}) um "
+       + (f"obstructed on {' '.join(intruders)}" if intruders else "open on every layer"))
+
+die_box = (0.0, 0.0, width, height)
+outside = width * height - (width * share + margin) * (height * share + margin)
+closed = os.environ.get("BLOCK_LAYERS", "").split()
+short = [f"{name} {union_area(obstructions.get(name, []), die_box) / outside:.1%}" for name in closed
+         if union_area(obstructions.get(name, []), die_box) < outside - 1e-3]
+report("obstructions", bool(closed) and not short,
+       f"{' '.join(closed)} closed outside the keep-out"
+       + (f"; open in part: {', '.join(short)}" if short else ""))
+above = sorted(set(obstructions) - set(closed)
+               - {name for name in obstructions if not re.match(r"(M\d+|Pad)$", name)})
+report("layers-above", not above,
+       "no obstruction above " + (closed[-1] if closed else "the block's layers")
+       + (f"; obstructed: {' '.join(above)}" if above else ""))
+
 # Blocks merged, black boxes listed
 children = Counter(gds_layout.cell(instance.cell_index).name for instance in gds_top.each_inst())
 empty = sorted({gds_layout.cell(index).name for index in gds_top.called_cells()

@@ -34,10 +34,30 @@ set_propagated_clock [all_clocks]
 # Timing view
 write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
 
-# Abstract and netlist, once
+# Netlist and abstract, once
+# The keep-out's routing blockages would make every layer up to Pad count as
+# used over the whole die, so they are noted for the abstract, which leaves
+# them open to the chip, and taken out of this session first.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/$top.lef
   write_verilog $::env(NETLIST_FROM_DATABASE)
+
+  set block [ord::get_db_block]
+  set keepout {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      ord::dbu_to_microns $value
+    }]
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+  set channel [open $::env(KEEPOUT_FILE) w]
+  puts $channel [join [lsort -unique $keepout] \n]
+  close $channel
+
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_FILE)
 }
 
 puts "views: $corner written from $::env(DATABASE)"

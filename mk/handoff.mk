@@ -34,6 +34,11 @@ HANDOFF_UNTIMED = scan_en $(shell python3 handoff/constant_outputs.py signoff/lf
 HANDOFF_BLACK_BOXES := fakeram7_64x256
 HANDOFF_BLOCKS      := lfc_quadrant:4
 
+# Layers that the top routes on, closed to the chip outside the keep-out, and
+# the keep-out's share of the die's width and height
+HANDOFF_LAYERS        := M1 M2 M3 M4 M5 M6 M7
+HANDOFF_KEEPOUT_SHARE := 0.125
+
 handoff_session = THREADS=$(HANDOFF_THREADS) TOP=$(HANDOFF_TOP)
 
 .PHONY: handoff handoff-check handoff-cases
@@ -70,10 +75,13 @@ handoff-$(1):
 	  $$(handoff_session) LIB_FILES="$$$$libs" CORNER=$$$$corner DATABASE=$$(handoff_database_$(1)) \
 	    SDC_FILE=$$(handoff_sdc_$(1)) EXTRACTION_RULES=$$(HANDOFF_RULES) OUT_DIR=$$(handoff_out_$(1)) \
 	    NETLIST_FROM_DATABASE=$$(handoff_out_$(1))/work/from_database.v \
+	    ABSTRACT_FILE=$$(handoff_out_$(1))/work/abstract.lef KEEPOUT_FILE=$$(handoff_out_$(1))/work/keepout.txt \
 	    $$(pnr_command) handoff/views.tcl > $$(handoff_out_$(1))/logs/views_$$$$corner.log 2>&1 \
 	    || { tail -30 $$(handoff_out_$(1))/logs/views_$$$$corner.log ; exit 1 ; } ; \
 	done
 
+	@python3 handoff/open_keepout.py $$(handoff_out_$(1))/work/abstract.lef \
+	  $$(handoff_out_$(1))/work/keepout.txt $$(handoff_out_$(1))/$$(HANDOFF_TOP).lef
 	@cmp -s $$(handoff_out_$(1))/work/from_database.v $$(handoff_final_$(1))/final.v \
 	  || { echo "handoff-$(1): $$(handoff_final_$(1))/final.v differs from the netlist of $$(handoff_database_$(1))" ; exit 1 ; }
 	@cp $$(handoff_final_$(1))/final.v $$(handoff_out_$(1))/$$(HANDOFF_TOP).v
@@ -107,6 +115,7 @@ handoff-check-$(1):
 	@status=0 ; check=$$(handoff_out_$(1))/check ; \
 	echo "handoff-check-$(1): GDS and LEF" ; \
 	LAYER_MAP=$$(LAYER_MAP) BLACK_BOXES="$$(HANDOFF_BLACK_BOXES)" BLOCKS="$$(HANDOFF_BLOCKS)" \
+	  BLOCK_LAYERS="$$(HANDOFF_LAYERS)" KEEPOUT_SHARE=$$(HANDOFF_KEEPOUT_SHARE) \
 	  $$(klayout_command) -r handoff/check_layout.py -rd gds=$$(handoff_out_$(1))/$$(HANDOFF_TOP).gds \
 	  -rd lef=$$(handoff_out_$(1))/$$(HANDOFF_TOP).lef -rd ports=$$$$check/ports.txt -rd top=$$(HANDOFF_TOP) \
 	  > $$$$check/layout.log 2>&1 || status=1 ; \
@@ -149,9 +158,11 @@ $(foreach revision,a b,$(eval $(call handoff_rules,$(revision))))
 # -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
-# Each tests/cases/handoff/*.sdc is read onto the quadrant's final netlist
-# and must fail the item that '# fails:' names, with a line that matches
-# '# says:'. A revision without its database must fail at once.
+# Each tests/cases/handoff/*.sdc is read onto the quadrant's final netlist,
+# and each *.layout names a GDS and LEF (with their top and closed layers)
+# for the layout check. Each must fail the item that '# fails:' names, with a
+# line that matches '# says:'. A revision without its database must fail at
+# once.
 HANDOFF_CASES_DIR := $(HANDOFF_DIR)/cases
 
 handoff-cases:
@@ -170,6 +181,25 @@ handoff-cases:
 	  TOP=lfc_quadrant LIB_FILES="$(call quadrant_libs,SS)" NETLIST=$(BUILD_ROOT)/lfc_quadrant/final.v \
 	    SDC=$$case SPEF= PORTS=$(HANDOFF_CASES_DIR)/quadrant_ports.txt WORK_DIR=$(HANDOFF_CASES_DIR)/$$name \
 	    $(HANDOFF_STA) handoff/check_netlist.tcl > $$log 2>&1 ; status=$$? ; \
+	  if [ $$status -ne 0 ] && grep "^FAIL $$item:" $$log | grep -q -E "$$says" ; then \
+	    echo "case $$name: seen to fail, $$(grep "^FAIL $$item:" $$log | cut -c1-150)" ; \
+	    caught=$$((caught + 1)) ; \
+	  else \
+	    echo "case $$name: NOT caught, item $$item did not fail (exit $$status)" ; \
+	    missed=$$((missed + 1)) ; \
+	  fi ; \
+	done ; \
+	for case in tests/cases/handoff/*.layout ; do \
+	  name=handoff-$$(basename $$case .layout) ; \
+	  field() { sed -n "s/^# $$1: *//p" $$case ; } ; \
+	  item=$$(field fails) ; says=$$(field says) ; top=$$(field top) ; \
+	  log=$(HANDOFF_CASES_DIR)/$$name.log ; \
+	  python3 handoff/ports.py $$(field gds | sed 's/final.gds$$/final.v/') --top $$top \
+	    --list $(HANDOFF_CASES_DIR)/$$name.ports > /dev/null ; \
+	  LAYER_MAP=$(LAYER_MAP) BLACK_BOXES="$(HANDOFF_BLACK_BOXES)" BLOCKS= BLOCK_LAYERS="$$(field layers)" \
+	    KEEPOUT_SHARE=$(HANDOFF_KEEPOUT_SHARE) $(klayout_command) -r handoff/check_layout.py \
+	    -rd gds=$$(field gds) -rd lef=$$(field lef) -rd ports=$(HANDOFF_CASES_DIR)/$$name.ports -rd top=$$top \
+	    > $$log 2>&1 ; status=$$? ; \
 	  if [ $$status -ne 0 ] && grep "^FAIL $$item:" $$log | grep -q -E "$$says" ; then \
 	    echo "case $$name: seen to fail, $$(grep "^FAIL $$item:" $$log | cut -c1-150)" ; \
 	    caught=$$((caught + 1)) ; \
