@@ -16,12 +16,13 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 REVISION        ?= a b
 
-# Revisions: routed database, folder of the final DEF, netlist and GDS, and
-# constraints
+# Revisions: routed database, folder of the final netlist and GDS, and
+# constraints. Revision B's ECO saves its database as 7_finish.odb, or as
+# final.odb where that stands beside it.
 handoff_database_a := $(BUILD_ROOT)/lfc_cluster/7_finish.odb
 handoff_final_a    := $(BUILD_ROOT)/lfc_cluster
 handoff_sdc_a      := constraints/lfc_cluster.sdc
-handoff_database_b := $(BUILD_ROOT)/lfc_cluster_revb/final.odb
+handoff_database_b := $(or $(wildcard $(BUILD_ROOT)/lfc_cluster_revb/final.odb),$(BUILD_ROOT)/lfc_cluster_revb/7_finish.odb)
 handoff_final_b    := $(BUILD_ROOT)/lfc_cluster_revb
 handoff_sdc_b      := constraints/lfc_cluster_revb.sdc
 
