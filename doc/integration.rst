@@ -2,123 +2,389 @@
 TARBES-LFC chip integration notes
 =================================
 
-The cluster ``lfc_cluster`` is delivered as a hard block with its four quadrants (``lfc_quadrant``) inside.
-These notes give what the chip needs to place, connect, clock, test and power it.
-Port functions and budgets are given in the interface description, and R is ``lfc_pkg::ROWS``, which is 7.
+The cluster ``lfc_cluster`` is delivered as a hard block of 584.01 x 542.16 um with its four quadrants
+(``lfc_quadrant``) merged into its layout.
+It is delivered in two revisions, which differ only in where the chip link leaves the block: revision A
+has it on the north edge, and revision B, made for the chip's second stepping, on the east edge.
+These notes give what the chip needs to place, connect, clock, power, start and test the block.
+Port functions, the register map and the access outcomes are given in the interface description, and R
+is ``lfc_pkg::ROWS``, which is 7.
+A run number in brackets names the run record under ``runs/`` that made a figure.
 
 
 1 Pins
 ======
 
-The signal pins are placed on the die edges as listed below.
-The north and south edges use M5 and the west and east edges M4.
+1.1 Revision A
+--------------
 
-=====  ===============================================================  ==========  ========
-Edge   Pins                                                             Count       R = 7
-=====  ===============================================================  ==========  ========
-North  ``link_in``, ``link_out``                                        512         512
-West   ``nbw_in``, ``nbw_out``                                          256         256
-East   ``nbe_in``, ``nbe_out``                                          256         256
-South  ``fclk``, ``cclk``, ``frst_n``, ``crst_n``, ``fsync_in``,        131 + 12R   215
-       register port (83), ``scan_en``, ``scan_in`` and ``scan_out``
-       (21 each), ``fuse_repair`` (12R)
-=====  ===============================================================  ==========  ========
+The signal pins of revision A are listed below by edge and layer, as the abstract of run 028 places them.
+Every signal pin is a shape of 0.024 x 0.084 um at the die edge, and spans are the range of pin centres
+along the edge, in um from the die's lower left corner.
 
-The block is 584.0 x 542.2 um (run 011).
-The link pins stand within 160 um of the vertical arm's north end and the neighbour pins within 80 um of the
-horizontal arm's ends.
-On the south edge, ``fclk`` sits below the vertical arm of the spine, ``fuse_repair`` between the top SRAMs
-and the keep-out, and the other pins west of the top SRAMs.
+=====  =====  ========================  =====  ==================
+Edge   Layer  Pins                      Count  Span (um)
+=====  =====  ========================  =====  ==================
+North  M5     ``link_in``               256    x 164.65 to 406.67
+North  M5     ``link_out``              256    x 247.40 to 349.84
+West   M4     ``nbw_in``                128    y 218.99 to 233.77
+West   M4     ``nbw_out``               128    y 229.36 to 243.47
+East   M4     ``nbe_in``                128    y 218.99 to 231.37
+East   M4     ``nbe_out``               128    y 231.18 to 243.47
+South  M5     ``scan_in``               21     x 14.12 to 121.45
+South  M5     ``scan_en``               1      x 98.32
+South  M5     ``scan_out``              21     x 107.44 to 119.92
+South  M5     register port             83     x 107.72 to 120.68
+South  M5     ``cclk``                  1      x 109.55
+South  M5     ``frst_n``, ``crst_n``    2      x 110.12, 110.22
+South  M5     ``fsync_in``              1      x 115.88
+South  M5     ``fclk``                  1      x 292.00
+South  M5     ``fuse_repair``           84     x 462.35 to 510.25
+=====  =====  ========================  =====  ==================
+
+The link pins lie within 160 um of the vertical arm's north end, which is at x = 292.0, and the neighbour
+pins within 80 um of the horizontal arm's ends.
+``fclk`` enters below the vertical arm, ``fuse_repair`` lies between the top SRAMs and the keep-out, and
+the other south pins lie west of the top SRAMs.
 No pin is placed under the top SRAMs or along the keep-out.
-Every functional pin has its own register beside it, so the chip sees one register per pin.
+Every functional pin has its own register beside it.
+
+1.2 Revision B
+--------------
+
+Revision B moves ``link_in`` and ``link_out`` to the east edge, north of the keep-out, beside the ``nbe_``
+pins (the specification, section 15).
+Revision B's script places them on M4, ``link_in[j]`` and ``link_out[j]`` side by side with j = 0 at the
+north end, on free tracks from the keep-out's corner clearance up to just below the ``nbe_`` window.
+The east edge then carries 768 signal pins and the north edge none.
+Every other pin, the outline, the clocks, the scan chain order, the supply pins and the keep-out stay as
+in revision A, and the link budgets become 417 ps each way (section 2.2).
+
+The following figures of revision B follow from its run and are not given here: the exact span of the
+link pins and their track step, the clock arrivals at the moved port registers, and its timing, layout and
+sign-off results.
 
 
-2 Clocks and resets
-===================
+2 Clocks and port budgets
+=========================
 
-``fclk`` (1.2 GHz) and ``cclk`` (200 MHz) are asynchronous to each other and both must run in every mode.
-The port budgets count from the mean clock arrival at the port registers, so the chip balances its clock to
-the insertion delay given in the block's timing views.
-Both clocks run at 100 MHz in scan shift.
+2.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other and must both run in every mode.
+They are listed below.
+
+=========  ========================  ============  ===========  ===========================
+Clock      Domain                    Functional    Scan shift   Uncertainty (setup, hold)
+=========  ========================  ============  ===========  ===========================
+``fclk``   fabric, ports, sequencer  833 ps        10 ns        25 ps, 8 ps
+``cclk``   register port, loader     5.0 ns        10 ns        25 ps, 8 ps
+=========  ========================  ============  ===========  ===========================
+
+The constraints derate cells and wires by 5% early and late, and the SRAMs by 10% (section 7).
+
+2.2 Port budgets
+----------------
+
+The budgets are the external input or output delays that the chip may use.
+They count from the mean clock arrival at the port registers, so the block's clock insertion delay
+cancels, and the chip balances its clock at the far end of each port path to that arrival.
+The budgets are listed below.
+
+===============================  ====================  ==================
+Ports                            Revision A            Revision B
+===============================  ====================  ==================
+``link_in``, ``link_out``        333 ps (40%)          417 ps (50%)
+``nbw_``, ``nbe_``               290 ps (35%)          290 ps
+``fsync_in``                     375 ps                375 ps
+register port                    2.5 ns                2.5 ns
+``scan_in``, ``scan_out``        40% of the period     40% of the period
+===============================  ====================  ==================
+
+The mean arrivals and the spread of the port registers about them are listed below, as the sign-off
+run 023 measured them on revision A (read from its report in run 028).
+The sign-off rule holds the spread within 30 ps of the mean (the specification, section 8).
+
+=========  ================  ==========  ==========  ==========  =========================
+Clock      Port registers    SS          TT          FF          Spread (SS, TT, FF)
+=========  ================  ==========  ==========  ==========  =========================
+``fclk``   1,025             590.0 ps    453.0 ps    374.6 ps    25.9, 22.0, 20.6 ps
+``cclk``   81                153.1 ps    117.2 ps    97.2 ps     0.5, 0.5, 0.6 ps
+=========  ================  ==========  ==========  ==========  =========================
+
+The stand-alone constraints of section 8 give each budget against a reference pin, the register clock
+pin nearest the mean arrival of its clock.
+On the flow's extraction at SS these are ``fuse_pin[72]$_DFF_P_/CLK`` at 573.8 ps for ``fclk`` and
+``u_loader.hold_data[10]$_DFFE_PP_/CLK`` at 151.8 ps for ``cclk`` (run 028).
+The ``fclk`` reference lies 16 ps before the sign-off mean, because it is the mean over all the top's
+rising-edge ``fclk`` registers, timed on the flow's extraction, and the sign-off mean is over the port
+registers on the sign-off extraction.
+
+The timing views give the block's ports from its clock pins, with the clock insertion delay inside the
+arcs.
+For the fold-domain ports (``link_``, ``nbw_``, ``nbe_``) of revision A they read as follows (run 028).
+
+======  =====================  =====================  ======================
+Corner  Worst input setup      Worst input hold       Latest clock to output
+======  =====================  =====================  ======================
+SS      150.4 ps               -170.4 ps              265.8 ps
+TT      99.1 ps                -127.9 ps              167.9 ps
+FF      75.2 ps                -100.1 ps              117.8 ps
+======  =====================  =====================  ======================
+
+2.3 Resets
+----------
 
 ``frst_n`` and ``crst_n`` are active low and may be asserted asynchronously.
-Each must be held low for at least 8 cycles of its own clock, with that clock running, and is released
-synchronously inside the block.
-The two resets need no order and either can be asserted alone.
-A fold reset alone halts the fabric and zeroes its outputs from the fifth ``fclk`` edge after ``frst_n``
-falls, and a configuration reset alone leaves the fabric running.
-
-``fuse_repair`` is static.
-It must be driven from the fuse bank before ``frst_n`` is released and must not change while the fabric runs.
-Row r of quadrant q takes ``fuse_repair[3Rq + 3r +: 3]``, where a value from 0 to 3 names the bad tile column
-and 4 to 7 means no repair.
+Each is released synchronously inside the block by its domain's reset synchronizer.
+The constraints bound each raw reset, and each ``fuse_repair`` pin, to 800 ps from the pin without a
+clock, and time no hold on them.
 
 
-3 Scan
-======
-
-The block has 21 scan chains, each on one clock.
-They are ordered at the pins as follows.
-
-=========  =========  ================================
-Index      Clock      Chain
-=========  =========  ================================
-4q + c     ``fclk``   chain c (0 to 3) of quadrant q
-16 to 19   ``fclk``   top fold-domain chains
-20         ``cclk``   top configuration-domain chain
-=========  =========  ================================
-
-``scan_en`` forces the clock gates on, holds both synchronous resets inactive and blocks SRAM writes, so the
-configuration survives a shift.
-The fold latches and the four reset-synchronizer flops are not in the chains.
-The fabric itself is tested by configuration patterns loaded through the register port and run from the chip
-link or the neighbour inputs, as the specification describes.
-
-
-4 Power
+3 Power
 =======
 
-``VDD`` and ``VSS`` enter on M7 stripes, 0.544 um wide, with ``VDD`` every 10.8 um and ``VSS`` between.
-The chip mesh is assumed to feed every M7 stripe, at a pitch of 10.8 um.
-The block's static IR drop is computed from those pins with 5 mW per SRAM (92 SRAMs, 460 mW at R = 7) and is
-held to 3% of the supply: 1.8% in a quadrant and 1.2% in the top.
-Any drop above M7 is the chip's own.
-The quadrants take their supply on M5 from the top's M6 straps, and the chip does not connect to them
-directly.
+3.1 Supply pins and grid
+------------------------
+
+``VDD`` and ``VSS`` enter on M7 stripes 0.544 um wide that run north to south over the whole die.
+``VDD`` stripes stand at x = 6.128 + 10.8k um and ``VSS`` stripes at x = 0.728 + 10.8k um, for k = 0 to
+53, so 54 of each (run 028).
+The stripes above the keep-out (seven of ``VDD`` and six of ``VSS``) start at y = 67.842 um, and all others
+span the die.
+The chip mesh is assumed to feed every M7 stripe.
+Inside the block the top adds M6 and M7 straps over the whole die and joins the quadrants from M6, and each
+quadrant has M1 and M2 rails with straps up to its M5 supply pins (the specification, section 14.3).
+The chip connects to the M7 stripes only.
+
+3.2 IR drop
+-----------
+
+The static IR-drop limit of 3% of the supply per rail is shared between the levels, 1.8% in a quadrant
+and 1.2% in the top, because their drops add.
+Each SRAM counts 5 mW, which gives 460 mW of SRAM at R = 7.
+The drops were computed with an ideal supply at every M7 pin shape and are listed below.
+
+=================  =======  ============================  ============================
+Level              Share    VDD                           VSS
+=================  =======  ============================  ============================
+Quadrant           1.8%     1.211% (run 020)              1.114% (run 020)
+Top                1.2%     0.875%, 6.12 mV (run 023)     0.775%, 5.42 mV (run 023)
+Block, summed      3.0%     2.086%                        1.888%
+=================  =======  ============================  ============================
+
+The drop in the chip's own grid and bumps, down to the M7 stripes, is the chip's and adds to these
+figures.
+Of the block's 3%, 0.914% of VDD and 1.112% of VSS are not used.
 
 
-5 Fuse keep-out
+4 Keep-out and layers
+=====================
+
+The southeast corner of the block, one eighth of the die width by one eighth of its height, is kept for
+the chip's fuse bank.
+It spans (511.002, 0) to (584.010, 67.770) um and holds no cell, no signal wire and no supply stripe of
+the block.
+The abstract of run 028 obstructs no layer inside it.
+
+The block routes on M1 to M7: the quadrants on M1 to M5, and the top's nets on M6 and M7 where they cross
+the quadrants.
+The abstract closes M1 to M7 and the implant layers over the whole die outside the keep-out, and leaves
+M8, M9 and Pad free over the whole block, so the chip's mesh and its own wires may cross the block there.
+
+The abstract is a rectangle of the whole outline.
+A placer that keeps cells out of a block's outline will not place the fuse bank in the keep-out without a
+region or an outline that leaves the corner out, which the views do not give (section 10).
+
+
+5 Start-up, fuses and the register port
+=======================================
+
+5.1 Sequence
+------------
+
+The block starts as listed below.
+Both clocks must run from the first step.
+
+====  ==============================================================================================
+Step  Action
+====  ==============================================================================================
+1     Hold ``frst_n`` and ``crst_n`` low for at least 8 cycles of each one's own clock.
+2     Drive ``fuse_repair`` from the fuse bank before ``frst_n`` is released, and keep it unchanged
+      while the fabric runs. A change reaches the rows within 8 ``fclk`` cycles.
+3     Release both resets, in either order. Each domain runs from the fifth rising edge of its clock
+      after the release, or the sixth when the first edge comes too close to it.
+4     Read STATUS (0xFE02). ``fold_reset_seen`` reads 1 after power-up, and writing 1 clears it.
+5     Load the configuration through the register port while the fabric is halted: eight lanes of
+      each SRAM word in order (section 5.3), or a broadcast to all four quadrants, after an optional
+      clear (CTRL.clear).
+6     Write FOLDS (0xFE01) with the fold count minus one, then CTRL (0xFE00) with ``run`` set, and
+      with ``sync_enable`` set where ``fsync_in`` starts each user cycle.
+7     To stop, write CTRL with ``run`` clear. The write is acknowledged once the fold pipeline has
+      drained, and the output pins then hold 0.
+====  ==============================================================================================
+
+A fold reset alone halts the fabric and zeroes its outputs from the fifth ``fclk`` edge after ``frst_n``
+falls, and software then rewrites FOLDS, CTRL and any word that was in flight.
+A configuration reset alone leaves the fabric running.
+
+5.2 Fuse settings
+-----------------
+
+Row r of quadrant q takes ``fuse_repair[3Rq + 3r +: 3]``, with q = 0 (NW), 1 (NE), 2 (SW) and 3 (SE).
+A value from 0 to 3 names the row's bad tile column, which the spare tile replaces, and 4 to 7 means no
+repair.
+The settings are registered on ``fclk`` beside the pins, so they must be static.
+
+5.3 Register port
+-----------------
+
+The register port runs on ``cclk`` and carries one request at a time: the requester holds ``rp_req``,
+``rp_we``, ``rp_addr`` and ``rp_wdata`` until ``rp_ack`` is high for one cycle, with ``rp_rdata`` valid in
+that cycle.
+Every request is acknowledged within 32 ``cclk`` cycles while no reset is active.
+The address space is listed below.
+
+==================  ===============================================================================
+``rp_addr[15:9]``   Target
+==================  ===============================================================================
+0 to 83             SRAM s of quadrant q, index 21q + s
+84 to 104           SRAM index - 84 of all four quadrants (broadcast)
+105 to 112          top SRAM index - 105, the global switch's select word
+113 to 126          reserved, reads 0 and ignores writes
+127                 control and status registers CTRL, FOLDS, STATUS and INFO (0xFE00 to 0xFE03)
+==================  ===============================================================================
+
+``rp_addr[8:3]`` selects the word (the fold) and ``rp_addr[2:0]`` the lane, and lane 7 completes a word.
+Writes to SRAMs, CTRL and FOLDS while the fabric runs are acknowledged and discarded, and set STATUS
+``write_while_running``.
+Configuration is not read back, so SRAM reads return 0.
+INFO reads 0x4C46_1507 at R = 7.
+The protocol, the lane rule and every access outcome are given in the interface description, sections 2
+and 3.
+
+
+6 Scan and test
 ===============
 
-The southeast corner of the block, one eighth of the die width by one eighth of the die height, is kept for
-the chip's fuse bank.
-It holds no cells and no signal wires of the block, and no pin lies along it.
+The block has 21 scan chains, each on one clock, shifted at 10 ns on both clocks with ``scan_en`` high.
+They are listed below with their flip-flops on the layouts of runs 020 and 021.
+In a chain the falling-edge flops come first.
+
+=========  =========  ================================  ==========  ==============
+Index      Clock      Chain                             Flip-flops  Falling edge
+=========  =========  ================================  ==========  ==============
+4q         ``fclk``   chain 0 of quadrant q             1,483       192
+4q + 1     ``fclk``   chain 1 of quadrant q             1,483       703
+4q + 2     ``fclk``   chain 2 of quadrant q             1,483       321
+4q + 3     ``fclk``   chain 3 of quadrant q             1,484       448
+16 to 18   ``fclk``   top fold-domain chains            1,204 each  0
+19         ``fclk``   top fold-domain chain             1,205       0
+20         ``cclk``   top configuration-domain chain    90          0
+=========  =========  ================================  ==========  ==============
+
+``scan_en`` forces the clock gates on, holds both synchronous resets inactive and blocks SRAM writes, so
+the configuration survives a shift.
+The fold latches (9,328 in the cluster) and the four reset-synchronizer flops are not in the chains.
+The stuck-at coverage of the scan logic, with those cells and their cones excluded, is listed below.
+
+=========  ==============  =============  =====
+Level      Fault coverage  Test coverage  Run
+=========  ==============  =============  =====
+Quadrant   99.31%          100.00%        010
+Top        99.53%          100.00%        021
+=========  ==============  =============  =====
+
+The fabric itself (latches, LUTs, selects and switch boxes) is tested by configuration patterns loaded
+through the register port and run from the chip link or the neighbour inputs (the specification, section
+12.3).
+A row that fails is repaired by its fuse setting.
 
 
-6 Views
+7 Estimates
+===========
+
+The SRAM ``fakeram7_64x256`` has a typical timing view only, which every corner uses with 10% of derate,
+so every figure on a path into or out of an SRAM is an estimate at SS and FF.
+These are the SRAM read paths into the quadrants' banks and the top's select pipeline, the lane and clear
+paths into the SRAMs, and the hold of the SRAM inputs.
+Every port is registered beside its pin, so no port budget or timing-view arc passes through an SRAM.
+The IR drops of section 3.2 and the power figures rest on the assumed 5 mW a SRAM.
+The SRAM has no layout in the kit, so its cells (92 in the block) stay empty in the GDS, and drc and LVS
+judge the block around them only.
+
+
+8 Views
 =======
 
-The Makefile builds the following views for the quadrant and for the top of each revision.
+``make handoff`` writes the views below for each revision under ``build/handoff/a`` and
+``build/handoff/b``, and ``make handoff-check`` reads each back as an integrator would.
+A revision whose database is missing fails with its name and path.
+Revision A's views and their read-back are those of run 028.
 
-=========  ===================================================
-View       Use
-=========  ===================================================
-GDS        layout, merged with the cells and SRAMs
-LEF        abstract with pins, blockages and supply pins
-Liberty    timing views at the slow and fast corners
-Netlist    routed Verilog netlist with the scan chains stitched
-SPEF       extracted parasitics
-SDC        constraints by mode (``func``, ``shift``)
-=========  ===================================================
+================  ==========================  ====================================================
+View              File                        Read back in run 028 (revision A)
+================  ==========================  ====================================================
+GDS               ``lfc_cluster.gds``         one top cell, the four quadrants merged, SRAMs empty
+LEF abstract      ``lfc_cluster.lef``         outline, 1,550 pin shapes and 1,241 labels equal to
+                                              the GDS; keep-out open, M8 and up free
+Timing views      ``lfc_cluster_ss.lib``,     every port a pin, 1,221 of 1,239 timed; the others
+                  ``_tt.lib``, ``_ff.lib``    by intent
+Netlist           ``lfc_cluster.v``           equal to the netlist written from the database
+SPEF              ``lfc_cluster_ss.spef``,    no driver with a load unannotated (134 without a
+                  ``_tt.spef``, ``_ff.spef``  load, none of them partly annotated)
+Constraints       ``lfc_cluster_func.sdc``,   read with no warning, every port constrained; setup
+                  ``lfc_cluster_shift.sdc``   +11.4 ps at SS and hold +10.4 ps at FF in function
+================  ==========================  ====================================================
 
-The SRAM timing views are typical only, so every figure that rests on them is an estimate.
+The timing views are written in functional mode, one corner a session and without driving cells.
+In that mode ``scan_en`` is held low, so it carries no arc, and neither do the 17 ``rp_rdata`` bits that
+no register uses and that are tied to 0.
+The scan output paths stay in the views although the functional constraints do not time their setup, so
+the views are pessimistic there.
+
+The SPEF files come from the flow's extraction with the kit's rules, which hold one model for every
+corner, so the three files carry the same parasitics.
+The sign-off extraction reads the top's long straight M7 wires slower (123 ps against 74 ps on a 226 um
+wire, run 023), so these files are optimistic on the long nets over the quadrants, and the sign-off
+figures of section 9 are the ones that bind.
+
+The constraints stand alone: the budgets are numbers, each referred to its reference pin (section 2.2),
+and no other file is sourced.
+They are written for the block's netlist with its SPEF.
+With the timing views the chip's own constraints apply, and the views carry the block's clock insertion.
 
 
-7 Revision B
+9 Open items
 ============
 
-Revision B moves ``link_in`` and ``link_out`` from the north edge to the east edge, north of the keep-out,
-with input and output budgets of 417 ps (50% of the fold clock).
-The east edge then carries 768 pins (``nbe_`` and ``link_``) and the north edge none.
-Everything else at the boundary stays as in revision A: the same ports, clocks, scan chain order, supply
-pins and keep-out.
+The block is not signed off.
+The open items of revision A are listed below with their figures, as the list of open items holds them.
+
+================================  ===================================================  ==========
+Item                              Figure                                               Run
+================================  ===================================================  ==========
+Quadrant setup at SS              -1.8 ps on 4 fold-loop latch paths of row 3          020
+Quadrant hold at FF               -5.6 ps on 3 paths (-0.6 ps on 1 at TT)              020
+Quadrant port skew                44.1 ps against 41.7 ps, 8 of 362 port registers     020
+Quadrant skew                     89.9 ps against 60 ps                                024
+Top setup at SS                   -21.3 ps on 10 of 12,679 endpoints (select           021, 023
+                                  registers into the switch), +11.3 ps in the flow
+Top minimum period at SS          -38.3 ps at the four quadrants' ``fclk`` pins (the   021, 023
+                                  quadrant view's 871.3 ps, the fold loop)
+Top slew at SS                    319 pins over 320 ps, worst 445 ps, on long nets     021, 023
+                                  over the quadrants
+DRC, V0.M1.AUX.3                  3 markers inside quadrant copies, 649 of 3,245       023
+                                  windows judged
+Die area goal                     316,630 um2 against 305,000 um2                      021, 023
+Levels                            the quadrant's own run ends open, not passed         020
+================================  ===================================================  ==========
+
+The views have open items of their own.
+
+* Revision B's views are not written yet. Its database, netlist, GDS and constraints come from its run,
+  and ``make handoff REVISION=b`` then writes and ``make handoff-check REVISION=b`` reads them.
+* The abstract gives no outline that leaves the keep-out to the chip's placer (section 4).
+* The SPEF files are the flow's extraction, optimistic on the long nets (section 8).
+* The timing views are functional only. Scan shift is timed with the netlist, its SPEF and the shift
+  constraints.
