@@ -9,7 +9,7 @@ has it on the north edge, and revision B, made for the chip's second stepping, o
 These notes give what the chip needs to place, connect, clock, power, start and test the block.
 Port functions, the register map and the access outcomes are given in the interface description, and R
 is ``lfc_pkg::ROWS``, which is 7.
-A run number in brackets names the run record under ``runs/`` that made a figure.
+Each figure names the run that made it, whose record is kept under ``runs/``.
 
 
 1 Pins
@@ -54,7 +54,7 @@ Every functional pin has its own register beside it.
 
 Revision B moves ``link_in`` and ``link_out`` to the east edge, north of the keep-out, beside the ``nbe_``
 pins (the specification, section 15).
-Revision B's script places them on M4, ``link_in[j]`` and ``link_out[j]`` side by side with j = 0 at the
+Revision B's ECO places them on M4, ``link_in[j]`` and ``link_out[j]`` side by side with j = 0 at the
 north end, on free tracks from the keep-out's corner clearance up to just below the ``nbe_`` window.
 The east edge then carries 768 signal pins and the north edge none.
 Every other pin, the outline, the clocks, the scan chain order, the supply pins and the keep-out stay as
@@ -100,6 +100,8 @@ Ports                            Revision A            Revision B
 register port                    2.5 ns                2.5 ns
 ``scan_in``, ``scan_out``        40% of the period     40% of the period
 ===============================  ====================  ==================
+
+In scan shift every data port has 4.0 ns against the 10 ns clocks.
 
 The mean arrivals and the spread of the port registers about them are listed below, as the sign-off
 run 023 measured them on revision A (read from its report in run 028).
@@ -194,7 +196,7 @@ M8, M9 and Pad free over the whole block, so the chip's mesh and its own wires m
 
 The abstract is a rectangle of the whole outline.
 A placer that keeps cells out of a block's outline will not place the fuse bank in the keep-out without a
-region or an outline that leaves the corner out, which the views do not give (section 10).
+region or an outline that leaves the corner out, which the views do not give (section 9).
 
 
 5 Start-up, fuses and the register port
@@ -232,8 +234,9 @@ A configuration reset alone leaves the fabric running.
 -----------------
 
 Row r of quadrant q takes ``fuse_repair[3Rq + 3r +: 3]``, with q = 0 (NW), 1 (NE), 2 (SW) and 3 (SE).
-A value from 0 to 3 names the row's bad tile column, which the spare tile replaces, and 4 to 7 means no
-repair.
+A value from 0 to 3 names the row's bad site, which is bypassed while the later columns move one site on
+to the spare, and 4 to 7 means no repair.
+Repair is invisible at the ports.
 The settings are registered on ``fclk`` beside the pins, so they must be static.
 
 5.3 Register port
@@ -309,7 +312,7 @@ so every figure on a path into or out of an SRAM is an estimate at SS and FF.
 These are the SRAM read paths into the quadrants' banks and the top's select pipeline, the lane and clear
 paths into the SRAMs, and the hold of the SRAM inputs.
 Every port is registered beside its pin, so no port budget or timing-view arc passes through an SRAM.
-The IR drops of section 3.2 and the power figures rest on the assumed 5 mW a SRAM.
+The IR drops of section 3.2 rest on the assumed 5 mW a SRAM.
 The SRAM has no layout in the kit, so its cells (92 in the block) stay empty in the GDS, and drc and LVS
 judge the block around them only.
 
@@ -333,8 +336,8 @@ Timing views      ``lfc_cluster_ss.lib``,     every port a pin, 1,221 of 1,239 t
 Netlist           ``lfc_cluster.v``           equal to the netlist written from the database
 SPEF              ``lfc_cluster_ss.spef``,    no driver with a load unannotated (134 without a
                   ``_tt.spef``, ``_ff.spef``  load, none of them partly annotated)
-Constraints       ``lfc_cluster_func.sdc``,   read with no warning, every port constrained; setup
-                  ``lfc_cluster_shift.sdc``   +11.4 ps at SS and hold +10.4 ps at FF in function
+Constraints       ``lfc_cluster_func.sdc``,   read with no warning, every port constrained; in
+                  ``lfc_cluster_shift.sdc``   func mode setup +11.4 ps at SS and hold +10.4 ps at FF
 ================  ==========================  ====================================================
 
 The timing views are written in functional mode, one corner a session and without driving cells.
