@@ -32,8 +32,10 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 create_clock -name fclk -period $period [get_ports fclk]
-create_clock -name cclk -period $::env(CONFIG_PERIOD) [get_ports cclk]
-set_input_delay 0 -clock fclk [delete_from_list [all_inputs] [get_ports {fclk cclk}]]
+if {[llength [get_ports -quiet cclk]]} {
+  create_clock -name cclk -period $::env(CONFIG_PERIOD) [get_ports cclk]
+}
+set_input_delay 0 -clock fclk [delete_from_list [all_inputs] [get_ports -quiet {fclk cclk}]]
 set_output_delay 0 -clock fclk [all_outputs]
 
 # Ports with arcs

@@ -50,13 +50,17 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     foreach line [split $annotation \n] {
       set name [string trim $line]
       if {$name eq "" || [string match Found* $name]} continue
+      # A port's net takes the port's name; a pin without a net gives a null
+      # object in place of an empty list
       set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+      } else {
         lappend loaded $name
         continue
       }
-      # A pin without a net gives a null object in place of an empty list
-      set net [get_nets -quiet -of_objects $pin]
       set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
                        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
       if {$loads} {

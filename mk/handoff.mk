@@ -160,8 +160,9 @@ $(foreach revision,a b,$(eval $(call handoff_rules,$(revision))))
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each tests/cases/handoff/*.sdc is read onto the quadrant's final netlist,
-# and each *.layout names a GDS and LEF (with their top and closed layers)
-# for the layout check. Each must fail the item that '# fails:' names, with a
+# with the parasitics that '# spef:' names where it names any, each *.layout
+# names a GDS and LEF (with their top and closed layers) for the layout
+# check, and each *.liberty a timing view and netlist for the view's check. Each must fail the item that '# fails:' names, with a
 # line that matches '# says:'. A revision without its database must fail at
 # once.
 HANDOFF_CASES_DIR := $(HANDOFF_DIR)/cases
@@ -177,10 +178,11 @@ handoff-cases:
 	  name=handoff-$$(basename $$case .sdc) ; \
 	  item=$$(sed -n 's/^# fails: *//p' $$case) ; \
 	  says=$$(sed -n 's/^# says: *//p' $$case) ; \
+	  spef=$$(sed -n 's/^# spef: *//p' $$case) ; \
 	  log=$(HANDOFF_CASES_DIR)/$$name.log ; \
 	  mkdir -p $(HANDOFF_CASES_DIR)/$$name ; \
 	  TOP=lfc_quadrant LIB_FILES="$(call quadrant_libs,SS)" NETLIST=$(BUILD_ROOT)/lfc_quadrant/final.v \
-	    SDC=$$case SPEF= PORTS=$(HANDOFF_CASES_DIR)/quadrant_ports.txt WORK_DIR=$(HANDOFF_CASES_DIR)/$$name \
+	    SDC=$$case SPEF=$$spef PORTS=$(HANDOFF_CASES_DIR)/quadrant_ports.txt WORK_DIR=$(HANDOFF_CASES_DIR)/$$name \
 	    $(HANDOFF_STA) handoff/check_netlist.tcl > $$log 2>&1 ; status=$$? ; \
 	  if [ $$status -ne 0 ] && grep "^FAIL $$item:" $$log | grep -q -E "$$says" ; then \
 	    echo "case $$name: seen to fail, $$(grep "^FAIL $$item:" $$log | cut -c1-150)" ; \
@@ -201,6 +203,25 @@ handoff-cases:
 	    KEEPOUT_SHARE=$(HANDOFF_KEEPOUT_SHARE) $(klayout_command) -r handoff/check_layout.py \
 	    -rd gds=$$(field gds) -rd lef=$$(field lef) -rd ports=$(HANDOFF_CASES_DIR)/$$name.ports -rd top=$$top \
 	    > $$log 2>&1 ; status=$$? ; \
+	  if [ $$status -ne 0 ] && grep "^FAIL $$item:" $$log | grep -q -E "$$says" ; then \
+	    echo "case $$name: seen to fail, $$(grep "^FAIL $$item:" $$log | cut -c1-150)" ; \
+	    caught=$$((caught + 1)) ; \
+	  else \
+	    echo "case $$name: NOT caught, item $$item did not fail (exit $$status)" ; \
+	    missed=$$((missed + 1)) ; \
+	  fi ; \
+	done ; \
+	for case in tests/cases/handoff/*.liberty ; do \
+	  name=handoff-$$(basename $$case .liberty) ; \
+	  field() { sed -n "s/^# $$1: *//p" $$case ; } ; \
+	  item=$$(field fails) ; says=$$(field says) ; top=$$(field top) ; \
+	  log=$(HANDOFF_CASES_DIR)/$$name.log ; \
+	  python3 handoff/ports.py $$(field netlist) --top $$top --list $(HANDOFF_CASES_DIR)/$$name.ports \
+	    --wrapper $(HANDOFF_CASES_DIR)/$$name.v > /dev/null ; \
+	  TOP=$$top CORNER=ss LIBERTY=$$(field liberty) WRAPPER=$(HANDOFF_CASES_DIR)/$$name.v \
+	    PORTS=$(HANDOFF_CASES_DIR)/$$name.ports UNTIMED= FOLD_PERIOD=833 CONFIG_PERIOD=5000 \
+	    FIGURE_INPUTS="$$(field inputs)" FIGURE_OUTPUTS="$$(field outputs)" \
+	    $(HANDOFF_STA) handoff/check_liberty.tcl > $$log 2>&1 ; status=$$? ; \
 	  if [ $$status -ne 0 ] && grep "^FAIL $$item:" $$log | grep -q -E "$$says" ; then \
 	    echo "case $$name: seen to fail, $$(grep "^FAIL $$item:" $$log | cut -c1-150)" ; \
 	    caught=$$((caught + 1)) ; \
