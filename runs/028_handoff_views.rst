@@ -6,7 +6,7 @@ Run 028: the top's views for chip integration, and their read-back
 database of run 021 (the rebuilt layout of run 023, unchanged since), and
 ``make handoff-check REVISION=a`` read each back with KLayout and OpenSTA.
 Three threads for the layout sessions. The views took 32 s and the
-read-back 2 min 36 s. Where revision B has no database, both targets stop
+read-back 2 min 46 s. Where revision B has no database, both targets stop
 at once::
 
   handoff-b: revision b has no build/lfc_cluster_revb/7_finish.odb, so its views cannot be written
@@ -130,16 +130,21 @@ So no revision B views were written or read back.
 Bad cases
 =========
 
-``make handoff-cases`` (in the CI bad-case step, 22 s)::
+``make handoff-cases`` (in the CI bad-case step, 42 s, most of it the
+parasitics case)::
 
+  case handoff-unannotated_nets: seen to fail, FAIL spef: tests/cases/flat/clock_port.spef: 59598 drivers unannotated, 128 of them on nets without a load; 59472 with a load
   case handoff-unconstrained_port: seen to fail, FAIL ports: 310 of 311 ports constrained, unconstrained: frst_n
   case handoff-keepout_closed: seen to fail, FAIL keepout: (239.85, 0.00) to (274.00, 28.05) um obstructed on LVTN LVTP M1 M2 M3 M4 M5 SLVTN SLVTP
+  case handoff-untimed_port: seen to fail, FAIL arcs: 310 of 311 ports timed; untimed by intent: 0 (), untimed: scan_en
   case handoff-missing_database: seen to fail, handoff-b: revision b has no tests/cases/handoff/none.odb, so its views cannot be written
-  3 passed, 0 failed
+  5 passed, 0 failed
 
-The keep-out case holds the quadrant's own abstract, which closes its whole
-outline, to the top's keep-out; every other item of the layout check passes
-on the quadrant's views.
+The cases read the quadrant's own final netlist and views, which CI builds
+before this step. The keep-out case holds the quadrant's abstract, which
+closes its whole outline, to the top's keep-out, and every other item of
+the layout check passes on the quadrant's views. The timing-view case
+allows no port to go untimed, so the quadrant's ``scan_en`` fails it.
 
 Not checked
 ===========
@@ -149,9 +154,10 @@ corner, so the three files hold the same parasitics. Sign-off's extraction
 reads the long straight M7 wires slower (run 023), and this run did not
 compare the two. The timing views were not compared arc by arc with flat
 timing. The abstract gives no outline that leaves the keep-out to a placer,
-and no tool of the chip's own read the views. The timing views leave out
+and the views were read back with KLayout and OpenSTA only. The timing views leave out
 exceptions with ``-to`` (the setup of ``scan_out``), as the writer warns,
 so they are pessimistic there. The GDS was copied from the final GDS, not
-streamed again. The constraints' port item, the keep-out item and a
-missing database were each seen to fail once (above); the other items were
-not seen to fail on a bad input.
+streamed again. The items of names, outline, pin shapes and labels,
+obstructions, blocks, the read of the constraints and the netlist's
+equality were not seen to fail on a bad input. The whole CI bad-case step
+was not run in this session, only its new target.
