@@ -4,8 +4,9 @@ TARBES-LFC chip integration notes
 
 The cluster ``lfc_cluster`` is delivered as a hard block of 584.01 x 542.16 um with its four quadrants
 (``lfc_quadrant``) merged into its layout.
-It is delivered in two revisions, which differ only in where the chip link leaves the block: revision A
-has it on the north edge, and revision B, made for the chip's second stepping, on the east edge.
+It is delivered in two revisions, which differ at the boundary only in where the chip link leaves the
+block and in its budgets: revision A has it on the north edge, and revision B, made for the chip's second
+stepping, on the east edge.
 These notes give what the chip needs to place, connect, clock, power, start and test the block.
 Port functions, the register map and the access outcomes are given in the interface description, and R
 is ``lfc_pkg::ROWS``, which is 7.
@@ -52,16 +53,28 @@ Every functional pin has its own register beside it.
 1.2 Revision B
 --------------
 
-Revision B moves ``link_in`` and ``link_out`` to the east edge, north of the keep-out, beside the ``nbe_``
-pins (the specification, section 15).
-Revision B's ECO places them on M4, ``link_in[j]`` and ``link_out[j]`` side by side with j = 0 at the
-north end, on free tracks from the keep-out's corner clearance up to just below the ``nbe_`` window.
-The east edge then carries 768 signal pins and the north edge none.
-Every other pin, the outline, the clocks, the scan chain order, the supply pins and the keep-out stay as
-in revision A, and the link budgets become 417 ps each way (section 2.2).
+Revision B moves ``link_in`` and ``link_out`` to the east edge, north of the keep-out and below the ``nbe_``
+pins (the specification, section 15, and the interface description, section 1).
+Its east edge is listed below, the north edge carries no pin, and every other pin stays as in revision A.
 
-The following figures of revision B follow from its run and are not given here: the exact span of the
-link pins and their track step, the clock arrivals at the moved port registers, and its timing, layout and
+=====  =====  ==========================  =====  ==================
+Edge   Layer  Pins                        Count  Span (um)
+=====  =====  ==========================  =====  ==================
+East   M4     ``nbe_in``, ``nbe_out``     256    as in revision A
+East   M4     ``link_in``, ``link_out``   512    y 81.8 to 216.9
+=====  =====  ==========================  =====  ==================
+
+The link pins run from the north, ``link_in[0]``, ``link_out[0]``, ``link_in[1]`` and so on to
+``link_out[255]``, so each input and output pair stands together.
+Their span runs from 2 um below the lowest ``nbe_`` pin down to 14 um above the keep-out, and the span's
+free M4 tracks are shared evenly, about one pin to 5.5 tracks (0.26 um).
+The 520 port registers of the link stand in the east band, in pin order, in the 40 um below the ``nbe_``
+window.
+The outline, the clocks, the scan chain order, the supply pins and the keep-out stay as in revision A, and
+the link budgets become 417 ps each way (section 2.2).
+
+The following figures of revision B follow from its run and are not given here: the track of each link
+pin, the clock arrivals and spread of the moved port registers, its views, and its timing, layout and
 sign-off results.
 
 
