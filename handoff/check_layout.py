@@ -15,6 +15,9 @@ from collections import Counter, defaultdict
 
 import pya
 
+# The kit's outline layer, which both readers map the die area to
+OUTLINE = (235, 0)
+
 failures = 0
 
 
@@ -26,7 +29,7 @@ def report(item, passed, text):
 
 
 def shapes_of(layout, cell, kind):
-    # Pin boxes and labels by layer name, as sets of comparable tuples
+    # Boxes or labels by layer and datatype, as sets of comparable tuples
     found = defaultdict(set)
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -41,7 +44,7 @@ def shapes_of(layout, cell, kind):
 
 def outline(layout, cell):
     boxes = [shape.bbox() for index in layout.layer_indexes()
-             if (layout.get_info(index).layer, layout.get_info(index).datatype) == (235, 0)
+             if (layout.get_info(index).layer, layout.get_info(index).datatype) == OUTLINE
              for shape in cell.shapes(index).each()]
     if len(boxes) != 1:
         return None
