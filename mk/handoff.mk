@@ -114,13 +114,18 @@ handoff-check-$(1):
 	@python3 handoff/ports.py $$(handoff_out_$(1))/$$(HANDOFF_TOP).v --top $$(HANDOFF_TOP) \
 	  --list $$(handoff_out_$(1))/check/ports.txt --wrapper $$(handoff_out_$(1))/check/wrapper.v
 	@status=0 ; check=$$(handoff_out_$(1))/check ; \
+	verdict() { \
+	  grep -E '^(PASS|FAIL|NOTE)' $$$$1 ; \
+	  grep -q -E '^(layout|liberty|netlist): [0-9]+ failed' $$$$1 \
+	    || { tail -20 $$$$1 ; echo "FAIL stopped: $$$$1 ends before its verdict" | tee -a $$$$1 ; status=1 ; } ; \
+	} ; \
 	echo "handoff-check-$(1): GDS and LEF" ; \
 	LAYER_MAP=$$(LAYER_MAP) BLACK_BOXES="$$(HANDOFF_BLACK_BOXES)" BLOCKS="$$(HANDOFF_BLOCKS)" \
 	  BLOCK_LAYERS="$$(HANDOFF_LAYERS)" KEEPOUT_SHARE=$$(HANDOFF_KEEPOUT_SHARE) \
 	  $$(klayout_command) -r handoff/check_layout.py -rd gds=$$(handoff_out_$(1))/$$(HANDOFF_TOP).gds \
 	  -rd lef=$$(handoff_out_$(1))/$$(HANDOFF_TOP).lef -rd ports=$$$$check/ports.txt -rd top=$$(HANDOFF_TOP) \
 	  > $$$$check/layout.log 2>&1 || status=1 ; \
-	grep -E '^(PASS|FAIL|NOTE)' $$$$check/layout.log || { tail -20 $$$$check/layout.log ; status=1 ; } ; \
+	verdict $$$$check/layout.log ; \
 	for corner in ss tt ff ; do \
 	  echo "handoff-check-$(1): timing view at $$$$corner" ; \
 	  TOP=$$(HANDOFF_TOP) CORNER=$$$$corner LIBERTY=$$(handoff_out_$(1))/$$(HANDOFF_TOP)_$$$$corner.lib \
@@ -128,7 +133,7 @@ handoff-check-$(1):
 	    FOLD_PERIOD=833 CONFIG_PERIOD=5000 FIGURE_INPUTS="link_in* nbw_in* nbe_in*" \
 	    FIGURE_OUTPUTS="link_out* nbw_out* nbe_out*" \
 	    $$(HANDOFF_STA) handoff/check_liberty.tcl > $$$$check/liberty_$$$$corner.log 2>&1 || status=1 ; \
-	  grep -E '^(PASS|FAIL|NOTE)' $$$$check/liberty_$$$$corner.log || { tail -20 $$$$check/liberty_$$$$corner.log ; status=1 ; } ; \
+	  verdict $$$$check/liberty_$$$$corner.log ; \
 	done ; \
 	for session in func:SS func:TT func:FF shift:SS ; do \
 	  mode=$$$${session%:*} ; corner=$$$${session#*:} ; lower=$$$$(echo $$$$corner | tr A-Z a-z) ; \
@@ -143,8 +148,7 @@ handoff-check-$(1):
 	    SDC=$$(handoff_out_$(1))/$$(HANDOFF_TOP)_$$$$mode.sdc SPEF=$$(handoff_out_$(1))/$$(HANDOFF_TOP)_$$$$lower.spef \
 	    PORTS=$$$$check/ports.txt WORK_DIR=$$$$check/$$$${mode}_$$$$lower \
 	    $$(HANDOFF_STA) handoff/check_netlist.tcl > $$$$check/netlist_$$$${mode}_$$$$lower.log 2>&1 || status=1 ; \
-	  grep -E '^(PASS|FAIL|NOTE)' $$$$check/netlist_$$$${mode}_$$$$lower.log \
-	    || { tail -20 $$$$check/netlist_$$$${mode}_$$$$lower.log ; status=1 ; } ; \
+	  verdict $$$$check/netlist_$$$${mode}_$$$$lower.log ; \
 	done ; \
 	cat $$$$check/*.log | grep -E '^(PASS|FAIL)' | sort | uniq -c | sort -k2 > $$$$check/summary.txt ; \
 	echo "handoff-check-$(1): $$$$(grep -c '^PASS' $$$$check/*.log | awk -F: '{n += $$$$2} END {print n}') passed, $$$$(grep -c '^FAIL' $$$$check/*.log | awk -F: '{n += $$$$2} END {print n}') failed" ; \
