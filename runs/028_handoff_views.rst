@@ -6,7 +6,7 @@ Run 028: the top's views for chip integration, and their read-back
 database of run 021 (the rebuilt layout of run 023, unchanged since), and
 ``make handoff-check REVISION=a`` read each back with KLayout and OpenSTA.
 Three threads for the layout sessions. The views took 32 s and the
-read-back 2 min 46 s. Where revision B has no database, both targets stop
+read-back 2 min 48 s. Where revision B has no database, both targets stop
 at once::
 
   handoff-b: revision b has no build/lfc_cluster_revb/7_finish.odb, so its views cannot be written
@@ -125,7 +125,12 @@ stopped at the extraction, as it must on a faulty layout::
 
   [ERROR RCX-0577] 12049 faults of the layout; no parasitics are kept.
 
-So no revision B views were written or read back.
+So no revision B views were written or read back. The script as main
+holds it later (commit fd292f6) was tried the same way, but its run was
+ended by a signal from outside this session during detailed routing (pass
+42, 36,309 violations before it), as one earlier try of the first script
+was. The trial's folder was then removed, so this build folder holds no
+revision B database.
 
 Bad cases
 =========

@@ -24,4 +24,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 023,2026-12-22,e0ce8c4,lfc_cluster,whole sign-off of the rebuilt run 021 top with drc (SIGNOFF FAIL on the stale record only; setup -21.3 ps at sign-off; 3 V0.M1.AUX.3 markers); trials not landed: top ECO design repair (-156.5 ps) and quadrant without the clock-net repair (-14.2 ps at sign-off),-21.3,-79.5,10.8,,0,,14908,runs/023_top_whole_signoff.rst
 024,2026-12-22,e274cc0,both,skew check: SRAMs left out and routed layouts extracted (cluster 107.4 ps final, 113.9 ps after the tree; quadrant 89.9 ps),,,,,,,,runs/024_skew_check.rst
 025,2026-12-22,1e38a2d,both,bench tests for surviving mutants (top 30 of 30 and 17 of 20 control; quadrant 29 of 30 and 20 of 20; bench 178 s in the sign-off check),,,,,,,,runs/025_bench_survivors.rst
-028,2026-12-23,28f905b,lfc_cluster,handoff views of revision A and their read-back (28 of 28 items pass; abstract leaves the keep-out open and M8 up free); trial of revision B's script at three threads did not route (122790 violations) so no views,11.4,,10.4,,0,,14908,runs/028_handoff_views.rst
+028,2026-12-23,37d5242,lfc_cluster,handoff views of revision A and their read-back (28 of 28 items pass; abstract leaves the keep-out open and M8 up free); trial of revision B's script at three threads did not route (122790 violations) so no views,11.4,,10.4,,0,,14908,runs/028_handoff_views.rst
