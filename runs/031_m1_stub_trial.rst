@@ -7,7 +7,8 @@ the router runs with a via at each end across a cell's M1 pin. The trial
 took the router off M1 for signal wires (``signal_layers M2-M5``, M1 left
 to pin access) and rebuilt the quadrant of run 020 from its clock tree
 stage at four threads, then ran the sign-off command's drc check on the
-new GDS (``--only drc``, default seed).
+new GDS (``--only drc``, default seed), which judged 129 of the die's 644
+windows.
 
 =============================  ==================  ==================
 Figure                         Run 020             Trial
@@ -17,7 +18,6 @@ Setup after detailed route     -17.3 ps            -163.0 ps
 Setup at the final database    -6.4 ps             -158.8 ps
 V0.M1.AUX.3 markers            1                   0
 Other drc markers              0                   4 (M4.S.2, new)
-Windows judged                 of 644              129 of 644
 =============================  ==================  ==================
 
 The stubs are gone from the judged windows, which confirms the cause, but
