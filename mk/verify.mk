@@ -178,21 +178,17 @@ bad-reset-x:
 	  RESET_X_RTL="$(addprefix $(bad_rtl_dir)/,$(cluster_rtl))","unknown output: rp_ack 1 rp_rdata 0000000X", \
 	  $(CASES_DIR)/reset_x.log)
 
-# A loader without rp_ack's reset is missed: in four-state simulation the
-# unknown reset of the first cclk edges takes the else branch, which gives
-# rp_ack a known value before the reset acts. The case stays in, and its miss
-# is reported for the open items.
+# A loader without the reset of rp_ack: the port answers from the else branch
+# only after the reset, so rp_ack stays unknown through it.
 bad_ack_dir := $(CASES_DIR)/rtl_no_ack_reset
 
 bad-reset-x-ack:
 	@rm -rf $(bad_ack_dir) && mkdir -p $(bad_ack_dir)/rtl
 	@cp $(filter rtl/%,$(cluster_rtl)) $(bad_ack_dir)/rtl/
 	@patch -s -d $(bad_ack_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/reset_x_no_ack_reset.patch
-	@if $(verify_make) reset-x RESET_X_SUFFIX=_bad_ack \
-	    RESET_X_RTL="$(addprefix $(bad_ack_dir)/,$(cluster_rtl))" > $(CASES_DIR)/reset_x_ack.log 2>&1 ; then \
-	  echo "FAIL missed: the reset-x check passed on a loader without the reset of rp_ack" ; exit 1 ; \
-	fi
-	@echo "bad case reset-x, rp_ack: failed as expected"
+	$(call expect_failure,reset-x rp_ack,$(verify_make) reset-x RESET_X_SUFFIX=_bad_ack \
+	  RESET_X_RTL="$(addprefix $(bad_ack_dir)/,$(cluster_rtl))","unknown output: rp_ack x", \
+	  $(CASES_DIR)/reset_x_ack.log)
 
 bad-scan-shift: $(call scan_netlist,lfc_quadrant)
 	@mkdir -p $(CASES_DIR)
