@@ -12,7 +12,7 @@ VERIFY_THREADS ?= 4
 EQ_WALL        ?= 3600
 
 .PHONY: bad-reset-x-ack eq-quadrant eq-cluster reset-x scan-shift-quadrant scan-shift-cluster \
-        verify-bad-cases bad-eq bad-reset-x bad-scan-shift
+        prove-bank-gate verify-bad-cases bad-eq bad-reset-x bad-scan-shift bad-bank-gate
 
 # -----------------------------------------------------------------------------
 # Netlists of layout stages
@@ -142,6 +142,25 @@ endef
 $(foreach short,$(LEVELS),$(eval $(call scan_rules,$(short),$(level_$(short)))))
 
 # -----------------------------------------------------------------------------
+# Row gate proof
+# -----------------------------------------------------------------------------
+# A row's bank clock gate forced on leaves its banks as designed under legal
+# use, so the mutants that force a bank_enable or the gate's enable pin on
+# change no pin. The proof job names its files relative to verify/.
+BANK_GATE_DIR := $(VERIFY_DIR)/bank_gate
+bank_gate_files := rtl/lfc_pkg.sv rtl/lfc_lane_assembly.sv rtl/lfc_quad_config.sv rtl/lfc_clock_gate.sv \
+                   sim/cells/ICGx1_ASAP7_75t_L.sv verify/bank_gate_sram.sv verify/bank_gate_miter.sv \
+                   verify/bank_gate.sby
+
+# $(call bank_gate_proof,ROOT,DIR)
+bank_gate_proof = (rm -rf $(abspath $(2)) && cd $(1)/verify && sby -f -d $(abspath $(2)) bank_gate.sby > /dev/null 2>&1 ; \
+                   tail -n 1 $(abspath $(2))/logfile.txt ; grep -q "DONE .PASS" $(abspath $(2))/logfile.txt)
+
+prove-bank-gate: $(bank_gate_files)
+	@mkdir -p $(VERIFY_DIR)
+	@$(call bank_gate_proof,.,$(BANK_GATE_DIR))
+
+# -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each check must fail on its bad input, with the failure named below; a bad
@@ -162,7 +181,7 @@ define expect_failure
 	  echo "bad case $(1): failed as expected"
 endef
 
-verify-bad-cases: bad-eq bad-reset-x bad-scan-shift
+verify-bad-cases: bad-eq bad-reset-x bad-scan-shift bad-bank-gate
 
 bad-eq: $(BUILD_ROOT)/lfc_quadrant/synth.v
 	@mkdir -p $(CASES_DIR)
@@ -189,6 +208,15 @@ bad-reset-x-ack:
 	$(call expect_failure,reset-x rp_ack,$(verify_make) reset-x RESET_X_SUFFIX=_bad_ack \
 	  RESET_X_RTL="$(addprefix $(bad_ack_dir)/,$(cluster_rtl))","unknown output: rp_ack x", \
 	  $(CASES_DIR)/reset_x_ack.log)
+
+bad_gate_dir := $(CASES_DIR)/bank_gate_load_only
+
+bad-bank-gate:
+	@rm -rf $(bad_gate_dir) && mkdir -p $(bad_gate_dir)
+	@tar -cf - $(bank_gate_files) | tar -xf - -C $(bad_gate_dir)
+	@patch -s -d $(bad_gate_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/bank_gate_load_only.patch
+	$(call expect_failure,prove-bank-gate,$(call bank_gate_proof,$(bad_gate_dir),$(bad_gate_dir)/proof), \
+	  "DONE .FAIL",$(CASES_DIR)/bank_gate.log)
 
 bad-scan-shift: $(call scan_netlist,lfc_quadrant)
 	@mkdir -p $(CASES_DIR)
