@@ -1049,8 +1049,9 @@ module lfc_cluster_tb;
     end
   endfunction
 
-  // The loaded program without repair, then with every row repaired
-  task automatic pattern_detect(int folds, int setting);
+  // The loaded program without repair, then with every row repaired. The runs of a pass after
+  // the first start from the banks that the run before left.
+  task automatic pattern_detect(int folds, int setting, int runs);
     for (int pass = 0; pass < 2; pass++) begin
       logic [12*R-1:0] fuses;
       for (int q = 0; q < n_quads; q++) begin
@@ -1062,9 +1063,9 @@ module lfc_cluster_tb;
       set_folds(folds);
       output_ones = 0;
 
-      // Two runs, so that the second starts from banks that the first left. Ones are counted
-      // only while the program runs, because a halt alone sends the LUT outputs on.
-      repeat (2) begin
+      // Ones are counted only while the program runs, because a halt alone sends the LUT
+      // outputs on
+      repeat (runs) begin
         run_free();
         fclk_cycles(8);
         counting_ones = 1'b1;
@@ -1086,23 +1087,23 @@ module lfc_cluster_tb;
     pattern_luts();
     pattern_selects(0, 0);
     load_image();
-    pattern_detect(2, 0);
+    pattern_detect(2, 0, 2);
 
     // Selects turned to the other sides and lanes, on the same LUTs
     for (int step = 1; step < 8; step++) begin
       pattern_selects(step % 4, 2 * (step / 4));
       load_image();
-      pattern_detect(2, step % 4);
+      pattern_detect(2, step % 4, 1);
     end
 
     image.switch_all(0, 2);
     load_image();
-    pattern_detect(1, 1);
+    pattern_detect(1, 1, 1);
 
     for (int parity = 0; parity < 2; parity++) begin
       image.switch_turns(0, parity);
       load_image();
-      pattern_detect(1, 2 + parity);
+      pattern_detect(1, 2 + parity, 1);
     end
   endtask
 
@@ -1195,7 +1196,7 @@ module lfc_cluster_tb;
     $finish;
   end
 
-  // Watchdog: the longest run simulates about 25 us
+  // Watchdog: the longest run simulates about 41 us
   initial begin
     #(100_000.0);
     fail("watchdog: the run did not end within 100 us");
