@@ -28,9 +28,10 @@ module bank_gate_miter (
   // Legal use
   // ---------------------------------------------------------------------------
   // frst_n, the top's synchronous fold reset, changes on the rising fclk edge.
-  // scan_en is free, and the top holds frst_n high while it is. A fold reset
-  // ends only after 8 edges in a row with frst_n and scan_en low, and one such
-  // reset follows power-up and every shift before the banks are compared.
+  // scan_en is free, and so is frst_n while scan_en is high (the top holds it
+  // high then). A fold reset ends only after 8 edges in a row with frst_n and
+  // scan_en low, and one such reset follows power-up and every shift before
+  // the banks are compared.
   logic       frst_n = 1'b0;
   logic [3:0] held = '0;
   logic       checking = 1'b0;
