@@ -24,3 +24,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 023,2026-12-22,e0ce8c4,lfc_cluster,whole sign-off of the rebuilt run 021 top with drc (SIGNOFF FAIL on the stale record only; setup -21.3 ps at sign-off; 3 V0.M1.AUX.3 markers); trials not landed: top ECO design repair (-156.5 ps) and quadrant without the clock-net repair (-14.2 ps at sign-off),-21.3,-79.5,10.8,,0,,14908,runs/023_top_whole_signoff.rst
 024,2026-12-22,e274cc0,both,skew check: SRAMs left out and routed layouts extracted (cluster 107.4 ps final, 113.9 ps after the tree; quadrant 89.9 ps),,,,,,,,runs/024_skew_check.rst
 025,2026-12-22,1e38a2d,both,bench tests for surviving mutants (top 30 of 30 and 17 of 20 control; quadrant 29 of 30 and 20 of 20; bench 178 s in the sign-off check),,,,,,,,runs/025_bench_survivors.rst
+026,2026-12-23,6d02d50,both,bench time (top bench check 185.3 s to 171.9 s and quadrant 196.3 s to 175.6 s; bounded by the image loads at over 130 s); row gate proof of mutants 99 and 103 and the quadrant's 7; reset check sees the loader without the reset of rp_ack,,,,,,,,runs/026_bench_time.rst
