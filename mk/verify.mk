@@ -12,7 +12,7 @@ VERIFY_THREADS ?= 4
 EQ_WALL        ?= 3600
 
 .PHONY: bad-reset-x-ack eq-quadrant eq-cluster reset-x scan-shift-quadrant scan-shift-cluster \
-        verify-bad-cases bad-eq bad-reset-x bad-scan-shift
+        prove-bank-gate verify-bad-cases bad-eq bad-reset-x bad-scan-shift bad-bank-gate
 
 # -----------------------------------------------------------------------------
 # Netlists of layout stages
@@ -142,6 +142,25 @@ endef
 $(foreach short,$(LEVELS),$(eval $(call scan_rules,$(short),$(level_$(short)))))
 
 # -----------------------------------------------------------------------------
+# Row gate proof
+# -----------------------------------------------------------------------------
+# A row's bank clock gate forced on leaves its banks as designed under legal
+# use, so the mutants that force a bank_enable or the gate's enable pin on
+# change no pin. The proof job names its files relative to verify/.
+BANK_GATE_DIR := $(VERIFY_DIR)/bank_gate
+bank_gate_files := rtl/lfc_pkg.sv rtl/lfc_lane_assembly.sv rtl/lfc_quad_config.sv rtl/lfc_clock_gate.sv \
+                   sim/cells/ICGx1_ASAP7_75t_L.sv verify/bank_gate_sram.sv verify/bank_gate_miter.sv \
+                   verify/bank_gate.sby
+
+# $(call bank_gate_proof,ROOT,DIR)
+bank_gate_proof = (rm -rf $(abspath $(2)) && cd $(1)/verify && sby -f -d $(abspath $(2)) bank_gate.sby > /dev/null 2>&1 ; \
+                   tail -n 1 $(abspath $(2))/logfile.txt ; grep -q "DONE .PASS" $(abspath $(2))/logfile.txt)
+
+prove-bank-gate: $(bank_gate_files)
+	@mkdir -p $(VERIFY_DIR)
+	@$(call bank_gate_proof,.,$(BANK_GATE_DIR))
+
+# -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each check must fail on its bad input, with the failure named below; a bad
@@ -162,7 +181,7 @@ define expect_failure
 	  echo "bad case $(1): failed as expected"
 endef
 
-verify-bad-cases: bad-eq bad-reset-x bad-scan-shift
+verify-bad-cases: bad-eq bad-reset-x bad-scan-shift bad-bank-gate
 
 bad-eq: $(BUILD_ROOT)/lfc_quadrant/synth.v
 	@mkdir -p $(CASES_DIR)
@@ -178,21 +197,26 @@ bad-reset-x:
 	  RESET_X_RTL="$(addprefix $(bad_rtl_dir)/,$(cluster_rtl))","unknown output: rp_ack 1 rp_rdata 0000000X", \
 	  $(CASES_DIR)/reset_x.log)
 
-# A loader without rp_ack's reset is missed: in four-state simulation the
-# unknown reset of the first cclk edges takes the else branch, which gives
-# rp_ack a known value before the reset acts. The case stays in, and its miss
-# is reported for the open items.
+# A loader without the reset of rp_ack: the port answers from the else branch
+# only after the reset, so rp_ack stays unknown through it.
 bad_ack_dir := $(CASES_DIR)/rtl_no_ack_reset
 
 bad-reset-x-ack:
 	@rm -rf $(bad_ack_dir) && mkdir -p $(bad_ack_dir)/rtl
 	@cp $(filter rtl/%,$(cluster_rtl)) $(bad_ack_dir)/rtl/
 	@patch -s -d $(bad_ack_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/reset_x_no_ack_reset.patch
-	@if $(verify_make) reset-x RESET_X_SUFFIX=_bad_ack \
-	    RESET_X_RTL="$(addprefix $(bad_ack_dir)/,$(cluster_rtl))" > $(CASES_DIR)/reset_x_ack.log 2>&1 ; then \
-	  echo "FAIL missed: the reset-x check passed on a loader without the reset of rp_ack" ; exit 1 ; \
-	fi
-	@echo "bad case reset-x, rp_ack: failed as expected"
+	$(call expect_failure,reset-x rp_ack,$(verify_make) reset-x RESET_X_SUFFIX=_bad_ack \
+	  RESET_X_RTL="$(addprefix $(bad_ack_dir)/,$(cluster_rtl))","unknown output: rp_ack x", \
+	  $(CASES_DIR)/reset_x_ack.log)
+
+bad_gate_dir := $(CASES_DIR)/bank_gate_load_only
+
+bad-bank-gate:
+	@rm -rf $(bad_gate_dir) && mkdir -p $(bad_gate_dir)
+	@tar -cf - $(bank_gate_files) | tar -xf - -C $(bad_gate_dir)
+	@patch -s -d $(bad_gate_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/bank_gate_load_only.patch
+	$(call expect_failure,prove-bank-gate,$(call bank_gate_proof,$(bad_gate_dir),$(bad_gate_dir)/proof), \
+	  "DONE .FAIL",$(CASES_DIR)/bank_gate.log)
 
 bad-scan-shift: $(call scan_netlist,lfc_quadrant)
 	@mkdir -p $(CASES_DIR)
