@@ -22,9 +22,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 021,2026-12-22,ab805b1,lfc_cluster,final database (top's own ECO margins; SRAM clocks on fclk leaves),11.3,0,10.4,,0,,14908,runs/020_eco_and_top_close.rst
 022,2026-12-22,33c1410,both,rebuild of runs 020 and 021 on a new machine (same figures); trial without the clock tree stage's separate clock-net repair (quadrant final -19.3 ps; not landed),-6.4,-42.0,0,,0,,38767,runs/022_rebuild_and_tree_repair.rst
 023,2026-12-22,e0ce8c4,lfc_cluster,whole sign-off of the rebuilt run 021 top with drc (SIGNOFF FAIL on the stale record only; setup -21.3 ps at sign-off; 3 V0.M1.AUX.3 markers); trials not landed: top ECO design repair (-156.5 ps) and quadrant without the clock-net repair (-14.2 ps at sign-off),-21.3,-79.5,10.8,,0,,14908,runs/023_top_whole_signoff.rst
-024,2026-12-22,e274cc0,both,skew check: SRAMs left out and routed layouts extracted (cluster 107.4 ps final, 113.9 ps after the tree; quadrant 89.9 ps),,,,,,,,runs/024_skew_check.rst
+024,2026-12-22,e274cc0,both,skew check: SRAMs left out and routed layouts extracted (cluster 107.4 ps final and 113.9 ps after the tree; quadrant 89.9 ps),,,,,,,,runs/024_skew_check.rst
 025,2026-12-22,1e38a2d,both,bench tests for surviving mutants (top 30 of 30 and 17 of 20 control; quadrant 29 of 30 and 20 of 20; bench 178 s in the sign-off check),,,,,,,,runs/025_bench_survivors.rst
 026,2026-12-23,6d02d50,both,bench time (top bench check 185.3 s to 171.9 s and quadrant 196.3 s to 175.6 s; bounded by the image loads at over 130 s); row gate proof of mutants 99 and 103 and the quadrant's 7; reset check sees the loader without the reset of rp_ack,,,,,,,,runs/026_bench_time.rst
+027,2026-12-23,be36676,lfc_quadrant,global route trial (channels 20.412 um from the die area alone; not kept),-171.7,-6118.2,-4.6,48746,,59218,,runs/027_outline.rst
+027,2026-12-23,80ab004,lfc_quadrant,global route (channels 22.896 um; SRAM gaps 0.48 2.16 4.32 um; lane registers in the port band; not built further: overflow worse than run 020),-59.9,-1748.6,0,16603,,59290,,runs/027_outline.rst
+027,2026-12-23,80ab004,lfc_cluster,global route (die 576.9 x 528.7 um at 57.1%; on the quadrant's abstract from its global route),-106.5,-1041.6,0,163,,304974,,runs/027_outline.rst
 028,2026-12-23,37d5242,lfc_cluster,handoff views of revision A and their read-back (28 of 28 items pass; abstract leaves the keep-out open and M8 up free); trial of revision B's script at three threads did not route (122790 violations) so no views,11.4,,10.4,,0,,14908,runs/028_handoff_views.rst
 029,2026-12-23,fd292f6,lfc_cluster_revb,revision B ECO on run 021's final top (two attempts: 4779 and 5246 cells added and moved against 2892; router left 25910 violations; ECO netlist equivalent to the RTL; own link check passes),-54.4,,9.8,,25910,,,runs/029_revision_b_eco.rst
 031,2026-12-23,5597cb1,lfc_quadrant,trial: signal routing from M2 (no V0.M1.AUX.3 in 129 sampled windows; 4 new M4.S.2; setup -158.8 ps at the final database; not landed),-158.8,-4029.1,0,,4,,,runs/031_m1_stub_trial.rst
