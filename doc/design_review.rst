@@ -306,3 +306,103 @@ The findings are listed below.
 The review found the pipeline, halt, sync, clear, scan and revision B cases sound with the change: the fold address
 leads its configuration by four cycles, the halt acknowledge at n + 9 and the zero state from n + 9 and n + 10 hold, and the feed adds
 nothing to revision B's link paths or its count of moved instances.
+
+
+5 Review of the outline change
+==============================
+
+The die was brought within the 305,000 um2 of the cluster limits by narrowing the quadrant's channels and
+closing part of the SRAM gaps, as section 14.2 derives (run 027).
+The SRAM arrangement and orientations, the row order, the channels' rows and the pin plans of both levels
+are unchanged.
+The changes are listed below.
+
+==========================  ===========================  ===========================  ==============================
+Item                        Runs 020 and 021             Run 027                      Reason
+==========================  ===========================  ===========================  ==============================
+Channels A, B and C         24.084 um                    22.896 um                    Die area and aspect
+SRAM gaps, north to south   4.32, 4.32, 4.32 um          0.48, 2.16, 4.32 um          Height for the aspect
+Lane registers              Placed freely, in channel B  Port band, foot of channel   Each channel's write data
+                                                         B                            climbs its own channel
+East band leaves            BUFx12f at least             BUFx16f above 32 band        Revision B's slew on the new
+                                                         registers                    tree
+Quadrant                    274.0 x 225.2 um             270.4 x 219.2 um
+Die                         584.0 x 542.2 um, 1.08       576.9 x 528.7 um, 1.09
+==========================  ===========================  ===========================  ==============================
+
+Run 027 built the new outline through global route, where the quadrant's overflow is 16,603 tracks against
+10,746 in run 020 and its setup -59.9 ps against -210.5 ps, and then through detailed route and the ECO
+stage, which left 38 and 128 router violations.
+The change was reviewed by one reviewer who had not worked on the design and was given only the
+specification with the change and the diff of the flow scripts.
+The review found the change not sound as submitted, and it was not adopted: the flow and the specification
+keep the outline of runs 020 and 021, and the die area goal stays open.
+The findings are listed below, each with the run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Outcome
+     - Covering run
+   * - R5-1
+     - The channels lose the routing floor of 24 um that the SRAM pins need (512 write data wires take
+       about 10 um of M3 and M5), and 305,000 um2 caps them at about 23.2 um at any height.
+     - high
+     - Confirmed: the narrower channels did not route.
+     - Run 027, detailed route of trial D (38 and 128 violations)
+   * - R5-2
+     - Overflow is demand over capacity, so the northern gap's 4 tracks of overflow at 4.32 um show a full
+       gap, not an idle one, and the 0.48 um gap is the A-B pair's only crossing in the northern half.
+     - high
+     - Not adopted. Per-gap overflow of trial D was not measured.
+     - None
+   * - R5-3
+     - The die area's margin is 26 um2 and the derivation does not model the top's row snapping.
+     - medium
+     - The floorplan check now holds the top's die to 305,000 um2 on the real outline.
+     - Floorplan check, item die_area, and its bad case
+   * - R5-4
+     - The 57.2% figure divides run 020's placed areas by the die, not what the floorplan check measures on
+       the new netlists.
+     - medium
+     - The check read 57.1% on trial D's top placement.
+     - Run 027, floorplan check at placement
+   * - R5-5
+     - The lane registers are held only through the first global placement and packed at the foot of
+       channel B, where row 2 crosses the A-B pair, and no port band congestion figure is given.
+     - medium
+     - Not adopted. Not measured.
+     - None
+   * - R5-6
+     - The release step in the shared scan stitching frees every held cell, not only the lane registers.
+     - low
+     - Not adopted.
+     - None
+   * - R5-7
+     - No skew figure was given for the new outline, whose neighbour latch limit of 25 ps leaves about
+       30 ps of hold margin at FF.
+     - medium
+     - Not measured: no routed quadrant.
+     - None
+   * - R5-8
+     - The timing gain at global route mixes the outline and the lane move, and the worst paths are not
+       named.
+     - medium
+     - Setup after detailed route was -31.9 ps against -17.3 ps in run 020.
+     - Run 027, detailed route of trial D
+   * - R5-9
+     - The east leaf rule (BUFx16f above 32 band registers) rests on one leaf's slew at global route.
+     - medium
+     - Not adopted with the outline. Revision B's leaves are judged by the east leaf check and by the link
+       check of run 029.
+     - Runs 021 and 029
+   * - R5-10
+     - The south band, keep-out and the room above the top SRAMs shrink, and the quadrant's port edge
+       shortens, with no top route reported.
+     - low
+     - Not adopted. The top was not routed on the new outline.
+     - None
