@@ -312,7 +312,7 @@ nothing to revision B's link paths or its count of moved instances.
 ==============================
 
 The die was brought within the 305,000 um2 of the cluster limits by narrowing the quadrant's channels and
-closing part of the SRAM gaps, as section 14.2 derives (run 027).
+closing part of the SRAM gaps, as derived in run 027.
 The SRAM arrangement and orientations, the row order, the channels' rows and the pin plans of both levels
 are unchanged.
 The changes are listed below.
