@@ -96,3 +96,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_lut_evals_per_row_cycle"
 min = 16.0
+
+# Outline at 57% starting utilization: about 173,500 um2 of cells, taps and
+# SRAMs over both levels at placement, divided by 0.57
+[[goal]]
+figure = "die_area_um2"
+max = 305000
