@@ -16,7 +16,8 @@
 # Targets of the specification
 # -----------------------------------------------------------------------------
 set targets(utilization)      0.57
-set targets(utilization_band) 0.10
+set targets(utilization_band,lfc_cluster)  0.01
+set targets(utilization_band,lfc_quadrant) 0.10
 set targets(die_aspect)       1.10
 set targets(channel)          12.0
 set targets(band)             12.0
@@ -215,13 +216,16 @@ guarded utilization {
     set area [expr {$area + [llength $quadrant_insts] * $quadrant_area}]
     set note [format ", with %d quadrants of %.0f um2 each" [llength $quadrant_insts] $quadrant_area]
   }
+  # The target holds the die; the quadrant, whose width the die area sets,
+  # is only kept within the wide band
   set utilization [expr {$area / ($die_width * $die_height)}]
-  set low  [expr {$targets(utilization) - $targets(utilization_band)}]
-  set high [expr {$targets(utilization) + $targets(utilization_band)}]
+  set band [expr {$targets(utilization_band,$level)}]
+  set low  [expr {$targets(utilization) - $band}]
+  set high [expr {$targets(utilization) + $band}]
   result utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f%% of the die (%.0f um2 of %.0f x %.0f um%s), target %.0f%% within %.0f points" \
+    [format "%.1f%% of the die (%.0f um2 of %.1f x %.1f um%s), target %.0f%%, from %.0f%% to %.0f%%" \
       [expr {100 * $utilization}] $area $die_width $die_height $note \
-      [expr {100 * $targets(utilization)}] [expr {100 * $targets(utilization_band)}]]
+      [expr {100 * $targets(utilization)}] [expr {100 * $low}] [expr {100 * $high}]]
 }
 
 # -----------------------------------------------------------------------------

@@ -75,15 +75,17 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # -----------------------------------------------------------------------------
-# Outline from the SRAM columns and the square die
+# Outline from the SRAM columns and the die area
 # -----------------------------------------------------------------------------
 set column_height [expr {$column_slots * $sram_height + ($column_slots - 1) * $sram_gap}]
 set band          [snap_up $port_band $y_grid]
 set core_height   [snap_up [expr {$band + $macro_halo + $column_height}] $y_grid]
 set die_height    [expr {$core_height + 2 * $core_margin}]
 set square_width  [expr {($die_height - $square_offset) / $square_slope}]
-set channel       [expr {($square_width - 2 * $core_margin - 6 * $sram_width) / 3.0}]
-set channel       [snap_up [expr {max($min_channel, $channel)}] $x_grid]
+set top_height    [expr {2 * $square_width + $spine_width}]
+set widest        [expr {($die_area_max / $top_height - $spine_width) / 2.0}]
+set columns_width [snap_up [expr {6 * $sram_width}] $x_grid]
+set channel       [snap_down [expr {($widest - 2 * $core_margin - $columns_width) / 3.0}] $x_grid]
 set core_width    [snap_up [expr {6 * $sram_width + 3 * $channel}] $x_grid]
 set die_width     [expr {$core_width + 2 * $core_margin}]
 
@@ -107,6 +109,9 @@ puts [format "floorplan: %d SRAMs, %d rows, cell area %.1f um2 (SRAMs and scan t
   $sram_count $rows $cell_area]
 puts [format "floorplan: core %.3f x %.3f um, channels %.3f um, port band %.2f um, utilization %.3f" \
   $core_width $core_height $channel $band [expr {$cell_area / ($core_width * $core_height)}]]
+puts [format "floorplan: cluster die about %.3f x %.3f um (%.0f um2, at most %.0f)" \
+  [expr {2 * $die_width + $spine_width}] $top_height \
+  [expr {(2 * $die_width + $spine_width) * $top_height}] $die_area_max]
 puts "floorplan: channel rows [join $channel_rows { | }], split rows {$split_rows}"
 
 initialize_floorplan \

@@ -26,21 +26,23 @@
 # wires (M2, M4) across a column pair, whose SRAMs block M1 to M4.
 #
 #   core height = port_band + macro_halo + slots x 46.8 + (slots - 1) x sram_gap
-#   quadrant    = square die: Hq = 7/8 Wq + 3.75 um (see the top's settings)
-#   channel     = max(min_channel, (core width - 6 x 33.25) / 3)
+#   die height  = 8/7 (2 Hq + 24 um) = 2 (Hq - 3.75 um) / 0.875 + 36 um
+#   die width   = 2 Wq + 36 um  <= die_area_max / die height
+#   channel     = (Wq - 2 x core_margin - 6 x 33.25) / 3, on the x grid
 #
-# The width follows from the top's square die rather than from a utilization:
-# with columns of four SRAMs the quadrant height is fixed, and a utilization
-# of 0.57 over the quadrant alone would give it channels of about 36 um and
-# the die an aspect of 1.2. The die's utilization (57% at start) is measured
-# over the whole cluster by the floorplan check. min_channel keeps room for
-# the SRAM pins: the 256 write data wires along each of the two column edges
-# take about 10 um of M3 and M5, and the rows' cells the rest.
+# The width follows from the die area rather than from a square die or the
+# quadrant's own utilization: with columns of four SRAMs the quadrant height
+# is fixed (225.18 um), so the die height is 542.16 um, and the widest
+# channel that keeps the die within die_area_max is 20.412 um. Runs 020 and
+# 021 placed 174,340 um2 of cells, taps and SRAMs over both levels, which is
+# 57.2% of that die; the floorplan check holds it to 57% within one point.
+# A square die would want channels of about 17 um and 59.3%.
 set sram_master   fakeram7_64x256
 set sram_pattern  {g_sram\\?\[([0-9]+)\\?\]}
 set column_slots  4
 set port_band     20.0
-set min_channel   24.0
+set die_area_max  305000.0
+set spine_width   36.0
 set square_slope  0.875
 set square_offset 3.75
 set core_margin   1.08
