@@ -77,13 +77,17 @@ for {set row 0} {$row < $rows} {incr row} {
 # -----------------------------------------------------------------------------
 # Outline from the SRAM columns and the die area
 # -----------------------------------------------------------------------------
-set column_height [expr {$column_slots * $sram_height + ($column_slots - 1) * $sram_gap}]
+if {[llength $sram_gaps] != $column_slots - 1} {
+  error "floorplan: [llength $sram_gaps] SRAM gaps for columns of $column_slots"
+}
+set column_height [expr {$column_slots * $sram_height + [tcl::mathop::+ {*}$sram_gaps]}]
 set band          [snap_up $port_band $y_grid]
 set core_height   [snap_up [expr {$band + $macro_halo + $column_height}] $y_grid]
 set die_height    [expr {$core_height + 2 * $core_margin}]
 set square_width  [expr {($die_height - $square_offset) / $square_slope}]
 set top_height    [expr {2 * $square_width + $spine_width}]
-set widest        [expr {($die_area_max / $top_height - $spine_width) / 2.0}]
+set top_width     [expr {min($die_area_max / $top_height, $die_aspect_max * $top_height)}]
+set widest        [expr {($top_width - $spine_width) / 2.0}]
 set columns_width [snap_up [expr {6 * $sram_width}] $x_grid]
 set channel       [snap_down [expr {($widest - 2 * $core_margin - $columns_width) / 3.0}] $x_grid]
 set core_width    [snap_up [expr {6 * $sram_width + 3 * $channel}] $x_grid]
@@ -140,10 +144,11 @@ for {set c 0} {$c < $channel_count} {incr c} {
 # Span of the column pair between channels A and B, for the pins
 set middle_span [list [lindex $column_x 1] [expr {[lindex $column_x 2] + $sram_width}]]
 
-# Slot k of a column lies k SRAMs and gaps below the north edge
+# Slot k of a column lies k SRAMs and the gaps above it below the north edge
 proc slot_y {k} {
-  global core_top sram_height sram_gap
-  return [expr {$core_top - ($k + 1) * $sram_height - $k * $sram_gap}]
+  global core_top sram_height sram_gaps
+  set above [tcl::mathop::+ 0.0 {*}[lrange $sram_gaps 0 [expr {$k - 1}]]]
+  return [expr {$core_top - ($k + 1) * $sram_height - $above}]
 }
 
 # Slots {column k} of channel c in fill order: channels A and C from the

@@ -42,12 +42,13 @@ set sram_pattern  {g_sram\\?\[([0-9]+)\\?\]}
 set column_slots  4
 set port_band     20.0
 set die_area_max  305000.0
+set die_aspect_max 1.10
 set spine_width   36.0
 set square_slope  0.875
 set square_offset 3.75
 set core_margin   1.08
 set macro_halo    2.0
-set sram_gap      4.32
+set sram_gaps     {0.48 2.16 4.32}
 set crossing_layers {M1 M2 M3 M4}
 set site_name     asap7sc7p5t
 set x_grid        0.108
