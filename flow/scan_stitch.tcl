@@ -12,6 +12,17 @@
 set block [ord::get_db_block]
 set stripe [dbu 10.0]
 
+# Registers that the floorplan held for the first global placement are free
+# again for legalization and repair
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "scan_stitch: $released registers released after the first global placement"
+
 # Chain ports
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {

@@ -25,3 +25,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Lane registers in the port band, placed once the pins, taps and grid stand,
+# ahead of the scan swap, which keeps their places
+source $level_dir/registers.tcl

@@ -56,6 +56,9 @@ set y_grid        0.54
 set macro_y_grid  0.048
 set tap_distance  25
 
+# Lane registers stand in the port band at the foot of channel B
+set lane_channel  1
+
 # Pins, all on the south edge, on M5; the pin placer also wants a horizontal
 # layer, which only the side edges would use
 set pin_layers_h  M4
