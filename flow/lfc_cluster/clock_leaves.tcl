@@ -21,8 +21,11 @@ lassign $reserve reserve_x1 reserve_y1 reserve_x2 reserve_y2
 set drive_order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set wanted [lsearch $drive_order [lindex [split $east_leaf_buffer _] 0]]
 set leaf_master [[ord::get_db] findMaster $east_leaf_buffer]
+set crowded_wanted [lsearch $drive_order [lindex [split $east_leaf_crowded_buffer _] 0]]
+set crowded_master [[ord::get_db] findMaster $east_leaf_crowded_buffer]
 
 set resized 0
+set crowded 0
 set leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
@@ -35,7 +38,7 @@ foreach net [$block getNets] {
       set box [[$iterm getInst] getBBox]
       if {[$box xMin] >= $reserve_x1 && [$box xMax] <= $reserve_x2 && \
           [$box yMin] >= $reserve_y1 && [$box yMax] <= $reserve_y2} {
-        set in_reserve 1
+        incr in_reserve
       }
     }
   }
@@ -43,9 +46,18 @@ foreach net [$block getNets] {
   set kind [lindex [split [[$driver getMaster] getName] _] 0]
   if {[lsearch $drive_order $kind] < 0} continue
   incr leaves
-  if {[lsearch $drive_order $kind] < $wanted} {
+
+  # A leaf that already clocks many band registers takes revision B's share
+  # on top of them, so it gets the stronger buffer
+  if {$in_reserve > $east_leaf_crowded} {
+    if {[lsearch $drive_order $kind] < $crowded_wanted} {
+      $driver swapMaster $crowded_master
+      incr crowded
+    }
+  } elseif {[lsearch $drive_order $kind] < $wanted} {
     $driver swapMaster $leaf_master
     incr resized
   }
 }
-puts "clock_leaves: $leaves leaves clock the east band beside the SE quadrant, $resized made $east_leaf_buffer"
+puts "clock_leaves: $leaves leaves clock the east band beside the SE quadrant, $resized made $east_leaf_buffer,\
+  $crowded made $east_leaf_crowded_buffer"
