@@ -739,15 +739,21 @@ At R = 7 channel A holds rows 0 and 1 and two SRAMs of row 2, channel B the thir
 and 4, and channel C rows 5 and 6, so the channels hold 8, 7 and 6 SRAMs.
 Row 2 meets across the A-B column pair at the south end, over the port band, and rows 4 and 5 meet across
 the B-C pair at the north end, where the three empty slots leave the pair open.
-The SRAMs of a column stand a small gap apart, and these gaps are further ways across a column pair for
-horizontal wires.
-The quadrant's width is chosen for a square die (section 13.2) rather than from a utilization, because the
-columns of four fix its height: the channels are 24 um wide, which leaves room for the SRAM pins on both
-edges, and the die's utilization is measured over the whole cluster.
+The SRAMs of a column stand apart by gaps of 0.48, 2.16 and 4.32 um from the north, and these gaps are
+further ways across a column pair for horizontal wires.
+The gaps widen to the south because the split row and the links between rows 2 and 3 cross there, while
+the northern gap carried almost no crossing traffic in run 020.
+The quadrant's width is set by the die area and aspect (section 14.2) rather than by its own utilization,
+because the columns of four fix its height.
+The channels are 22.9 um wide, and the die's utilization is measured over the whole cluster.
+The write data of the two column edges runs along each channel, so a narrower channel costs routing
+rather than cell area (run 027).
 Columns of four replace the plan's columns of up to six, which made the die 1.70 times as tall as wide
 (run 004).
 A band of about 20 um along the port edge holds the sequencer and loader registers and the lane assembly,
 and the ``gs_`` registers sit beside the row ends.
+The 256 lane registers stand in the band at the foot of channel B, so that each channel's write data tree
+climbs its own channel.
 The gap, the channel width and the outline are derived in the flow's floorplan settings, and the outline is
 fixed at the first placement, which the flow reports.
 All quadrant pins are on the port edge (south in the quadrant's own R0 frame), on layers up to M5, and the
@@ -859,12 +865,31 @@ Die at 57% utilization      175,330 / 0.57                          307,600 um2
 The trial synthesis mapped 37,770 cells a quadrant before scan, clock tree and hold repair, so the estimate of
 60,000 leaves room for them.
 The SRAM columns, not the area, set the quadrant's height.
-The tallest column holds as many SRAMs as half the channel's SRAMs, rounded up, plus one for an odd R (six at
-R = 7, against five at R = 6), and the port band, the halo and the gaps between the SRAMs come on top.
-The width then follows from the cell area at the utilization, with a lower bound on the channel width.
+Each column holds at most four SRAMs (section 13.1), and the port band, the halo and the gaps between the
+SRAMs come on top.
+All SRAM figures are estimates (section 6.2).
+
+The outline is derived from the areas that runs 020 and 021 placed, which replace the estimate above.
+
+==========================  ======================================  ===========
+Item                        Placed in runs 020 and 021              Area
+==========================  ======================================  ===========
+Quadrant                    6,172 cells, 150 taps, 32,678 SRAMs     39,000 um2
+Top                         5,454 cells, 437 taps, 12,450 SRAMs     18,340 um2
+Cluster                     4 x 39,000 + 18,340                     174,340 um2
+Die at 57% utilization      174,340 / 0.57                          305,860 um2
+==========================  ======================================  ===========
+
+The die is held to 305,000 um2, which is 57.2% of that area and within one point of the 57% target, and
+its aspect to 1.10.
+The die height follows from the quadrant height (section 13.2), and the channel width is the largest on
+the 0.108 um grid that keeps the die within both limits.
+With six SRAM columns across the die, a die of 305,000 um2 and aspect 1.10 is at most 579.2 um wide, so the
+channels can be at most 23.2 um wide whatever the height, against the 24.1 um of run 020.
+The gaps of section 13.1 give a quadrant of 270.4 x 219.2 um, channels of 22.9 um and a die of
+576.9 x 528.7 um (304,974 um2, aspect 1.09).
 These rules are derived in the flow's floorplan settings, and the outline they give is fixed at the first
 placement.
-All SRAM figures are estimates (section 6.2).
 
 14.3 Power grid
 ---------------

@@ -5,11 +5,12 @@
 # The 256 lane registers drive the write data of all 21 SRAMs. Left free,
 # timing-driven placement drew them into channel B, so the write data trees
 # of channels A and C climbed channel B and crossed through the SRAM gaps
-# (3,010 of their 5,500 buffers stood in channel B in run 020), which made
-# channel B the most crowded part of the quadrant. They stand at the foot of
-# lane_channel in the port band instead, held FIRM through the first global
-# placement, so that each channel's tree climbs its own channel; the scan
-# stitching releases them before legalization.
+# (3,010 of their 4,204 buffers stood in channel B in run 020). They stand
+# at the foot of lane_channel in the port band instead, held FIRM through the
+# first global placement, so that each channel's tree climbs its own channel.
+# The scan stitching releases them before legalization. On the outline of
+# run 027 this took global route from -110.7 ps, with hold 85.9 ps short, to
+# -59.9 ps with hold met.
 
 set block [ord::get_db_block]
 

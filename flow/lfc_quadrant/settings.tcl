@@ -22,28 +22,33 @@
 # empty stand at the north end of each channel, where the B-C pair is crossed
 # (R = 7: 8, 7 and 6 SRAMs, the split row being row 2).
 #
-# SRAMs of a column stand sram_gap apart: the gaps are ways for horizontal
-# wires (M2, M4) across a column pair, whose SRAMs block M1 to M4.
+# SRAMs of a column stand sram_gaps apart, north to south: the gaps are ways
+# for horizontal wires (M2, M4) across a column pair, whose SRAMs block M1 to
+# M4. In run 020 the northern gap carried 4 tracks of overflow against about
+# 230 and 700 for the others, where the split row and the links between rows
+# 2 and 3 cross, so it is nearly closed. With the middle one at 1.08 um the
+# overflow of the upper half of channel B tripled (run 027).
 #
-#   core height = port_band + macro_halo + slots x 46.8 + (slots - 1) x sram_gap
+#   core height = port_band + macro_halo + slots x 46.8 + sum of sram_gaps
 #   die height  = 8/7 (2 Hq + 24 um) = 2 (Hq - 3.75 um) / 0.875 + 36 um
-#   die width   = 2 Wq + 36 um  <= die_area_max / die height
+#   die width   = 2 Wq + 36 um <= min(die_area_max / height, die_aspect_max x height)
 #   channel     = (Wq - 2 x core_margin - 6 x 33.25) / 3, on the x grid
 #
-# The width follows from the die area rather than from a square die or the
-# quadrant's own utilization: with columns of four SRAMs the quadrant height
-# is fixed (225.18 um), so the die height is 542.16 um, and the widest
-# channel that keeps the die within die_area_max is 20.412 um. Runs 020 and
-# 021 placed 174,340 um2 of cells, taps and SRAMs over both levels, which is
-# 57.2% of that die; the floorplan check holds it to 57% within one point.
-# A square die would want channels of about 17 um and 59.3%.
+# The width follows from the die's area and aspect rather than from the
+# quadrant's own utilization. Runs 020 and 021 placed 174,340 um2 of cells,
+# taps and SRAMs over both levels, 57.2% of die_area_max, which the floorplan
+# check holds to 57% within one point. The channels carry the write data of
+# both column edges and were at their vertical capacity at 24 um in run 020:
+# at 20.4 um the global route overflowed by 48,746 tracks against 10,746
+# (run 027). With the gaps below the quadrant is 219.24 um tall, the die
+# 528.66 um, and the channels 22.896 um.
 set sram_master   fakeram7_64x256
 set sram_pattern  {g_sram\\?\[([0-9]+)\\?\]}
 set column_slots  4
 set port_band     20.0
-set die_area_max  305000.0
+set die_area_max   305000.0
 set die_aspect_max 1.10
-set spine_width   36.0
+set spine_width    36.0
 set square_slope  0.875
 set square_offset 3.75
 set core_margin   1.08
