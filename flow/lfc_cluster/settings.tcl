@@ -211,7 +211,7 @@ set east_leaf_buffer   BUFx12f_ASAP7_75t_L
 
 # A leaf with more than east_leaf_crowded band registers reached 61.0 ps of
 # slew with its share of the added load (40 registers, at global route on the
-# outline of 304,970 um2), against 60 ps
+# outline of 304,974 um2), against 60 ps
 set east_leaf_crowded        32
 set east_leaf_crowded_buffer BUFx16f_ASAP7_75t_L
 

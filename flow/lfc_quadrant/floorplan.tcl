@@ -75,7 +75,7 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # -----------------------------------------------------------------------------
-# Outline from the SRAM columns and the die area
+# Outline from the SRAM columns and the die's area and aspect
 # -----------------------------------------------------------------------------
 if {[llength $sram_gaps] != $column_slots - 1} {
   error "floorplan: [llength $sram_gaps] SRAM gaps for columns of $column_slots"
