@@ -306,3 +306,30 @@ The findings are listed below.
 The review found the pipeline, halt, sync, clear, scan and revision B cases sound with the change: the fold address
 leads its configuration by four cycles, the halt acknowledge at n + 9 and the zero state from n + 9 and n + 10 hold, and the feed adds
 nothing to revision B's link paths or its count of moved instances.
+
+
+5 Review of the outline change
+==============================
+
+The die was brought within the 305,000 um2 of the cluster limits by narrowing the quadrant's channels and
+closing part of the SRAM gaps, as section 14.2 derives (run 027).
+The SRAM arrangement and orientations, the row order, the channels' rows and the pin plans of both levels
+are unchanged.
+The changes are listed below.
+
+==========================  ===========================  ===========================  ==============================
+Item                        Runs 020 and 021             Run 027                      Reason
+==========================  ===========================  ===========================  ==============================
+Channels A, B and C         24.084 um                    22.896 um                    Die area and aspect
+SRAM gaps, north to south   4.32, 4.32, 4.32 um          0.48, 2.16, 4.32 um          Height for the aspect
+Lane registers              Placed freely, in channel B  Port band, foot of channel   Each channel's write data
+                                                         B                            climbs its own channel
+East band leaves            BUFx12f at least             BUFx16f above 32 band        Revision B's slew on the new
+                                                         registers                    tree
+Quadrant                    274.0 x 225.2 um             270.4 x 219.2 um
+Die                         584.0 x 542.2 um, 1.08       576.9 x 528.7 um, 1.09
+==========================  ===========================  ===========================  ==============================
+
+Run 027 built the new outline through global route only, where the quadrant's overflow is 16,603 tracks
+against 10,746 in run 020 and its setup -59.9 ps against -210.5 ps.
+The findings of the review will be listed here.

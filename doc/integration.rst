@@ -24,7 +24,8 @@ South  ``fclk``, ``cclk``, ``frst_n``, ``crst_n``, ``fsync_in``,        131 + 12
        (21 each), ``fuse_repair`` (12R)
 =====  ===============================================================  ==========  ========
 
-The block is 584.0 x 542.2 um (run 011).
+The block is 576.9 x 528.7 um at placement (run 027), against the 584.0 x 542.2 um of the routed layouts of
+runs 020 and 021.
 The link pins stand within 160 um of the vertical arm's north end and the neighbour pins within 80 um of the
 horizontal arm's ends.
 On the south edge, ``fclk`` sits below the vertical arm of the spine, ``fuse_repair`` between the top SRAMs

@@ -24,3 +24,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 023,2026-12-22,e0ce8c4,lfc_cluster,whole sign-off of the rebuilt run 021 top with drc (SIGNOFF FAIL on the stale record only; setup -21.3 ps at sign-off; 3 V0.M1.AUX.3 markers); trials not landed: top ECO design repair (-156.5 ps) and quadrant without the clock-net repair (-14.2 ps at sign-off),-21.3,-79.5,10.8,,0,,14908,runs/023_top_whole_signoff.rst
 024,2026-12-22,e274cc0,both,skew check: SRAMs left out and routed layouts extracted (cluster 107.4 ps final, 113.9 ps after the tree; quadrant 89.9 ps),,,,,,,,runs/024_skew_check.rst
 025,2026-12-22,1e38a2d,both,bench tests for surviving mutants (top 30 of 30 and 17 of 20 control; quadrant 29 of 30 and 20 of 20; bench 178 s in the sign-off check),,,,,,,,runs/025_bench_survivors.rst
+027,2026-12-23,be36676,lfc_quadrant,global route trial (channels 20.412 um from the die area alone; not kept),-171.7,-6118.2,-4.6,48746,,59218,,runs/027_outline.rst
+027,2026-12-23,80ab004,lfc_quadrant,global route (channels 22.896 um; SRAM gaps 0.48 2.16 4.32 um; lane registers in the port band; not built further: overflow worse than run 020),-59.9,-1748.6,0,16603,,59290,,runs/027_outline.rst
+027,2026-12-23,80ab004,lfc_cluster,global route (die 576.9 x 528.7 um at 57.1%; on the quadrant's abstract from its global route),-106.5,-1041.6,0,163,,304974,,runs/027_outline.rst
