@@ -116,7 +116,8 @@ registers a BUFx16f (commit a352124):
   PASS slew: worst 54.0 ps at the sinks of clknet_leaf_289_fclk with the added load (33.7 ps before), at most 60 ps
 
 This was read at the top's global route stage. Run 021's top reads 52.3 ps
-at the same stage and 52.9 ps at its final database.
+at the same stage and 52.9 ps at its final database. The check's two bad
+cases fail as they must on the new top.
 
 Before and after
 ================
