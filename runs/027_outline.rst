@@ -26,21 +26,21 @@ tracks against 10,746, and 38,594 of them were vertical:
   run 020   M1 2511  M2 1608  M3  3282  M4  985  M5  2360   total 10746   1.5% of the die above 100%
   trial A   M1 11577 M2 5145  M3 17145  M4 2896  M5 11983   total 48746   6.2% of the die above 100%
 
-The vertical overflow lies in strips a few microns wide along the SRAM pin
-edges, where the write data of the stacked SRAMs runs up each column edge,
-and the cells beside them are about 45% dense in run 020 as in trial A. The
-channels are bound by routing at 24 um, not by cell area, so each micron
-taken from them costs overflow steeply: 5% narrower channels doubled the
-channels' vertical overflow (trial B).
+The vertical overflow peaks in strips about 3 um wide along the SRAM pin
+edges (read in trial D), where the write data of the stacked SRAMs runs up
+each column edge, while the rows in the channels are about 45% full of cells
+in run 020 and in trial A. The channels are bound by routing at 24 um, not
+by cell area, so each micron taken from them costs overflow steeply: 5%
+narrower channels doubled the channels' vertical overflow (trial B).
 
 The width is bound by the aspect as well. With six SRAM columns across the
 die, a die of 305,000 um2 and aspect 1.10 is at most 579.2 um wide, so the
 channels can be at most 23.2 um wide whatever the height, and the height
-must then come down by about 6 um. It was taken from the SRAM gaps, whose
+must then come down by 6 um or more. It was taken from the SRAM gaps, whose
 horizontal overflow in run 020 was 4 tracks in the northern gap against about
 230 and 700 in the others: gaps of 0.48, 2.16 and 4.32 um from the north
-(trial B). With the middle gap at 1.08 um as well (trial C) the overflow of
-the upper half of channel B tripled. The flow now takes the widest channel on
+(trial B). With the middle gap at 1.08 um and channels of 23.112 um (trial C)
+the overflow of the upper half of channel B tripled. The flow now takes the widest channel on
 the 0.108 um grid that keeps both the area and the aspect.
 
 Lane registers
@@ -132,7 +132,7 @@ Die                                 584.0 x 542.2 um,           576.9 x 528.7 um
                                     316,627 um2                 304,974 um2
 Aspect                              1.08                        1.09
 Utilization at placement            55.1%                       57.1% (174,217 um2)
-Quadrant                            274.0 x 225.2 um, 63.2%     270.4 x 219.2 um, 65.8%
+Quadrant, utilization               274.0 x 225.2 um, 63.2%     270.4 x 219.2 um, 65.8%
 Quadrant overflow at global route   10,746 (1.5% over 100%)     16,603 (2.1% over 100%)
 Quadrant setup: place, CTS, groute  -57.9, -1.0, -210.5 ps      -26.6, -1.8, -59.9 ps
 Quadrant hold at global route       -0.1 ps (shift -3.3)        met
