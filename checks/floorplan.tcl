@@ -19,6 +19,7 @@ set targets(utilization)      0.57
 set targets(utilization_band,lfc_cluster)  0.01
 set targets(utilization_band,lfc_quadrant) 0.10
 set targets(die_aspect)       1.10
+set targets(die_area)         305000.0
 set targets(channel)          12.0
 set targets(band)             12.0
 set targets(share)            0.125
@@ -282,6 +283,12 @@ if {$level eq "lfc_cluster"} {
     result die_aspect [expr {$aspect <= $targets(die_aspect)}] \
       [format "die %.1f x %.1f um, aspect %.2f, near square up to %.2f" \
         $die_width $die_height $aspect $targets(die_aspect)]
+  }
+
+  guarded die_area {
+    set die_area [expr {$die_width * $die_height}]
+    result die_area [expr {$die_area <= $targets(die_area)}] \
+      [format "die %.0f um2, at most %.0f um2" $die_area $targets(die_area)]
   }
 
   guarded channels {

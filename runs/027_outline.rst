@@ -143,10 +143,11 @@ Top hold at global route            met                         met (shift met)
 Top router violations               none (final +11.3 ps)       not routed
 ==================================  ==========================  ==========================
 
-The floorplan check passes on both levels' placements (16 of 16 at the top,
-6 of 6 in the quadrant), with the top's utilization within one point of 57%,
-and its 23 bad cases fail as they must, the new 4% wider die among them
-(54.9%). The early sign-off runs of both placements end ``SIGNOFF PARTIAL``
+The floorplan check passes on both levels' placements (17 of 17 at the top,
+6 of 6 in the quadrant), with the top's utilization within one point of 57%
+and a new item that holds the die to 305,000 um2. Its 24 bad cases fail as
+they must, among them the new 4% wider die (54.9%) and the new 1% taller die
+(308,024 um2). The early sign-off runs of both placements end ``SIGNOFF PARTIAL``
 with lock, placement, exceptions, constrained and sdc passing.
 
 Not run
