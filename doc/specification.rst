@@ -741,8 +741,8 @@ Row 2 meets across the A-B column pair at the south end, over the port band, and
 the B-C pair at the north end, where the three empty slots leave the pair open.
 The SRAMs of a column stand apart by gaps of 0.48, 2.16 and 4.32 um from the north, and these gaps are
 further ways across a column pair for horizontal wires.
-The gaps widen to the south because the split row and the links between rows 2 and 3 cross there, while
-the northern gap had almost no overflow at global route in run 020.
+The gaps widen to the south, where global route left the most horizontal overflow in run 020 (about 700
+tracks in the southern gap, 230 in the middle one and 4 in the northern one).
 The quadrant's width is set by the die area and aspect (section 14.2) rather than by its own utilization,
 because the columns of four fix its height.
 The channels are 22.9 um wide, and the die's utilization is measured over the whole cluster.

@@ -25,9 +25,9 @@
 # SRAMs of a column stand sram_gaps apart, north to south: the gaps are ways
 # for horizontal wires (M2, M4) across a column pair, whose SRAMs block M1 to
 # M4. In run 020 the northern gap carried 4 tracks of overflow against about
-# 230 and 700 for the others, where the split row and the links between rows
-# 2 and 3 cross, so it is nearly closed. With the middle one at 1.08 um the
-# overflow of the upper half of channel B tripled (run 027).
+# 230 and 700 for the middle and southern ones, so it is nearly closed. With
+# the middle one at 1.08 um the overflow of the upper half of channel B
+# tripled (run 027).
 #
 #   core height = port_band + macro_halo + slots x 46.8 + sum of sram_gaps
 #   die height  = 8/7 (2 Hq + 24 um) = 2 (Hq - 3.75 um) / 0.875 + 36 um
