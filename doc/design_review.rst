@@ -311,8 +311,8 @@ nothing to revision B's link paths or its count of moved instances.
 5 Review of the outline change
 ==============================
 
-The die was brought within the 305,000 um2 of the cluster limits by narrowing the quadrant's channels and
-closing part of the SRAM gaps, as derived in run 027.
+The change of run 027 brings the die within the 305,000 um2 of the cluster limits at placement, by narrowing
+the quadrant's channels and closing part of the SRAM gaps.
 The SRAM arrangement and orientations, the row order, the channels' rows and the pin plans of both levels
 are unchanged.
 The changes are listed below.
