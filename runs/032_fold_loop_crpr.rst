@@ -32,10 +32,11 @@ The launch takes the late (1.05) delay of the rising edge through the tree,
 562.4 ps, and the capture the early (0.95) delay of the falling edge,
 522.8 ps. Both latches stand in one tile, so their clock paths share at
 least the whole top tree and the quadrant's tree down to the row; yet the
-report gives 0.0 ps of reconvergence credit. The timer credits only a
-common path that carries the same transition to both ends, and here the
-launch carries a rise and the capture a fall, so the derates on the shared
-tree stay in full. With 5% early and 5% late on about 540 ps of shared
+report gives 0.0 ps of reconvergence credit, so the derates on the shared
+tree stay in full. The likely reason is that the shared tree carries a rise
+to the launch and a fall to the capture, and the timer credits a common
+path only for one transition; no run with another setting of the timer was
+made to show it. With 5% early and 5% late on about 540 ps of shared
 tree, that costs close to the 40 ps between the two latencies, and the
 capturing latch cannot borrow more than its 382.9 ps window, so the miss
 grows with the insertion delay. The quadrant alone, with about 260 ps less
@@ -45,6 +46,6 @@ What this leaves to the design, in the order of the issue's list: a
 shorter trunk to the four quadrant clock pins, less insertion in the
 quadrant's tree, and a faster longest stage (the BUFx12f above, driving
 25.6 fF to five loads, after which the OA332x1 takes 104.4 ps). None was
-tried in this run. The credit rule itself is the timer's, the same in the
-flow's timer and at sign-off, and is not a project setting: neither the
-constraints nor the flow set a reconvergence mode.
+tried in this run. Neither the constraints nor the flow set a reconvergence
+mode, and the sign-off run's minimum period at the top (-38.3 ps, run 023)
+agrees with flat timing within 1 ps.
