@@ -73,9 +73,10 @@ window.
 The outline, the clocks, the scan chain order, the supply pins and the keep-out stay as in revision A, and
 the link budgets become 417 ps each way (section 2.2).
 
-The following figures of revision B follow from its run and are not given here: the track of each link
-pin, the clock arrivals and spread of the moved port registers, its views, and its timing, layout and
-sign-off results.
+On the ECO database of run 029 the port registers' clock arrivals at SS are 611.6 to 634.0 ps, within
+14.4 ps of their mean of 626.0 ps, which is 46 ps after the mean over every fold-clock register.
+That run did not route clean and did not keep within the 8% bound of added and moved cells, so revision B
+has no final database, views or sign-off results yet.
 
 
 2 Clocks and port budgets
@@ -398,8 +399,8 @@ Levels                            the quadrant's own run ends open, not passed  
 
 The views have open items of their own.
 
-* Revision B's views are not written yet. Its database, netlist, GDS and constraints come from its run,
-  and ``make handoff REVISION=b`` then writes and ``make handoff-check REVISION=b`` reads them.
+* Revision B's views are not written, because its ECO (run 029) left 25,910 router violations. Once its
+  run closes, ``make handoff REVISION=b`` writes and ``make handoff-check REVISION=b`` reads them.
 * The abstract gives no outline that leaves the keep-out to the chip's placer (section 4).
 * The SPEF files are the flow's extraction, optimistic on the long nets (section 8).
 * The timing views are functional only. Scan shift is timed with the netlist, its SPEF and the shift
