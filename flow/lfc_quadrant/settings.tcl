@@ -106,9 +106,12 @@ set clock_sink_masters {^(SDF[HL]|DFF|DHL|DLL)}
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-set signal_layers  M1-M5
+# Signal wires start at M2, so M1 stays inside the cells. Let onto M1, the
+# router ran short stubs with a via at each end across cells' M1 pins, and
+# the deck read each such pin as a cross over its V0 (V0.M1.AUX.3).
+set signal_layers  M2-M5
 set clock_layers   M3-M5
-set layer_adjust   {M1 0.5 M2 0.4 M3 0.2 M4 0.2 M5 0.2}
+set layer_adjust   {M2 0.4 M3 0.2 M4 0.2 M5 0.2}
 
 # -----------------------------------------------------------------------------
 # Reports
