@@ -42,7 +42,7 @@ capturing latch cannot borrow more than its 382.9 ps window, so the miss
 grows with the insertion delay. The quadrant alone, with about 260 ps less
 tree above it, misses the same path by 6.4 ps in the flow (run 020).
 
-What this leaves to the design, in the order of the issue's list: a
+What this leaves to the design: a
 shorter trunk to the four quadrant clock pins, less insertion in the
 quadrant's tree, and a faster longest stage (the BUFx12f above, driving
 25.6 fF to five loads, after which the OA332x1 takes 104.4 ps). None was
