@@ -150,6 +150,10 @@ they must, among them the new 4% wider die (54.9%) and the new 1% taller die
 (308,024 um2). The early sign-off runs of both placements end ``SIGNOFF PARTIAL``
 with lock, placement, exceptions, constrained and sdc passing.
 
+``runs/027_quadrant_place.png`` and ``runs/027_cluster_place.png`` show
+trial D's quadrant and the top on it at placement, drawn by
+``scripts/picture.py``.
+
 Detailed route of trial D
 =========================
 

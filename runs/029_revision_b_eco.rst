@@ -55,6 +55,12 @@ band leaf now clocks up to 74 registers. Its bad case (revision A's 333 ps
 budgets) first passed, which showed that the check's expected budget shared
 a name with the constraints' own variable. It now fails as it should.
 
+``runs/029_revision_b_eco.png`` shows attempt 1's database (drawn by
+``scripts/picture.py`` from a DEF written from ``6_eco.odb``, with the
+cell and macro LEFs of ``make pictures``). Against ``doc/layout.png`` of
+revision A, the north band is empty and the east band beside the SE
+quadrant and the arm's east half are full.
+
 Cause
 =====
 
