@@ -13,6 +13,14 @@ are removed, and the registers' clock pins join the east band's leaves.
 Repair then works only on the nets that changed, on global-route
 estimates, and the slacks below are those estimates.
 
+Earlier tries of the same session shaped the script. Repair left free on
+every net, on global-route estimates, put 8,071 buffers into 6,795 nets,
+most of them revision A's, and its detailed route stood at 99,431
+violations after its first pass. Held to the changed nets, it left the
+output registers' reset gates by the switch registers in the arm, so each
+reset crossed the arm twice (-267.5 ps); those gates now move with their
+registers.
+
 Result
 ======
 
