@@ -18,7 +18,7 @@ every net, on global-route estimates, put 8,071 buffers into 6,795 nets,
 most of them revision A's, and its detailed route stood at 99,431
 violations after its first pass. Held to the changed nets, it left the
 output registers' reset gates by the switch registers in the arm, so each
-reset crossed the arm twice (-267.5 ps); those gates now move with their
+reset crossed the arm twice (-131.9 ps); those gates now move with their
 registers.
 
 Result
