@@ -35,11 +35,15 @@ signoff-function:
 	signoff run signoff/lfc_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out build/signoff/function-cluster
 
+# Every part runs even where an earlier one fails, and the target fails if
+# any did, so that one call leaves every verdict behind
 signoff: finish-quadrant abstract-quadrant finish-cluster
-	signoff run signoff/lfc_quadrant.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/lfc_cluster.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) flat-cluster ir-sum
-	$(MAKE) signoff-revb
+	@status=0 ; \
+	signoff run signoff/lfc_quadrant.toml -j $(SIGNOFF_JOBS) || status=1 ; \
+	signoff run signoff/lfc_cluster.toml -j $(SIGNOFF_JOBS) || status=1 ; \
+	$(MAKE) flat-cluster ir-sum || status=1 ; \
+	$(MAKE) signoff-revb || status=1 ; \
+	exit $$status
 
 # Revision B, from revision A's final top
 signoff-revb: finish-revb

@@ -74,8 +74,8 @@ KIT_WORDS = $(PLATFORM_DIR) | $(CELL_LEFS) | $(MACRO_LEFS) | $(DONT_USE) | $(TAP
 # written only when it changes.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(sort $(filter-out FORCE,$^)) ; echo '$(1)' | md5sum ; } > $@.tmp
-	@if cmp -s $@.tmp $@ ; then rm -f $@.tmp ; else mv -f $@.tmp $@ ; fi
+	@tmp=$@.tmp.$$$$$$$$ ; { md5sum $(sort $(filter-out FORCE,$^)) ; echo '$(1)' | md5sum ; } > $$tmp ; \
+	  if cmp -s $$tmp $@ ; then rm -f $$tmp ; else mv -f $$tmp $@ ; fi
 endef
 
 # -----------------------------------------------------------------------------
