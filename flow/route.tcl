@@ -10,7 +10,15 @@ clock_tree_done
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+
+# Pin access
+set pin_options {}
+if {[info exists via_in_pin_layers]} {
+  lassign [split $via_in_pin_layers -] pin_bottom pin_top
+  set pin_options [list -via_in_pin_bottom_layer $pin_bottom -via_in_pin_top_layer $pin_top]
+}
+
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$pin_options \
   -output_drc $report_dir/6_route_drc.rpt -verbose 1
 
 # Timing and hold on extracted wires, where the tool layer can route again
@@ -23,7 +31,7 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$pin_options \
   -output_drc $report_dir/6_route_drc_eco.rpt -verbose 1
 
 save_stage 6_route

@@ -110,6 +110,11 @@ set signal_layers  M1-M5
 set clock_layers   M3-M5
 set layer_adjust   {M1 0.5 M2 0.4 M3 0.2 M4 0.2 M5 0.2}
 
+# M1 pins are entered by a via inside the pin. Left free, the router reached
+# some pins with M1 of its own drawn across or beside a pin's gate tab, so
+# the M1 over the cell's V0 grew wider than the V0 (V0.M1.AUX.3, run 036).
+set via_in_pin_layers M1-M1
+
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
