@@ -21,8 +21,12 @@ proc hook_clock_tree {buffers root max_skew} {
 
 # Timing and hold repaired on extracted wires, each round routed and
 # extracted anew
-proc hook_routed_repair {hold_margin rules} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc hook_routed_repair {hold_margin rules {route_args {}}} {
+  set options [list -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]]
+  if {[llength $route_args]} {
+    lappend options -route_args $route_args
+  }
+  repair_routed_timing {*}$options
 }
 
 # Extraction that timing reads at once, without a SPEF round trip
