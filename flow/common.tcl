@@ -160,6 +160,16 @@ proc extract_wires {} {
   }
 }
 
+# Options of detailed_route for the way into cell pins, from the level's
+# via_in_pin_layers where it sets them
+proc pin_access_options {} {
+  if {![info exists ::via_in_pin_layers]} {
+    return {}
+  }
+  lassign [split $::via_in_pin_layers -] bottom top
+  return [list -via_in_pin_bottom_layer $bottom -via_in_pin_top_layer $top]
+}
+
 # Stage number of a saved stage name (3_place -> 3)
 proc stage_number {stage} {
   return [lindex [split $stage _] 0]

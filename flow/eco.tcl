@@ -574,7 +574,7 @@ proc setup_clocks {} {
 # ECO did not touch: their wires are then destroyed and the route run again.
 proc route_changes {drc_report} {
   lassign [split $::signal_layers -] bottom top
-  set route [list detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  set route [list detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}[pin_access_options] \
     -output_drc $drc_report -verbose 1]
   set left 1e9
   for {set round 0} {$round < $::eco_route_rounds} {incr round} {

@@ -17,7 +17,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}[pin_access_options] \
   -output_drc $report_dir/7_finish_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)

@@ -10,20 +10,14 @@ clock_tree_done
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom top
-
-# Pin access
-set pin_options {}
-if {[info exists via_in_pin_layers]} {
-  lassign [split $via_in_pin_layers -] pin_bottom pin_top
-  set pin_options [list -via_in_pin_bottom_layer $pin_bottom -via_in_pin_top_layer $pin_top]
-}
+set pin_options [pin_access_options]
 
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$pin_options \
   -output_drc $report_dir/6_route_drc.rpt -verbose 1
 
 # Timing and hold on extracted wires, where the tool layer can route again
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-hook routed_repair $routed_hold_margin $rules
+hook routed_repair $routed_hold_margin $rules $pin_options
 
 # Hold once more on a full extraction, then route the new buffers
 extract_wires
