@@ -10,6 +10,12 @@ load_stage 4_cts
 clock_tree_done
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Routing rules for chosen nets, where the level's settings name a script
+if {[info exists net_rules_script]} {
+  source $net_rules_script
+}
+
 foreach {layer adjustment} $layer_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }

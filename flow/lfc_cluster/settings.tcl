@@ -233,6 +233,28 @@ set wide_late_nets 2
 set eco_hold_margin  $hold_margin
 set eco_setup_moves  0
 
+# Nets over the quadrants run unbuffered, since no top cell may stand there.
+# Sign-off's extraction keeps such a straight M7 run as one resistor with all
+# its coupling on the far end (run 023), so the coupling sets its slew. The
+# nets that cross a quadrant or span one along an arm keep one free track to
+# each side on M6 and M7 (spacing 0.096 um against 0.032), which takes the
+# coupling from about 0.22 to 0.075 fF a um in the kit's rules. The rule
+# holds on M6 too: with M6 at its least spacing the global router spread
+# these nets over the quadrants in M6 and M7 steps, up to 1 ns late (run 034).
+set net_rules_script flow/lfc_cluster/crossing_nets.tcl
+set crossing_rule    quadrant_crossing
+set crossing_spacing {M1:M5 *1 M6 0.096 M7 0.096}
+set crossing_width   *1
+
+# Lumped wire of those nets, as sign-off models it, for the stage reports:
+# resistance (ohm), ground capacitance split between the ends, and the
+# coupling to both neighbours at the rule's spacing on the far end (fF), a um
+# of M6 over M5 or M7 over M6 in the kit's rules
+set lumped_wire {
+  M6 {resistance 11.88 ground 0.0842 coupling 0.0698}
+  M7 {resistance 12.51 ground 0.0770 coupling 0.0747}
+}
+
 # Over the quadrants only M6 and M7 are free: the abstract blocks M1 to M5
 set signal_layers  M2-M7
 set clock_layers   M4-M7

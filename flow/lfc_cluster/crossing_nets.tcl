@@ -1,0 +1,90 @@
+# -----------------------------------------------------------------------------
+# crossing_nets.tcl
+# Spacing rule for the nets that cross a quadrant
+# -----------------------------------------------------------------------------
+
+source $level_dir/geometry.tcl
+
+# Pin positions of a net, in um
+proc net_pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend points [microns $x] [microns $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+# Signal nets with pins on both sides of a quadrant, in y or in x, or whose
+# pins span a quadrant's side along an arm. Returns {net kind ...}, kind
+# being across or along.
+proc crossing_nets {} {
+  set geometry [cluster_geometry]
+  set boxes [dict values [dict get $geometry quadrant]]
+  set height [tcl::mathfunc::min {*}[lmap box $boxes {expr {[lindex $box 3] - [lindex $box 1]}}]]
+  set width  [tcl::mathfunc::min {*}[lmap box $boxes {expr {[lindex $box 2] - [lindex $box 0]}}]]
+
+  set clock_nets {}
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]
+        || [dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    set points [net_pin_points $net]
+    if {[llength $points] < 4} {
+      continue
+    }
+    set xs [lmap {x y} $points {set x}]
+    set ys [lmap {x y} $points {set y}]
+    set x1 [tcl::mathfunc::min {*}$xs]
+    set x2 [tcl::mathfunc::max {*}$xs]
+    set y1 [tcl::mathfunc::min {*}$ys]
+    set y2 [tcl::mathfunc::max {*}$ys]
+
+    set kind ""
+    foreach box $boxes {
+      lassign $box qx1 qy1 qx2 qy2
+      if {($y1 <= $qy1 && $y2 >= $qy2 && $x2 > $qx1 && $x1 < $qx2)
+          || ($x1 <= $qx1 && $x2 >= $qx2 && $y2 > $qy1 && $y1 < $qy2)} {
+        set kind across
+        break
+      }
+    }
+    if {$kind eq "" && ($y2 - $y1 >= $height || $x2 - $x1 >= $width)} {
+      set kind along
+    }
+    if {$kind ne ""} {
+      lappend found $net $kind
+    }
+  }
+  return $found
+}
+
+# -----------------------------------------------------------------------------
+# Rule and nets
+# -----------------------------------------------------------------------------
+set block [ord::get_db_block]
+if {[$block findNonDefaultRule $crossing_rule] eq "NULL"} {
+  create_ndr -name $crossing_rule -spacing $crossing_spacing -width $crossing_width
+}
+set rule [$block findNonDefaultRule $crossing_rule]
+
+set counts {across 0 along 0}
+foreach {net kind} [crossing_nets] {
+  $net setNonDefaultRule $rule
+  dict incr counts $kind
+}
+puts [format "crossing nets: %d across a quadrant and %d along an arm take rule %s (spacing %s)" \
+  [dict get $counts across] [dict get $counts along] $crossing_rule $crossing_spacing]
