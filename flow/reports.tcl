@@ -136,6 +136,252 @@ proc report_utilization {} {
     [expr {100.0 * ($cells + $taps + $macros) / $core_area}] [expr {100.0 * ($cells + $taps) / $free}]]
 }
 
+# -----------------------------------------------------------------------------
+# Nets of a routing rule, timed as sign-off's extraction models them
+# -----------------------------------------------------------------------------
+# Longest straight run of a net on a layer of the model, from its wires once
+# routed, else from its global route guides merged along the layer's
+# direction: {layer length x1 y1 x2 y2 total}, in um
+proc longest_run {net layers} {
+  set best [list "" 0.0 0 0 0 0]
+  set total 0.0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set items [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $items begin $wire
+    while {[$items next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      set x1 [microns [$shape xMin]]
+      set y1 [microns [$shape yMin]]
+      set x2 [microns [$shape xMax]]
+      set y2 [microns [$shape yMax]]
+      set length [expr {max($x2 - $x1, $y2 - $y1)}]
+      set total [expr {$total + $length}]
+      if {$layer in $layers && $length > [lindex $best 1]} {
+        set best [list $layer $length $x1 $y1 $x2 $y2]
+      }
+    }
+    return [concat $best $total]
+  }
+
+  set runs {}
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set box [$guide getBox]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    if {$vertical} {
+      set key [list [$layer getName] [$box xMin] [$box xMax]]
+      dict lappend runs $key [list [$box yMin] [$box yMax]]
+    } else {
+      set key [list [$layer getName] [$box yMin] [$box yMax]]
+      dict lappend runs $key [list [$box xMin] [$box xMax]]
+    }
+  }
+  dict for {key spans} $runs {
+    lassign $key layer low high
+    set spans [lsort -integer -index 0 $spans]
+    lassign [lindex $spans 0] start end
+    foreach span [concat [lrange $spans 1 end] {{1e18 1e18}}] {
+      lassign $span next_start next_end
+      if {$next_start <= $end} {
+        set end [expr {max($end, $next_end)}]
+        continue
+      }
+      set length [microns [expr {$end - $start}]]
+      set total [expr {$total + $length}]
+      if {$layer in $layers && $length > [lindex $best 1]} {
+        set vertical [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"}]
+        set middle [microns [expr {($low + $high) / 2}]]
+        if {$vertical} {
+          set best [list $layer $length $middle [microns $start] $middle [microns $end]]
+        } else {
+          set best [list $layer $length [microns $start] $middle [microns $end] $middle]
+        }
+      }
+      lassign $span start end
+    }
+  }
+  return [concat $best $total]
+}
+
+# Position of a pin or port, given as {pin OBJECT} or {port OBJECT}
+proc pin_point {terminal} {
+  lassign $terminal kind object
+  if {$kind eq "pin"} {
+    lassign [[sta::sta_to_db_pin $object] getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+  }
+  set box [[sta::sta_to_db_port $object] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Every net of the rule gets a lumped model: its longest straight run on M6
+# or M7 is one resistor, with half its ground capacitance and the pins near
+# the driver on the near end, and the other half, its coupling at the rule's
+# spacing and the far pins on the far end. The rest of the net's wire adds
+# its capacitance to the near end and its resistance, at the run's rate, in
+# series. The timer then gives the slew at each load and the worst setup
+# slack.
+proc report_lumped_nets {stage mode} {
+  global crossing_rule lumped_wire report_dir
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule $crossing_rule]
+  if {$rule eq "NULL"} {
+    return
+  }
+  set resistance_unit [sta::unit_scale resistance]
+  set capacitance_unit [sta::unit_scale capacitance]
+  set time_unit [sta::unit_scale time]
+  set layers [dict keys $lumped_wire]
+
+  set rows {}
+  set modelled 0
+  foreach net [$block getNets] {
+    set net_rule [$net getNonDefaultRule]
+    if {$net_rule eq "NULL" || [$net_rule getName] ne $crossing_rule} {
+      continue
+    }
+    lassign [longest_run $net $layers] layer length x1 y1 x2 y2 total
+    if {$layer eq ""} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver [list pin $pin]
+      } else {
+        lappend loads [list pin $pin]
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $sta_net] {
+      if {[get_property $port direction] eq "input"} {
+        set driver [list port $port]
+      } else {
+        lappend loads [list port $port]
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      continue
+    }
+
+    set values [dict get $lumped_wire $layer]
+    set ground [expr {[dict get $values ground] * $length}]
+    set coupling [expr {[dict get $values coupling] * $length}]
+    set rest [expr {max(0.0, $total - $length) * ([dict get $values ground] + [dict get $values coupling])}]
+    set wire_ohms [expr {[dict get $values resistance] * max($length, $total)}]
+
+    set start [pin_point $driver]
+    set near_end [list $x1 $y1]
+    set far_end [list $x2 $y2]
+    if {[manhattan $start $far_end] < [manhattan $start $near_end]} {
+      lassign [list $far_end $near_end] near_end far_end
+    }
+    set near [expr {$ground / 2 + $rest}]
+    set far [expr {$ground / 2 + $coupling}]
+    set far_loads {}
+    foreach load $loads {
+      set point [pin_point $load]
+      set cap 0.0
+      if {[lindex $load 0] eq "pin"} {
+        set cap [get_property [get_property [lindex $load 1] liberty_port] capacitance]
+      }
+      if {[manhattan $point $far_end] < [manhattan $point $near_end]} {
+        set far [expr {$far + $cap}]
+        lappend far_loads $load
+      } else {
+        set near [expr {$near + $cap}]
+      }
+    }
+
+    set driver_name [get_full_name [lindex $driver 1]]
+    sta::set_pi_model -max $driver_name [expr {$near * 1e-15 / $capacitance_unit}] \
+      [expr {$wire_ohms / $resistance_unit}] [expr {$far * 1e-15 / $capacitance_unit}]
+    foreach load $loads {
+      set elmore 0.0
+      if {$load in $far_loads} {
+        set elmore [expr {$wire_ohms * $far * 1e-15}]
+      }
+      sta::set_elmore -max $driver_name [get_full_name [lindex $load 1]] [expr {$elmore / $time_unit}]
+    }
+    lappend rows [list [$net getName] $driver $far_loads $layer $length $wire_ohms $near $far]
+    incr modelled
+  }
+  if {!$modelled} {
+    return
+  }
+
+  # Pins over their slew limits with every model in place, as the timer's
+  # limit check lists them
+  with_output_to_variable limits {
+    report_check_types -max_slew -violators
+  }
+  set violators {}
+  foreach row [split $limits "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $row -> pin limit]} {
+      dict set violators $pin $limit
+    } elseif {[string match *VIOLATED* $row]} {
+      error "report_lumped_nets: unread line of the slew check: $row"
+    }
+  }
+
+  set over 0
+  set worst 0.0
+  set table {}
+  foreach row $rows {
+    lassign $row name - far_loads layer length wire_ohms near far
+    set slew 0.0
+    set flag ""
+    foreach load $far_loads {
+      set object [lindex $load 1]
+      set slew [expr {max($slew, [get_property $object slew_max] * $time_unit / 1e-12)}]
+      if {[dict exists $violators [get_full_name $object]]} {
+        set flag over
+      }
+    }
+    lappend table [list $slew $name $layer $length $wire_ohms $far $flag]
+    set worst [expr {max($worst, $slew)}]
+    if {$flag ne ""} {
+      incr over
+    }
+  }
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set line [format "%s %s: lumped model of %d %s nets: worst far-end slew %.1f ps, %d nets over the limit (%d pins of all nets), setup WNS %.1f ps" \
+    $stage $mode $modelled $crossing_rule $worst $over [dict size $violators] $setup]
+
+  with_output_to_variable text {
+    puts "=== $stage, mode $mode, nets of rule $crossing_rule as one resistor with the coupling on the far end"
+    puts $line
+    puts [format "\n%-40s %-5s %9s %9s %9s %10s" Net Layer "Run um" "R ohm" "Far fF" "Slew ps"]
+    foreach entry [lsort -real -decreasing -index 0 $table] {
+      lassign $entry slew name layer length wire_ohms far flag
+      puts [format "%-40s %-5s %9.1f %9.0f %9.1f %10.1f %s" $name $layer $length $wire_ohms $far $slew $flag]
+    }
+    puts "\n=== Limits with the lumped nets"
+    puts $limits
+    puts "\n=== Setup, worst paths with the lumped nets"
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+  }
+  set handle [open $report_dir/${stage}_${mode}_lumped.rpt w]
+  puts $handle $text
+  close $handle
+
+  puts $line
+  set handle [open $report_dir/summary.txt a]
+  puts $handle $line
+  close $handle
+}
+
 proc report_stage {stage mode} {
   global report_dir
   set corners SS
@@ -177,4 +423,9 @@ proc report_stage {stage mode} {
   set handle [open $report_dir/summary.txt a]
   puts $handle $line
   close $handle
+
+  # Last, since the models stay on their nets
+  if {[info exists ::crossing_rule] && [stage_number $stage] >= 5} {
+    report_lumped_nets $stage $mode
+  }
 }
