@@ -11,9 +11,9 @@ clock_tree_done
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Routing rules for chosen nets, where the level's settings name a script
-if {[info exists net_rules_script]} {
-  source $net_rules_script
+# Global route settings of the level, where its settings name a script
+if {[info exists groute_script]} {
+  source $groute_script
 }
 
 foreach {layer adjustment} $layer_adjust {

@@ -137,7 +137,7 @@ proc report_utilization {} {
 }
 
 # -----------------------------------------------------------------------------
-# Nets of a routing rule, timed as sign-off's extraction models them
+# Long nets timed as sign-off's extraction models them
 # -----------------------------------------------------------------------------
 # Longest straight run of a net on a layer of the model, from its wires once
 # routed, else from its global route guides merged along the layer's
@@ -172,40 +172,133 @@ proc longest_run {net layers} {
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
     set box [$guide getBox]
-    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-    if {$vertical} {
-      set key [list [$layer getName] [$box xMin] [$box xMax]]
-      dict lappend runs $key [list [$box yMin] [$box yMax]]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      dict lappend runs [list [$layer getName] [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
     } else {
-      set key [list [$layer getName] [$box yMin] [$box yMax]]
-      dict lappend runs $key [list [$box xMin] [$box xMax]]
+      dict lappend runs [list [$layer getName] [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
     }
   }
   dict for {key spans} $runs {
     lassign $key layer low high
-    set spans [lsort -integer -index 0 $spans]
-    lassign [lindex $spans 0] start end
-    foreach span [concat [lrange $spans 1 end] {{1e18 1e18}}] {
-      lassign $span next_start next_end
-      if {$next_start <= $end} {
-        set end [expr {max($end, $next_end)}]
-        continue
-      }
+    set vertical [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"}]
+    set middle [microns [expr {($low + $high) / 2}]]
+    foreach span [merge_spans $spans] {
+      lassign $span start end
       set length [microns [expr {$end - $start}]]
       set total [expr {$total + $length}]
       if {$layer in $layers && $length > [lindex $best 1]} {
-        set vertical [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"}]
-        set middle [microns [expr {($low + $high) / 2}]]
         if {$vertical} {
           set best [list $layer $length $middle [microns $start] $middle [microns $end]]
         } else {
           set best [list $layer $length [microns $start] $middle [microns $end] $middle]
         }
       }
-      lassign $span start end
     }
   }
   return [concat $best $total]
+}
+
+# Union of spans {start end}, sorted
+proc merge_spans {spans} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span start end
+    if {[llength $merged] && $start <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $end)}]
+    } else {
+      lappend merged [list $start $end]
+    }
+  }
+  return $merged
+}
+
+# Length of spans (merged) inside start..end and outside the spans of taken
+proc covered_length {spans start end taken} {
+  set length 0
+  foreach span [merge_spans $spans] {
+    lassign $span low high
+    set low [expr {max($low, $start)}]
+    set high [expr {min($high, $end)}]
+    if {$high <= $low} {
+      continue
+    }
+    set length [expr {$length + $high - $low}]
+    foreach used $taken {
+      lassign $used used_low used_high
+      set overlap [expr {min($high, $used_high) - max($low, $used_low)}]
+      if {$overlap > 0} {
+        set length [expr {$length - $overlap}]
+      }
+    }
+  }
+  return $length
+}
+
+# Signal wires of the model's layers by track: {layer {track {{start end net} ...}}},
+# in database units along the track
+proc wire_tracks {layers} {
+  set tracks {}
+  set items [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    $items begin $wire
+    while {[$items next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni $layers} {
+        continue
+      }
+      if {[[$shape getTechLayer] getDirection] eq "VERTICAL"} {
+        set track [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        dict lappend tracks [list $layer $track] [list [$shape yMin] [$shape yMax] $name]
+      } else {
+        set track [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        dict lappend tracks [list $layer $track] [list [$shape xMin] [$shape xMax] $name]
+      }
+    }
+  }
+  return $tracks
+}
+
+# Share of a run that has another net's wire on the track one and two
+# pitches to the given side: {first second}
+proc neighbour_shares {tracks layer name x1 y1 x2 y2 side} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set pitch [$tech_layer getPitch]
+  if {[$tech_layer getDirection] eq "VERTICAL"} {
+    set track [expr {([dbu $x1] + [dbu $x2]) / 2}]
+    set start [dbu $y1]
+    set end [dbu $y2]
+  } else {
+    set track [expr {([dbu $y1] + [dbu $y2]) / 2}]
+    set start [dbu $x1]
+    set end [dbu $x2]
+  }
+  set length [expr {max(1, $end - $start)}]
+  set taken {}
+  set shares {}
+  foreach step {1 2} {
+    set key [list $layer [expr {$track + $side * $step * $pitch}]]
+    set spans {}
+    if {[dict exists $tracks $key]} {
+      foreach segment [dict get $tracks $key] {
+        lassign $segment low high owner
+        if {$owner ne $name && $high > $start && $low < $end} {
+          lappend spans [list $low $high]
+        }
+      }
+    }
+    lappend shares [expr {double([covered_length $spans $start $end $taken]) / $length}]
+    set taken [concat $taken [merge_spans $spans]]
+  }
+  return $shares
 }
 
 # Position of a pin or port, given as {pin OBJECT} or {port OBJECT}
@@ -224,32 +317,28 @@ proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Every net of the rule gets a lumped model: its longest straight run on M6
-# or M7 is one resistor, with half its ground capacitance and the pins near
-# the driver on the near end, and the other half, its coupling at the rule's
-# spacing and the far pins on the far end. The rest of the net's wire adds
-# its capacitance to the near end and its resistance, at the run's rate, in
-# series. The timer then gives the slew at each load and the worst setup
-# slack.
+# Each net of the level's list gets a lumped model: its longest straight run
+# on M6 or M7 is one resistor, with half its ground capacitance and the pins
+# near the driver on the near end, and the other half, its coupling and the
+# far pins on the far end. Routed, the coupling comes from the wires found on
+# the tracks one and two pitches away to each side; before that, a neighbour
+# is taken on each adjacent track along the whole run. The rest of the net's
+# wire adds its capacitance to the near end and its resistance, at the run's
+# rate, in series. The timer then gives the slew at each load and the worst
+# setup slack.
 proc report_lumped_nets {stage mode} {
-  global crossing_rule lumped_wire report_dir
-  set block [ord::get_db_block]
-  set rule [$block findNonDefaultRule $crossing_rule]
-  if {$rule eq "NULL"} {
-    return
-  }
+  global lumped_wire report_dir
   set resistance_unit [sta::unit_scale resistance]
   set capacitance_unit [sta::unit_scale capacitance]
   set time_unit [sta::unit_scale time]
   set layers [dict keys $lumped_wire]
+  set routed [expr {[stage_number $stage] >= 6}]
+  if {$routed} {
+    set tracks [wire_tracks $layers]
+  }
 
   set rows {}
-  set modelled 0
-  foreach net [$block getNets] {
-    set net_rule [$net getNonDefaultRule]
-    if {$net_rule eq "NULL" || [$net_rule getName] ne $crossing_rule} {
-      continue
-    }
+  foreach net [lumped_nets] {
     lassign [longest_run $net $layers] layer length x1 y1 x2 y2 total
     if {$layer eq ""} {
       continue
@@ -275,10 +364,27 @@ proc report_lumped_nets {stage mode} {
       continue
     }
 
+    # Coupling and ground a side, per um: a neighbour one or two tracks
+    # away, or none
     set values [dict get $lumped_wire $layer]
-    set ground [expr {[dict get $values ground] * $length}]
-    set coupling [expr {[dict get $values coupling] * $length}]
-    set rest [expr {max(0.0, $total - $length) * ([dict get $values ground] + [dict get $values coupling])}]
+    lassign [dict get $values coupling] near_coupling far_coupling
+    lassign [dict get $values ground] near_ground far_ground
+    set alone [dict get $values alone]
+    set coupling 0.0
+    set ground 0.0
+    set sides {}
+    foreach side {-1 1} {
+      if {$routed} {
+        lassign [neighbour_shares $tracks $layer [$net getName] $x1 $y1 $x2 $y2 $side] first second
+      } else {
+        lassign {1.0 0.0} first second
+      }
+      lappend sides [format %.0f/%.0f [expr {100 * $first}] [expr {100 * $second}]]
+      set coupling [expr {$coupling + $length * ($first * $near_coupling + $second * $far_coupling)}]
+      set ground [expr {$ground + $length * ($first * $near_ground + $second * $far_ground
+                                            + (1.0 - $first - $second) * $alone)}]
+    }
+    set rest [expr {max(0.0, $total - $length) * 2 * ($near_ground + $near_coupling)}]
     set wire_ohms [expr {[dict get $values resistance] * max($length, $total)}]
 
     set start [pin_point $driver]
@@ -291,11 +397,11 @@ proc report_lumped_nets {stage mode} {
     set far [expr {$ground / 2 + $coupling}]
     set far_loads {}
     foreach load $loads {
-      set point [pin_point $load]
       set cap 0.0
       if {[lindex $load 0] eq "pin"} {
         set cap [get_property [get_property [lindex $load 1] liberty_port] capacitance]
       }
+      set point [pin_point $load]
       if {[manhattan $point $far_end] < [manhattan $point $near_end]} {
         set far [expr {$far + $cap}]
         lappend far_loads $load
@@ -314,10 +420,9 @@ proc report_lumped_nets {stage mode} {
       }
       sta::set_elmore -max $driver_name [get_full_name [lindex $load 1]] [expr {$elmore / $time_unit}]
     }
-    lappend rows [list [$net getName] $driver $far_loads $layer $length $wire_ohms $near $far]
-    incr modelled
+    lappend rows [list [$net getName] $far_loads $layer $length $wire_ohms $far [join $sides " "]]
   }
-  if {!$modelled} {
+  if {![llength $rows]} {
     return
   }
 
@@ -339,7 +444,7 @@ proc report_lumped_nets {stage mode} {
   set worst 0.0
   set table {}
   foreach row $rows {
-    lassign $row name - far_loads layer length wire_ohms near far
+    lassign $row name far_loads layer length wire_ohms far sides
     set slew 0.0
     set flag ""
     foreach load $far_loads {
@@ -349,23 +454,24 @@ proc report_lumped_nets {stage mode} {
         set flag over
       }
     }
-    lappend table [list $slew $name $layer $length $wire_ohms $far $flag]
+    lappend table [list $slew $name $layer $length $wire_ohms $far $sides $flag]
     set worst [expr {max($worst, $slew)}]
     if {$flag ne ""} {
       incr over
     }
   }
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set line [format "%s %s: lumped model of %d %s nets: worst far-end slew %.1f ps, %d nets over the limit (%d pins of all nets), setup WNS %.1f ps" \
-    $stage $mode $modelled $crossing_rule $worst $over [dict size $violators] $setup]
+  set line [format "%s %s: lumped model of %d long nets: worst far-end slew %.1f ps, %d nets over the limit (%d pins of all nets), setup WNS %.1f ps" \
+    $stage $mode [llength $rows] $worst $over [dict size $violators] $setup]
 
   with_output_to_variable text {
-    puts "=== $stage, mode $mode, nets of rule $crossing_rule as one resistor with the coupling on the far end"
+    puts "=== $stage, mode $mode, long nets as one resistor with the coupling on the far end"
     puts $line
-    puts [format "\n%-40s %-5s %9s %9s %9s %10s" Net Layer "Run um" "R ohm" "Far fF" "Slew ps"]
+    puts "Neighbours: share of the run (%) with a wire one/two tracks away, each side"
+    puts [format "\n%-32s %-5s %8s %8s %8s %-15s %8s" Net Layer "Run um" "R ohm" "Far fF" Neighbours "Slew ps"]
     foreach entry [lsort -real -decreasing -index 0 $table] {
-      lassign $entry slew name layer length wire_ohms far flag
-      puts [format "%-40s %-5s %9.1f %9.0f %9.1f %10.1f %s" $name $layer $length $wire_ohms $far $slew $flag]
+      lassign $entry slew name layer length wire_ohms far sides flag
+      puts [format "%-32s %-5s %8.1f %8.0f %8.1f %-15s %8.1f %s" $name $layer $length $wire_ohms $far $sides $slew $flag]
     }
     puts "\n=== Limits with the lumped nets"
     puts $limits
@@ -425,7 +531,8 @@ proc report_stage {stage mode} {
   close $handle
 
   # Last, since the models stay on their nets
-  if {[info exists ::crossing_rule] && [stage_number $stage] >= 5} {
+  if {[info exists ::lumped_nets_script] && [stage_number $stage] >= 5} {
+    uplevel #0 [list source $::lumped_nets_script]
     report_lumped_nets $stage $mode
   }
 }

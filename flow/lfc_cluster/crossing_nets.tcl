@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # crossing_nets.tcl
-# Spacing rule for the nets that cross a quadrant
+# Nets that cross a quadrant, for the lumped report
 # -----------------------------------------------------------------------------
 
 source $level_dir/geometry.tcl
@@ -72,19 +72,7 @@ proc crossing_nets {} {
   return $found
 }
 
-# -----------------------------------------------------------------------------
-# Rule and nets
-# -----------------------------------------------------------------------------
-set block [ord::get_db_block]
-if {[$block findNonDefaultRule $crossing_rule] eq "NULL"} {
-  create_ndr -name $crossing_rule -spacing $crossing_spacing -width $crossing_width
+# The nets that the stage reports time with a lumped wire
+proc lumped_nets {} {
+  return [dict keys [crossing_nets]]
 }
-set rule [$block findNonDefaultRule $crossing_rule]
-
-set counts {across 0 along 0}
-foreach {net kind} [crossing_nets] {
-  $net setNonDefaultRule $rule
-  dict incr counts $kind
-}
-puts [format "crossing nets: %d across a quadrant and %d along an arm take rule %s (spacing %s)" \
-  [dict get $counts across] [dict get $counts along] $crossing_rule $crossing_spacing]

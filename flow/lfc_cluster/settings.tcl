@@ -235,24 +235,22 @@ set eco_setup_moves  0
 
 # Nets over the quadrants run unbuffered, since no top cell may stand there.
 # Sign-off's extraction keeps such a straight M7 run as one resistor with all
-# its coupling on the far end (run 023), so the coupling sets its slew. The
-# nets that cross a quadrant or span one along an arm keep one free track to
-# each side on M6 and M7 (spacing 0.096 um against 0.032), which takes the
-# coupling from about 0.22 to 0.075 fF a um in the kit's rules. The rule
-# holds on M6 too: with M6 at its least spacing the global router spread
-# these nets over the quadrants in M6 and M7 steps, up to 1 ns late (run 034).
-set net_rules_script flow/lfc_cluster/crossing_nets.tcl
-set crossing_rule    quadrant_crossing
-set crossing_spacing {M1:M5 *1 M6 0.096 M7 0.096}
-set crossing_width   *1
+# its coupling on the far end (run 023), so a net with neighbours on both
+# adjacent tracks breaks the slew limit. Over the quadrants global route
+# counts half of M7, so that the bundles spread. A spacing rule on these
+# nets did not route (run 034).
+set groute_script      flow/lfc_cluster/crossing_tracks.tcl
+set crossing_track_cut 0.5
 
-# Lumped wire of those nets, as sign-off models it, for the stage reports:
-# resistance (ohm), ground capacitance split between the ends, and the
-# coupling to both neighbours at the rule's spacing on the far end (fF), a um
-# of M6 over M5 or M7 over M6 in the kit's rules
+# Lumped wire of the nets that cross a quadrant, as sign-off models it, for
+# the stage reports: resistance (ohm), and a side's coupling and ground
+# capacitance (fF) with a neighbour one track away (0.032 um), two tracks
+# away (0.096 um) or none, a um of M6 over M5 or M7 over M6 in the kit's
+# rules
+set lumped_nets_script flow/lfc_cluster/crossing_nets.tcl
 set lumped_wire {
-  M6 {resistance 11.88 ground 0.0842 coupling 0.0698}
-  M7 {resistance 12.51 ground 0.0770 coupling 0.0747}
+  M6 {resistance 11.88 coupling {0.1097 0.0349} ground {0.0327 0.0421} alone 0.0668}
+  M7 {resistance 12.51 coupling {0.1122 0.0373} ground {0.0217 0.0385} alone 0.0639}
 }
 
 # Over the quadrants only M6 and M7 are free: the abstract blocks M1 to M5
