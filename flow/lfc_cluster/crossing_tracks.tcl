@@ -13,4 +13,4 @@ source $level_dir/geometry.tcl
 dict for {corner box} [dict get [cluster_geometry] quadrant] {
   set_global_routing_region_adjustment $box -layer M7 -adjustment $crossing_track_cut
 }
-puts "crossing tracks: [expr {round(100 * $crossing_track_cut)}]% of M7 kept from global route over each quadrant"
+puts "crossing tracks: global route takes [expr {round(100 * $crossing_track_cut)}]% of M7 away over each quadrant"
