@@ -7,9 +7,10 @@ extraction keeps its straight run as one resistor with all its coupling on
 the far node (run 023). The run tested whether a wider spacing on those
 nets, given before global route, takes the coupling and so the slew down,
 and added a report that times these nets as sign-off models them. All
-layouts were built from the top's clock tree database of the lead's rebuild
-of revision A (same figures as run 021), at four threads where that rebuild
-ran at eight, on the quadrant abstract of the same rebuild.
+layouts were built from the top's clock tree database of a rebuild of
+revision A from the committed files (same figures as run 021), at four
+threads where that rebuild ran at eight, on the quadrant abstract of the
+same rebuild.
 
 Cause
 =====
@@ -25,7 +26,7 @@ more along an arm) were listed by their pin positions, and each one's
 longest M7 run was compared with the wires on the tracks beside it. Of the
 1,628 runs over 150 um, sign-off puts 202 over the limit. The 80 runs that
 have another crossing net on both adjacent tracks along more than 80% of
-their length are all among them; of the 370 with such a neighbour on one
+their length are all among them. Of the 370 with such a neighbour on one
 side, 92 are. The crossing nets leave the south band and the arm in
 bundles (at x of about 40 to 80, 140, 240, 320 to 360, 420 and 460 um, where
 sign-off's nets over the limit gather), up to 10 nets in
@@ -42,17 +43,16 @@ A non-default rule with 0.096 um spacing (one free track each side, width
 unchanged) on M6 and M7 went on the 1,770 nets before global route
 (``create_ndr``, ``setNonDefaultRule``). Global route ended at 52
 overflowed tracks (78 without the rule) but read setup -206.0 ps against
--112.3 ps. The detailed router began with 297,525 violations, then wrote::
+-112.3 ps. The detailed router began with 297,525 violations. It then
+reported that 1,764 nets gave up the spacing of their rules and that
+492,892 um of wire of 1,815 nets could not keep the rule away from pins and
+were written as taper, and started again. It went from 49,619 violations
+after the third pass back up to 78,733 after the eighth, so the run was
+stopped.
 
-  [INFO DRT-9949] 1764 nets give up the spacing of their rules, and routing starts again.
-  [WARNING DRT-9919] 492891.6 um of wire of 1815 nets could not keep their non-default rule
-                     away from pins and are written as taper.
-
-and went from 49,619 violations after the third pass back up to 78,733
-after the eighth, so the run was stopped. A bundle needs twice its width
-with the rule, and the global router found that room only by stepping 409
-nets across the quadrants in short M6 and M7 pieces (no M6 or M7 run over
-150 um). With the rule on M7 alone the global routes stepped across on M6
+A bundle needs twice its width with the rule, and the global router found
+that room only by stepping 409 nets across the quadrants in short M6 and M7
+pieces (no M6 or M7 run over 150 um). With the rule on M7 alone the global routes stepped across on M6
 as well (M6 demand 1.60 million against 1.00 million without the rule) and
 read setup -1,252.4 ps, so that variant was not routed.
 
@@ -78,9 +78,10 @@ each net with ``sta::set_pi_model`` and ``sta::set_elmore``. Once routed,
 each side's coupling follows from the wires found one and two tracks away,
 with the kit's figures for M7 over M6 (0.112 fF a um a side at 0.032 um,
 0.037 at 0.096 um). Before routing a neighbour is assumed on each adjacent
-track, which bounds the slew but flags most of the nets (1,674 at global
-route). On the rebuilt layout the routed report compares with sign-off's
-SS parasitics, read into the flow's timer, as follows.
+track, which bounds the slew but flags most of the nets (1,674 at the cut
+layout's global route). The routed report was compared with sign-off's SS
+parasitics of the same DEF, read into the flow's timer by a session script
+that is not committed, as follows.
 
 =============================  ==========  ==========  ==========  ==========
 Figure                         Run 021     Run 021     Cut layout  Cut layout
@@ -127,14 +128,21 @@ along the horizontal arm through four buffers (buffer stages of 111 and 106
 ps at SS). Every select path meets. The nets still over the slew limit are
 crossing nets that the cut did not move off a bundle, with neighbours on
 both adjacent tracks in the report (for example ``net7083``, 99% and
-100%).
+100%). Sign-off's 51 pins are the loads of 31 nets, all of them crossing
+nets (matched by name in the DEF).
+
+The remaining nets need their bundles spread where they form, at the
+select rows and the arm's repeaters: for example a placement that puts the
+repeaters at both ends of a crossing net at the x of its far pin, so that a
+bundle fans out in the south band, where M6 over the SRAMs is free, before
+it climbs. That was not tried.
 
 Failed or unchecked
 ===================
 
 * The sign-off command ran only its slack and electrical checks on the cut
   layout. Its routing, drc, LVS, clocks, power and IR checks, flat timing,
-  the skew and floorplan checks and CI were not run on it; the router's own
+  the skew and floorplan checks and CI were not run on it. The router's own
   reports show no violation after each routing step.
 * All layouts of this run were built at four threads from the clock tree
   database of the rebuild at eight, so the flow's figures are not an exact
@@ -147,5 +155,9 @@ Failed or unchecked
 * The lumped figures come from the kit's extraction rules for a neighbour
   one or two tracks away. They read about 11% below sign-off, which was
   seen on two layouts only.
+* The per-net comparison with sign-off used its SS parasitics read into
+  the flow's timer (setup -22.5 ps there against sign-off's -21.3 ps on run
+  021's layout, -2.6 ps against -2.0 ps on the cut layout), not sign-off's
+  own per-pin listing, which holds only the pins over the limit.
 
 
