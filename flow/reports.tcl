@@ -481,11 +481,7 @@ proc report_lumped_nets {stage mode} {
   set handle [open $report_dir/${stage}_${mode}_lumped.rpt w]
   puts $handle $text
   close $handle
-
   puts $line
-  set handle [open $report_dir/summary.txt a]
-  puts $handle $line
-  close $handle
 }
 
 proc report_stage {stage mode} {
@@ -530,8 +526,9 @@ proc report_stage {stage mode} {
   puts $handle $line
   close $handle
 
-  # Last, since the models stay on their nets
-  if {[info exists ::lumped_nets_script] && [stage_number $stage] >= 5} {
+  # Last, since the models stay on their nets. Shift mode's slews are the
+  # same, so only the main mode runs it.
+  if {[info exists ::lumped_nets_script] && [stage_number $stage] >= 5 && $mode eq "func"} {
     uplevel #0 [list source $::lumped_nets_script]
     report_lumped_nets $stage $mode
   }
