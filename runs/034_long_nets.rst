@@ -68,6 +68,19 @@ cut), the detailed router started from 19,379 violations and ended with
 none, and the ECO and finish stages left none. This layout went through
 the finish stage and the sign-off command (folder ``1_track_cut``).
 
+A stronger cut, 70% of M7 over the quadrants, was built as well (global
+route left 155,737 tracks over the cut capacity on 100,329 gcell edges,
+setup -136.8 ps there). The detailed router ended with no violation, but
+the crossing nets came out in steps, their longest M7 runs mostly under
+100 um in about 360 um of wire, and the routed repair took 29 rounds
+against 23. The flow reads +4.7 ps of setup at its final database. The
+lumped report finds 1,464 crossing nets there (1,766 with the half cut,
+a difference not looked into), none of them over the limit (worst 304.8
+ps), and reads setup at -19.7 ps. The sign-off command could
+not run on this layout within the run's time, since the machine's one
+top-level sign-off slot stayed taken, so it is unjudged and the half cut
+stays the setting.
+
 Report
 ======
 
@@ -152,6 +165,7 @@ Failed or unchecked
 * Before detailed routing the report assumes a neighbour on each adjacent
   track, so it bounds the slew but flags most crossing nets and is no
   screen there.
+* The 70% cut was not judged by the sign-off command.
 * The lumped figures come from the kit's extraction rules for a neighbour
   one or two tracks away. They read about 11% below sign-off, which was
   seen on two layouts only.
