@@ -10,6 +10,12 @@ load_stage 4_cts
 clock_tree_done
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route settings of the level, where its settings name a script
+if {[info exists groute_script]} {
+  source $groute_script
+}
+
 foreach {layer adjustment} $layer_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }

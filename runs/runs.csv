@@ -34,3 +34,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 032,2026-12-23,c821b23,both,fold loop: the timer gives no reconvergence credit between a rising launch and a falling capture (flat timing -37.4 ps; 562.4 ps launch and 522.8 ps capture latency; 0.0 ps credit),-37.4,,,,,,,runs/032_fold_loop_crpr.rst
 036,2026-12-23,4b947af,lfc_quadrant,trial A: M1 pins entered by a via inside the pin in the routing stage alone (no V0.M1.AUX.3 on the whole die and at three drc draws; one SRAM write-data net onto M1 in the ECO stage; superseded by B),-37.9,-103.8,0,,0,,,runs/036_v0_m1_rule.rst
 036,2026-12-23,f7b84ca,lfc_quadrant,B: the same setting in every route of the quadrant (routed repair ECO and finish too); final database,-5.4,-49.8,-0.3,,0,,,runs/036_v0_m1_rule.rst
+034,2026-12-23,a6d2023,lfc_cluster,final database and sign-off slack and electrical (half of M7 taken away over the quadrants at global route: slew 51 pins against 319; spacing rule on 1770 crossing nets did not route),-2.0,-2.0,10.7,,0,,14908,runs/034_long_nets.rst
