@@ -18,11 +18,22 @@ set link_pin_gap       2.0
 set register_stretch   40.0
 set register_inset     6.0
 set pin_buffer_inset   2.0
+set pin_buffer_reach   0.0
+set pin_inverter       INVx8_ASAP7_75t_L
 set setup_margin       5
 set route_rounds       3
 set rc_models          {slow 0 fast 0}
 set leaf_sinks_min     8
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Trunks: revision A's buffer trees in the horizontal arm stay, and each link
+# net reaches them, or they reach it, through at most three repeaters of this
+# size, each driving at most trunk_reach of wire (bounding box).
+set trunk_buffer       BUFx12f_ASAP7_75t_L
+set trunk_inverter     INVx11_ASAP7_75t_L
+set trunk_reach        300.0
+set local_reach        40.0
+set arm_bin            10.0
 
 # -----------------------------------------------------------------------------
 # Helpers
@@ -123,9 +134,11 @@ puts "revb: revision A: [worst_text]"
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set start_names [dict create]
+set start_places [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isFiller]} {
     dict set start_names [$inst getName] 1
+    dict set start_places [$inst getName] [$inst getLocation]
   }
 }
 
@@ -302,6 +315,7 @@ for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
 # every one on the port reset copies' trees, whose gates have all moved
 set frontier {}
 foreach inst $registers {
+  if {[string match *to_switch* [$inst getName]]} continue
   lappend frontier [list [output_net $inst] $inst [string match *port_reset* [$inst getName]]]
 }
 while {[llength $frontier]} {
@@ -374,9 +388,26 @@ foreach inst $registers {
   dict set target [$inst getName] [list [expr {$die_x2 - $register_inset}] $y]
 }
 
+# Pin buffers toward their pins, at most pin_buffer_reach from their
+# registers: the pins spread over three times the stretch, and an input's
+# buffer, sized for hold, drove up to 95 um of wire to its register at its
+# pin and took repair's buffers for slew. The outputs' buffers drive the pin
+# wire and stand by their registers.
+set pin_register [dict create]
+foreach inst $registers {
+  set name [register_pin $inst]
+  if {$name ne ""} {
+    dict set pin_register $name $inst
+  }
+}
 foreach item $pin_cells {
   lassign $item inst name
-  dict set target [$inst getName] [list [expr {$die_x2 - $pin_buffer_inset}] [dict get $pin_y $name]]
+  set y [lindex [dict get $target [[dict get $pin_register $name] getName]] 1]
+  if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
+    set offset [expr {[dict get $pin_y $name] - $y}]
+    set y [expr {$y + max(-$pin_buffer_reach, min($pin_buffer_reach, $offset))}]
+  }
+  dict set target [$inst getName] [list [expr {$die_x2 - $pin_buffer_inset}] $y]
 }
 dict for {name register} $owner {
   dict set target $name [dict get $target [$register getName]]
@@ -395,7 +426,10 @@ dict for {name inst} $moved {
 # The registers join revision A's east band leaves, each the nearest leaf
 # with room, so that the leaves end near equal in sinks. Leaves that clock
 # only a stray register or two in the band sit on other branches, whose
-# latency differs by up to 75 ps, and are left alone.
+# latency differs by up to 75 ps, and are left alone. Taking the output
+# registers to the later leaves at the arm's east end, so that the input
+# registers' leaves carried less, put the output registers up to 65 ps after
+# the mean and cost more delay cells than it saved.
 set leaves {}
 set sinks [dict create]
 foreach net [$block getNets] {
@@ -423,19 +457,61 @@ foreach count [dict values $sinks] {
 }
 set room [expr {int(ceil(double($total) / [llength $leaves])) + 2}]
 
+# Scan chain order through the port registers, so that neighbours in a
+# chain share a leaf: on leaves apart, their shift paths missed hold by the
+# leaves' skew and took delay cells
+proc scan_source {inst} {
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [master_kind $driver] eq "logic"} {
+      return $driver
+    }
+    set net [lindex [input_nets $driver] 0]
+  }
+  return "NULL"
+}
+set chain_next [dict create]
+set chain_heads {}
+foreach inst $registers {
+  set source [scan_source $inst]
+  if {$source ne "NULL" && [dict exists $moved [$source getName]] && [is_register $source]} {
+    dict set chain_next [$source getName] $inst
+  } else {
+    lappend chain_heads $inst
+  }
+}
+set chain_order {}
+foreach inst $chain_heads {
+  while {1} {
+    lappend chain_order $inst
+    if {![dict exists $chain_next [$inst getName]]} break
+    set inst [dict get $chain_next [$inst getName]]
+  }
+}
+if {[llength $chain_order] != [llength $registers]} {
+  error "revb: the scan chains give [llength $chain_order] of [llength $registers] port registers"
+}
+
 set clock_moves {}
-foreach inst [lsort -command {apply {{a b} {
-    expr {[lindex [dict get $::target [$a getName]] 1] < [lindex [dict get $::target [$b getName]] 1] ? 1 : -1}
-  }}} $registers] {
+set current ""
+foreach inst $chain_order {
   set y [lindex [dict get $target [$inst getName]] 1]
   set best ""
-  foreach leaf $leaves {
-    lassign $leaf leaf_y net
-    if {[dict get $sinks [$net getName]] >= $room} continue
-    if {$best eq "" || abs($leaf_y - $y) < abs([lindex $best 0] - $y)} {
-      set best $leaf
+  if {$current ne "" && [dict get $sinks [[lindex $current 1] getName]] < $room && \
+      abs([lindex $current 0] - $y) <= $register_stretch} {
+    set best $current
+  }
+  if {$best eq ""} {
+    foreach leaf $leaves {
+      lassign $leaf leaf_y net
+      if {[dict get $sinks [$net getName]] >= $room} continue
+      if {$best eq "" || abs($leaf_y - $y) < abs([lindex $best 0] - $y)} {
+        set best $leaf
+      }
     }
   }
+  set current $best
   set net [lindex $best 1]
   set iterm [$inst findITerm CLK]
   set old [$iterm getNet]
@@ -445,9 +521,13 @@ foreach inst [lsort -command {apply {{a b} {
   lappend clock_moves [list [$inst getName] [$old getName] [$net getName]]
 }
 puts "revb: [llength $clock_moves] registers joined [llength $leaves] east band leaves, at most $room sinks a leaf"
+foreach leaf $leaves {
+  set name [[lindex $leaf 1] getName]
+  puts [format "revb: leaf %s at y %.1f um, %d sinks" $name [lindex $leaf 0] [dict get $sinks $name]]
+}
 
 # -----------------------------------------------------------------------------
-# Buffers out, legalize, rebuffer
+# Buffers out
 # -----------------------------------------------------------------------------
 set touched_nets [dict create]
 dict for {name inst} [dict merge $moved $removed] {
@@ -462,11 +542,281 @@ foreach name $link_pins {
   dict set touched_nets [[[$block findBTerm $name] getNet] getName] 1
 }
 
+# The input registers' trees: repeaters north of the arm come out, inverters
+# too, and each load left, with the polarity that the removed inverters gave
+# it, waits for a trunk. Loads on moved cells (the scan chain through the
+# port registers) stay on the register's own net.
+set input_trees {}
+set tree_removed 0
+foreach inst $registers {
+  if {![string match *to_switch* [$inst getName]]} continue
+  set root [output_net $inst]
+  set local {}
+  set far {}
+  set doomed {}
+  set frontier [list [list $root 0]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net parity
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set name [$load getName]
+        if {[dict exists $moved $name]} {
+          lappend local [list $iterm $parity]
+        } elseif {[master_kind $load] ne "logic" && [centre_y $load] > $north_limit} {
+          if {[llength [[output_net $load] getBTerms]]} {
+            error "revb: $name on the tree of [$inst getName] drives a pin"
+          }
+          lappend doomed $load
+          dict unset removed $name
+          lappend next [list [output_net $load] [expr {$parity ^ ([master_kind $load] eq "inverter")}]]
+        } else {
+          lappend far [list $iterm $parity]
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach item [concat $local $far] {
+    [lindex $item 0] disconnect
+  }
+  set nets [lmap load $doomed { output_net $load }]
+  foreach load $doomed {
+    odb::dbInst_destroy $load
+    incr tree_removed
+  }
+  foreach net $nets {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  lappend input_trees [list $inst $local $far]
+}
+
 set removed_names [dict keys $removed]
 if {[llength $removed_names]} {
   remove_buffers {*}$removed_names
 }
 
+# Output pins: the inverter behind each output register's QN and the pin
+# buffer become one inverter at the pin buffer's place, which saves moving
+# the inverter
+set merged 0
+foreach item $pin_cells {
+  lassign $item inst name
+  if {[[$block findBTerm $name] getIoType] eq "INPUT"} continue
+  set input [[$inst findITerm A] getNet]
+  set inverter [driver_of $input]
+  if {$inverter eq "NULL" || [master_kind $inverter] ne "inverter" || ![dict exists $moved [$inverter getName]]} continue
+  if {[llength [$input getITerms]] != 2} continue
+  set source [[$inverter findITerm A] getNet]
+  dict unset moved [$inverter getName]
+  dict unset owner [$inverter getName]
+  odb::dbInst_destroy $inverter
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $source
+  odb::dbNet_destroy $input
+  $inst swapMaster [[ord::get_db] findMaster $pin_inverter]
+  incr merged
+}
+puts "revb: $merged output registers' inverters merged into their pin buffers"
+puts "revb: [expr {[llength $removed_names] + $tree_removed}] buffers and inverters come out, $tree_removed of them on the input registers' trees"
+
+# -----------------------------------------------------------------------------
+# Trunks
+# -----------------------------------------------------------------------------
+# Cells already in the horizontal arm, by bin along it, as a share of the bin
+set arm_low  [expr {$arm_centre_y - $arm / 2.0}]
+set arm_high [expr {$arm_centre_y + $arm / 2.0}]
+set arm_fill [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [$inst isBlock]} continue
+  set y [centre_y $inst]
+  if {$y < $arm_low || $y > $arm_high} continue
+  set box [$inst getBBox]
+  set bin [expr {int([microns [$box xMin]] / $arm_bin)}]
+  set area [expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+  if {![dict exists $arm_fill $bin]} {
+    dict set arm_fill $bin 0.0
+  }
+  dict set arm_fill $bin [expr {[dict get $arm_fill $bin] + $area / ($arm_bin * $arm)}]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+proc box_length {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set trunk_cells {}
+proc add_repeater {master x y input loads} {
+  global block trunk_cells
+  set name "revb_trunk_[llength $trunk_cells]"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {[dbu $x] - $width / 2}] [dbu [expr {$y - 0.135}]]
+  $inst setPlacementStatus PLACED
+  lappend trunk_cells $inst
+  return $net
+}
+
+# Places a repeater may take between the east band and the arm: the band
+# beside the SE quadrant, the vertical arm south of the crossing, and the
+# horizontal arm, which revision A has filled (its share of cells counts
+# against it, as does the arm itself)
+set trunk_sites {}
+lassign [dict get $geometry quadrant sw] sw_x1 sw_y1 sw_x2 sw_y2
+set arm_centre_x [dict get $geometry arm_centre_x]
+for {set y [expr {$se_y1 + 20.0}]} {$y < $se_y2 - 2.0} {set y [expr {$y + 10.0}]} {
+  lappend trunk_sites [list [expr {$die_x2 - $pin_buffer_inset - 2.0}] $y band]
+  lappend trunk_sites [list $arm_centre_x $y spine]
+}
+for {set x [expr {$sw_x1 + 10.0}]} {$x < $se_x2 - 5.0} {set x [expr {$x + 10.0}]} {
+  lappend trunk_sites [list $x $arm_centre_y arm]
+}
+
+proc site_cost {site} {
+  global arm_fill arm_bin
+  lassign $site x y kind
+  if {$kind ne "arm"} {
+    return 0.0
+  }
+  set bin [expr {int($x / $arm_bin)}]
+  set fill [expr {[dict exists $arm_fill $bin] ? [dict get $arm_fill $bin] : 0.0}]
+  return [expr {40.0 + 200.0 * $fill}]
+}
+
+proc take_site {site} {
+  global arm_fill arm_bin arm
+  lassign $site x y kind
+  if {$kind ne "arm"} return
+  set bin [expr {int($x / $arm_bin)}]
+  if {![dict exists $arm_fill $bin]} {
+    dict set arm_fill $bin 0.0
+  }
+  dict set arm_fill $bin [expr {[dict get $arm_fill $bin] + 0.972 * 0.27 / ($arm_bin * $arm)}]
+}
+
+# Repeaters from a driver at (x, y) to loads that have left its net: one
+# beside the driver, and up to two more on the way, at the sites that keep
+# every stage within reach at the least cost. Returns the count.
+proc build_trunk {net x y loads invert} {
+  global trunk_sites trunk_reach trunk_buffer trunk_inverter
+  set first [expr {$invert ? $trunk_inverter : $trunk_buffer}]
+  set ends {}
+  foreach iterm $loads {
+    lappend ends [pin_xy $iterm]
+  }
+  if {[box_length [concat [list [list $x $y]] $ends]] <= $trunk_reach} {
+    add_repeater $first $x $y $net $loads
+    return 1
+  }
+  set best {}
+  foreach site $trunk_sites {
+    set point [lrange $site 0 1]
+    set longest [expr {max([box_length [list [list $x $y] $point]], [box_length [concat [list $point] $ends]])}]
+    set cost [expr {$longest + [site_cost $site] + ($longest > $trunk_reach ? 1e4 : 0)}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $longest [list $site]]
+    }
+  }
+  if {[lindex $best 1] > $trunk_reach} {
+    foreach near $trunk_sites {
+      set near_point [lrange $near 0 1]
+      set first_stage [box_length [list [list $x $y] $near_point]]
+      if {$first_stage > $trunk_reach} continue
+      foreach far $trunk_sites {
+        set far_point [lrange $far 0 1]
+        set longest [expr {max($first_stage, [box_length [list $near_point $far_point]], \
+          [box_length [concat [list $far_point] $ends]])}]
+        set cost [expr {$longest + [site_cost $near] + [site_cost $far] + ($longest > $trunk_reach ? 1e4 : 0)}]
+        if {$cost < [lindex $best 0]} {
+          set best [list $cost $longest [list $near $far]]
+        }
+      }
+    }
+  }
+  set count 1
+  set stage [add_repeater $first $x $y $net {}]
+  set sites [lindex $best 2]
+  foreach site $sites {
+    incr count
+    take_site $site
+    set stage_loads [expr {$site eq [lindex $sites end] ? $loads : {}}]
+    set stage [add_repeater $trunk_buffer [lindex $site 0] [lindex $site 1] $stage $stage_loads]
+  }
+  return $count
+}
+
+# Input registers: the scan chain on the register's net, one trunk for each
+# polarity of the far loads
+set input_trunks 0
+foreach tree $input_trees {
+  lassign $tree inst local far
+  set root [output_net $inst]
+  lassign [pin_xy [$inst findITerm CLK]] x y
+  foreach item $local {
+    lassign $item iterm parity
+    if {$parity} {
+      error "revb: [[$iterm getInst] getName] takes [$inst getName] inverted"
+    }
+    $iterm connect $root
+  }
+  foreach parity {0 1} {
+    set loads [lmap item $far { if {[lindex $item 1] != $parity} continue ; lindex $item 0 }]
+    if {[llength $loads]} {
+      incr input_trunks [build_trunk $root $x $y $loads $parity]
+    }
+  }
+}
+
+# Moved gates whose input comes from an unmoved cell out of reach: the output
+# registers' reset gates, fed by their switch registers in the arm
+set output_trunks 0
+dict for {name register} $owner {
+  set gate [$block findInst $name]
+  if {[master_kind $gate] ne "logic"} continue
+  lassign [pin_xy [lindex [$gate getITerms] 0]] gate_x gate_y
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {![signal_net $net]} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [dict exists $moved [$driver getName]]} continue
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [pin_xy $term] x y
+      }
+    }
+    if {abs($x - $gate_x) + abs($y - $gate_y) <= $local_reach} continue
+    $iterm disconnect
+    incr output_trunks [build_trunk $net $x $y [list $iterm] 0]
+  }
+}
+puts "revb: trunks of $input_trunks repeaters on the input registers' nets and $output_trunks on the output registers' nets"
+
+# -----------------------------------------------------------------------------
+# Legalize
+# -----------------------------------------------------------------------------
 # Repair works only on the nets that changed: every other net and cell is
 # held as it is. Left free on global-route estimates, it put 8,071 buffers
 # into revision A's nets and the route did not converge.
@@ -476,13 +826,17 @@ foreach name [dict keys $touched_nets] {
     dict set free_nets $name 1
   }
 }
-foreach name [dict keys $moved] {
-  foreach iterm [[$block findInst $name] getITerms] {
+foreach inst [concat [dict values $moved] $trunk_cells] {
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[signal_net $net]} {
       dict set free_nets [$net getName] 1
     }
   }
+}
+set free_cells [dict create]
+foreach inst [concat [dict values $moved] $trunk_cells] {
+  dict set free_cells [$inst getName] 1
 }
 set held_nets {}
 foreach net [$block getNets] {
@@ -492,18 +846,18 @@ foreach net [$block getNets] {
 }
 set held_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $moved [$inst getName]] && ![[$inst getMaster] isBlock]} {
+  if {![dict exists $free_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
     lappend held_cells [$inst getName]
   }
 }
 set_dont_touch [get_nets $held_nets]
 set_dont_touch [get_cells $held_cells]
-puts "revb: repair free on [dict size $free_nets] nets and [dict size $moved] cells"
+puts "revb: repair free on [dict size $free_nets] nets and [dict size $free_cells] cells"
 
-# The rest held while the moved cells are legalized
+# The rest held while the moved and new cells are legalized
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $moved [$inst getName]]} continue
+  if {[dict exists $free_cells [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held [$inst getName]
@@ -512,11 +866,83 @@ foreach inst [$block getInsts] {
 
 detailed_placement
 
+# Start cells that stand elsewhere now, and cells that revision A lacks
+proc eco_count {} {
+  global block start_places
+  set added 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} {
+      incr added
+    } elseif {[dict get $start_places $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  return [format "%d added and %d moved, %d together" $added $moved [expr {$added + $moved}]]
+}
+
+# Port registers' clock latency against the mean over every rising-edge
+# register, as the constraints count the budgets, at each corner
+proc port_clock_text {} {
+  set text {}
+  dict for {corner pins} [::clock_arrival::sinks fclk] {
+    set mean [::clock_arrival::mean $pins]
+    set port {}
+    dict for {pin time} $pins {
+      if {[string match u_link_port.* [get_full_name $pin]]} {
+        lappend port $time
+      }
+    }
+    if {![llength $port]} continue
+    lappend text [format "%s: mean %.1f ps, port registers %.1f to %.1f ps, their mean %+.1f ps from it" \
+      $corner $mean [tcl::mathfunc::min {*}$port] [tcl::mathfunc::max {*}$port] \
+      [expr {[tcl::mathop::+ {*}$port] / [llength $port] - $mean}]]
+  }
+  return [join $text "; "]
+}
+
 # The moved and merged nets lose their extracted parasitics, so repair
 # works on global routes, as at revision A's global route stage
 global_route -end_incremental
 estimate_parasitics -global_routing
-puts "revb: after the moves: [worst_text]"
+puts "revb: after the moves and trunks: [worst_text]; [eco_count]"
+puts "revb: clock latency, [port_clock_text]"
+
+# Pins' hold: the east leaves clock the port registers near the mean, but
+# an input path still starts from the early arrival at the reference
+# register and ends at the late one at its own, with the 5% derates on both.
+# The pin buffer takes the size of a delay cell where its path misses the
+# margin, so that no cell is added for it.
+set sized [dict create]
+foreach item $pin_cells {
+  lassign $item inst name
+  if {[[$block findBTerm $name] getIoType] ne "INPUT"} continue
+  set pin [get_pins [$inst getName]/Y]
+  foreach master [concat [list [[$inst getMaster] getName]] $hold_cells] {
+    if {$master ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {[get_property $pin slack_min] >= $hold_margin} break
+  }
+  dict incr sized [[$inst getMaster] getName]
+}
+detailed_placement
+puts "revb: pin buffers by size after hold sizing: $sized"
+puts "revb: after pin buffer sizing: [worst_text]; [eco_count]"
+
+# Repair would cut the trunks into the stages that it estimates from
+# congested global routes and size the pin buffers anew, so the trunks' nets
+# and the pin buffers are held as built; the trunks' cells may be sized
+set built_cells [lmap item $pin_cells { [lindex $item 0] getName }]
+set built_nets [lmap cell $trunk_cells { [output_net $cell] getName }]
+set_dont_touch [get_cells $built_cells]
+set_dont_touch [get_nets $built_nets]
+report_checks -path_delay max -through [get_pins revb_trunk_*/Y] -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+save_stage 6_eco_moved
 
 # -----------------------------------------------------------------------------
 # Rebuffering and timing repair
@@ -524,22 +950,25 @@ puts "revb: after the moves: [worst_text]"
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 detailed_placement
-puts "revb: after rebuffering: [worst_text]"
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -fields {slew cap fanout} -digits 1
+puts "revb: after rebuffering: [worst_text]; [eco_count]"
 
-repair_timing -setup -setup_margin $setup_margin
-# Hold takes the kit's delay cells, which the flow keeps out elsewhere: the
-# input pins' hold delay took about seven buffers a pin in revision A
+# Setup repair sizes cells only: with buffers it spent 300 cells and more on
+# paths that the trunks' sizes mend
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_last_gasp
+puts "revb: after setup repair: [worst_text]; [eco_count]"
+# Hold takes the kit's delay cells, which the flow keeps out elsewhere
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
-puts "revb: after repair: [worst_text]"
+puts "revb: after repair: [worst_text]; [eco_count]"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 -group_path_count 3
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 -group_path_count 3
 
 unset_dont_touch [get_nets $held_nets]
 unset_dont_touch [get_cells $held_cells]
+unset_dont_touch [get_nets $built_nets]
+unset_dont_touch [get_cells $built_cells]
 
 foreach name $held {
   set inst [$block findInst $name]
@@ -578,6 +1007,13 @@ foreach name [dict keys $touched_nets] {
 }
 puts "revb: wires of $rewired nets destroyed for the route"
 global_route -end_incremental
+estimate_parasitics -global_routing
+puts "revb: at global route: [worst_text]; [eco_count]"
+puts "revb: clock latency, [port_clock_text]"
+save_stage 6_eco_groute
+if {[info exists ::env(REVB_STOP)] && $::env(REVB_STOP) eq "groute"} {
+  exit
+}
 
 lassign [split $signal_layers -] bottom top
 set left 1e9
@@ -599,8 +1035,10 @@ puts $handle "link pins moved: $pin_count on $link_pin_layer of the east edge"
 puts $handle "port registers moved: [llength $registers]"
 puts $handle "pin buffers moved: [llength $pin_cells]"
 puts $handle "gates and inverters moved: [dict size $owner]"
-puts $handle "buffers removed: [llength $removed_names]"
-puts $handle "cells added by repair: [llength $added]"
+puts $handle "buffers and inverters removed: [expr {[llength $removed_names] + $tree_removed}]"
+puts $handle "trunk repeaters added: [llength $trunk_cells]"
+puts $handle "cells added, trunks and repair: [llength $added]"
+puts $handle "added and moved: [eco_count]"
 puts $handle "clock pins joined to east band leaves: [llength $clock_moves]"
 puts $handle "router violations left: $count"
 foreach move $clock_moves {
