@@ -18,11 +18,22 @@ revb_pnr = $(revb_env) MACRO_LEFS="$(MACRO_LEFS) $(lfc_cluster_LEFS)" \
            LIB_FILES="$(call cluster_libs,SS)" LIB_FILES_FAST="$(call cluster_libs,FF)" $(pnr_command)
 revb_words = $(cluster_words) | $(revb_env)
 
-.PHONY: revb eco-revb finish-revb
+.PHONY: revb eco-revb groute-revb finish-revb
 
 revb: finish-revb
 eco-revb: $(revb_build)/6_eco.odb
 finish-revb: $(revb_build)/7_finish.odb
+
+# The ECO up to its global route, to judge the cell count, congestion and
+# timing before detailed routing: 6_eco_moved.odb (moves and trunks) and
+# 6_eco_groute.odb (after repair)
+groute-revb: THREADS = $(revb_threads)
+groute-revb: $(revb_start)
+	@mkdir -p $(revb_build)/logs $(revb_build)/reports
+	@echo "groute-revb: 6_eco_groute"
+	@REVB_STOP=groute SDC_SCAN_FREE=1 REVA_DB=$(revb_start) $(revb_pnr) eco/revb.tcl \
+	  > $(revb_build)/logs/6_eco_groute.log 2>&1 || { tail -40 $(revb_build)/logs/6_eco_groute.log ; exit 1 ; }
+	@grep "^revb:" $(revb_build)/logs/6_eco_groute.log
 
 # $(call revb_reports,STAGE)
 define revb_reports
