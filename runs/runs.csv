@@ -32,3 +32,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 029,2026-12-23,fd292f6,lfc_cluster_revb,revision B ECO on run 021's final top (two attempts: 4779 and 5246 cells added and moved against 2892; router left 25910 violations; ECO netlist equivalent to the RTL; own link check passes),-54.4,,9.8,,25910,,,runs/029_revision_b_eco.rst
 031,2026-12-23,5597cb1,lfc_quadrant,trial: signal routing from M2 (no V0.M1.AUX.3 in 129 sampled windows; 4 new M4.S.2; setup -158.8 ps at the final database; not landed),-158.8,-4029.1,0,,4,,,runs/031_m1_stub_trial.rst
 032,2026-12-23,c821b23,both,fold loop: the timer gives no reconvergence credit between a rising launch and a falling capture (flat timing -37.4 ps; 562.4 ps launch and 522.8 ps capture latency; 0.0 ps credit),-37.4,,,,,,,runs/032_fold_loop_crpr.rst
+037,2026-12-23,9811434,lfc_cluster_revb,revision B ECO third attempt: trunks to revision A's arm trees (2696 added and moved at global route; 3149 at the final database against 2892 after the finish stage's 453 hold buffers; router clean; final netlist equivalent to the RTL; own link check passes),-116.7,-1571.5,5.7,,0,,,runs/037_revision_b_third.rst
