@@ -666,7 +666,9 @@ proc add_repeater {master x y input loads} {
   global block trunk_cells
   set name "revb_trunk_[llength $trunk_cells]"
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # A net named as its driver stops netlist readers that keep one name space
+  # for cells and wires (run 037's sign-off netlist check)
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   foreach iterm $loads {
