@@ -165,20 +165,74 @@ SS        580.6 ps        575.1 to 604.6 ps          +10.8 ps    +24.0 ps
 FF        364.5 ps        361.0 to 393.4 ps          +13.7 ps    +28.8 ps
 ========  ==============  =========================  ==========  ===========
 
-The sign-off command's frozen, goals, slack and clocks checks on
-``final.def`` are reported below once they have run.
+Sign-off
+========
+
+``signoff run signoff/lfc_cluster_revb.toml --only frozen,goals,slack,clocks``
+ran on the final DEF (folder ``/var/cache/revb-signoff/1``). Its frozen
+check could not run: its netlist reader stopped on ``final.v``, where each
+trunk repeater and the net it drives were both named ``revb_trunk_N``::
+
+  ERROR frozen       0 of 1 items passed, 223 s
+          error run: yosys exited with 1: .../layout/final.v:109949: ERROR: Cannot add cell `\revb_trunk_0' because a signal with the same name was already created at .../layout/final.v:34833.7-34833.19!
+
+The same names cost the timing checks the trunks' parasitics: the reader of
+sign-off's SPEF took each trunk net's inner nodes for pins of the cell of
+that name (``STA-1652 ... pin revb_trunk_848:190 not found``, up to the
+message limit of 1,000), so the trunk nets were timed with their pin loads
+alone. Its slack figures therefore leave the trunk paths unjudged. The
+slack check passed 34 of its 42 items, and the failed ones are these.
+
+===================  ==========  =========  =====================================
+Item                 Slack       Endpoints  Worst path
+                                 missing
+===================  ==========  =========  =====================================
+setup/func/SS        -73.9 ps    74         ``u_quad_se/gs_out[66]`` to
+                                            ``gs_in[290]``
+min_period/func/SS   -38.3 ps    4          the quadrants' ``fclk`` pins
+hold/func/SS         -25.2 ps    101        ``link_out[174]`` switch register
+                                            over its trunk to ``pin_out[174]``
+hold/func/TT         -35.5 ps    131        as at SS, ``pin_out[179]``
+hold/func/FF         -43.1 ps    158        as at TT
+hold/shift/SS        -25.2 ps    101        as in func
+hold/shift/TT        -35.5 ps    131        as in func
+hold/shift/FF        -43.1 ps    158        as in func
+===================  ==========  =========  =====================================
+
+The minimum period is revision A's (the quadrant view, runs 021 and 023).
+The hold misses lie on the output trunks, whose nets sign-off timed without
+their wires; the flow's extraction reads them met (+5.7 ps worst hold).
+
+The clocks check passed 14 of its 16 items and failed the clock pin slew at TT in both modes: 143.2 ps against 60 ps at
+``u_link_port.to_switch[249]``, 474 of 4,911 pins over. Filled in chain
+order, each east band leaf clocks up to 74 registers spread over the whole
+40 um stretch, and the register at the stretch's far end takes the longest
+wire. The goals check could not judge its three goals: ``eco_cells_added_moved`` takes
+``cells_added`` from frozen, which did not run, and the bench's and die's
+figures come from checks outside this run (``this run measured no
+figure``). The run ended ``SIGNOFF FAIL`` with frozen, slack, clocks and
+goals failed.
+
+The script now names each trunk net ``revb_trunk_N_net``. The nets of this
+run's database renamed so, the written netlist reads with Yosys, where the
+original stops with the error above; the ECO itself was not run again with
+the new names.
 
 Not run
 =======
 
-The lead's whole sign-off of revision B, and with it drc, LVS, electrical
-and the other checks outside the four above, was not run. The bench and
-gate-level simulation of the revision B netlist were not run.
+A whole sign-off of revision B, and with it drc, LVS, electrical and the
+other checks outside the four above, was not run. The bench, the gate-level
+simulation of the revision B netlist and the link check's bad cases
+(``make check-revb-cases``) were not run. The ECO was not run again with
+the renamed trunk nets.
 
 What would close it
 ===================
 
-The count misses by the finish stage's hold buffers. Padding the input
+The netlist names come first: with the trunk nets renamed, frozen and
+goals can run and the trunks get their wires at sign-off. The count misses
+by the finish stage's hold buffers. Padding the input
 pins' hold in the ECO stage itself on the extracted routed database, with
 the HB cells and a margin that the finish stage's extraction keeps, would
 take about one cell an endpoint where BUFx8 took four. The input hold
@@ -186,4 +240,8 @@ itself comes from the derates between the reference register and each
 input register; a minimum input delay above 0 ps, if the link's partner
 allows one, would take it away. Setup needs the trunks sized and their
 last stage shortened on the extracted wires (BUFx16f or larger), and the
-SE quadrant's paths into the arm, which lost slack, traced.
+SE quadrant's paths into the arm, which lost slack, traced. The leaves must
+be filled so that each clocks a short run of the stretch (the nearest leaf
+in pin order, as run 029 filled them; the slew of that fill was not
+measured), with the shift hold between chain neighbours on different
+leaves paid for in delay cells.
