@@ -794,16 +794,35 @@ The top's trunk runs up the vertical arm and out along the horizontal arm to the
 which sit at mirrored, equal positions on the port edges.
 The top's own registers are balanced to the quadrant's insertion delay taken from its timing view.
 ``cclk`` serves only the loader's side in the south band.
-The skew limits are given below.
+A skew limit compares one edge at a time, at the slow corner and midway between the early and late arrival.
+The rising edge's arrival is compared over the ``fclk`` flops of the rising edge and every latch, and the
+falling edge's over the flops of the falling edge and every latch, since a latch opens on one edge and closes
+on the other.
+Both edges pass the same cells of the tree, and a path that launches and captures on one edge, as every
+full-cycle path and both legs of the fold loop do (section 6.1), sees only that edge's spread.
+A path from one edge to the other also sees the duty-cycle distortion of the tree at its capturing sink, the
+falling arrival less half a period less the rising arrival, which therefore has a limit of its own.
+The tightest such path is the SRAM read into a falling-edge bank (section 6.2), whose 106 ps hold 40 um of wire
+and the load gate, 77 ps with the derate at the figures of a neighbour hop's wire (20 ps) and a repair mux
+(53 ps).
+The falling edge may thus come about 29 ps early at a bank, and the distortion is held to 25 ps either way at
+every sink of the falling edge, because a falling edge late by as much takes the same time from the paths that
+it launches into a rising-edge capture.
+The neighbour rule pairs each high latch with every latch of another tile or row end that reaches its input.
+The limits are given below.
 
-=================================================  ======
-Scope                                              Skew
-=================================================  ======
-Within a quadrant                                  60 ps
-Across the cluster                                 120 ps
-Neighbouring tiles' latches and north-south links  25 ps
-Port registers, from their mean arrival            30 ps
-=================================================  ======
+=================================================  ==============================================  ======
+Scope                                              Arrivals compared                               Limit
+=================================================  ==============================================  ======
+Within a quadrant                                  each edge, over the flops and latches it        60 ps
+                                                   clocks
+Across the cluster                                 as within a quadrant                            120 ps
+Neighbouring tiles' latches and north-south links  each edge, between a high latch and every       25 ps
+                                                   latch of another tile that reaches it
+Duty-cycle distortion                              falling less half a period less rising, at      25 ps
+                                                   every falling-edge flop and latch, either way
+Port registers, from their mean arrival            rising edge                                     30 ps
+=================================================  ==============================================  ======
 
 The east band's clock leaves beside the keep-out are built from BUFx12f or stronger and that stretch of the
 band is left at low density, for revision B (section 15).
