@@ -5,7 +5,8 @@
 # check-floorplan-LEVEL holds a placed or final DEF (CHECK_STAGE) and the
 # level's settings to the floorplan and scan targets, check-vt-LEVEL holds it
 # to the SLVT share, check-skew-LEVEL holds a DEF from the tree on
-# (SKEW_STAGE) to the skew; check-floorplan-cases shows that each bad case under
+# (SKEW_STAGE) to the skew of each edge, the duty-cycle distortion and the
+# neighbour latches' skew; check-floorplan-cases shows that each bad case under
 # tests/cases (floorplan, vt_share, skew) fails its check. check-east-leaves
 # times the top's east band clock leaves with revision B's load. None builds
 # the layout: a missing DEF or database fails.
