@@ -3,14 +3,16 @@
 # Flat timing of a level with its hardened blocks
 # -----------------------------------------------------------------------------
 # One mode and one corner a session. Setup is judged at SS and hold at FF;
-# the other side is reported. Skew is judged in the functional mode at SS, as
-# the spread of the active-edge arrival over every fclk register and latch,
-# midway between early and late. The annotated parasitics must cover every
+# the other side is reported. Skew, duty and the neighbour latches are judged
+# in the functional mode at SS. The annotated parasitics must cover every
 # driver. Exit status 1 on a failure or when the design cannot be timed.
 
 set skew_limits {lfc_quadrant 60.0 lfc_cluster 120.0}
 set block_skew_limit 60.0
+set duty_limit  25.0
+set latch_limit 25.0
 set sink_masters {^(SDF[HL]|DFF|DHL|DLL)}
+set tile_pattern {^.*?g_row\[[0-9]+\]\.u_row\.(?:g_site|g_end_latch)\[[0-9]+\]}
 set path_count 5
 
 set passed 0
@@ -152,79 +154,187 @@ foreach instance [lsort [dict keys $instances]] {
 }
 
 # -----------------------------------------------------------------------------
-# Skew
+# Skew, duty and neighbour latches
 # -----------------------------------------------------------------------------
-# A falling-edge register or a low latch counts half a period back, so that
-# every active edge is measured against its own ideal time.
+# Each edge's spread over the fclk registers and latches that use it, the
+# falling edge half a period back, midway between early and late: a
+# rising-edge flop uses the rise, a falling-edge flop the fall and a latch
+# both. Then the duty of every sink of the falling edge, and each edge's
+# difference between a high latch and every latch of another tile that
+# reaches it. Judged in the functional mode at SS.
+set judged [expr {$mode eq "func" && $corner eq "SS"}]
+proc judge {item ok text} {
+  if {$::judged} {
+    result $item $ok $text
+  } else {
+    note "$item: $text"
+  }
+}
+
 if {[catch {
-  set clock [get_clocks fclk]
-  set half [expr {[get_property $clock period] / 2.0}]
+  set half [expr {[get_property [get_clocks fclk] period] / 2.0}]
+  set sinks [dict create]
   set arrivals [dict create]
   set skipped 0
   set unclocked 0
-  foreach {edge pins} [list rise [all_registers -rise_clock fclk -clock_pins] \
-                            fall [all_registers -fall_clock fclk -clock_pins]] {
-    set shift [expr {$edge eq "fall" ? $half : 0.0}]
-    foreach pin $pins {
-      set cell [get_cells -of_objects $pin]
-      if {![regexp $sink_masters [get_property $cell ref_name]]} {
-        incr skipped
-        continue
-      }
+  foreach pin [all_registers -clock fclk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![regexp $sink_masters $master]} {
+      incr skipped
+      continue
+    }
+    set used rise
+    if {[regexp {^D[HL]L} $master]} {
+      set used {rise fall}
+    } elseif {[regexp {^(SDF|DFF)L} $master]} {
+      set used fall
+    }
+    set edges {}
+    foreach edge {rise fall} {
       set early [get_property $pin arrival_min_$edge]
       set late  [get_property $pin arrival_max_$edge]
       if {![string is double -strict $early] || ![string is double -strict $late]} {
-        incr unclocked
-        continue
+        break
       }
-      set name [get_full_name $pin]
-      set head [lindex [split $name /] 0]
-      set group [expr {[dict exists $instances $head] ? $head : $level}]
-      dict lappend arrivals $group [list [expr {($early + $late) / 2.0 - $shift}] $name]
+      lappend edges [expr {($early + $late) / 2.0}]
     }
+    if {[llength $edges] < 2} {
+      incr unclocked
+      continue
+    }
+    lassign $edges rise fall
+    set fall [expr {$fall - $half}]
+    set name [get_full_name $pin]
+    set head [lindex [split $name /] 0]
+    set group [expr {[dict exists $instances $head] ? $head : $level}]
+    dict lappend sinks $group [list $name $rise $fall $used]
+    dict set arrivals $name [list $rise $fall]
   }
-  if {![dict size $arrivals]} {
+  if {![dict size $sinks]} {
     error "no fclk register has an arrival"
-  }
-
-  puts $report "\n=== Skew of fclk at the registers and latches, $corner"
-  set all {}
-  foreach group [lsort [dict keys $arrivals]] {
-    set sorted [lsort -real -index 0 [dict get $arrivals $group]]
-    set all [concat $all $sorted]
-    lassign [lindex $sorted 0] low low_pin
-    lassign [lindex $sorted end] high high_pin
-    set spread [expr {$high - $low}]
-    set text [format "%d registers from %.1f ps (%s) to %.1f ps (%s), spread %.1f ps" \
-      [llength $sorted] $low $low_pin $high $high_pin $spread]
-    puts $report "$group: $text"
-    if {$group ne $level} {
-      if {$mode eq "func" && $corner eq "SS"} {
-        result skew-$group [expr {$spread <= $block_skew_limit}] \
-          [format "%s, at most %.0f ps" $text $block_skew_limit]
-      } else {
-        note "skew of $group: $text"
-      }
-    }
-  }
-  set sorted [lsort -real -index 0 $all]
-  lassign [lindex $sorted 0] low low_pin
-  lassign [lindex $sorted end] high high_pin
-  set spread [expr {$high - $low}]
-  set limit [dict get $skew_limits $level]
-  set text [format "%d fclk registers and latches from %.1f ps (%s) to %.1f ps (%s), spread %.1f ps" \
-    [llength $sorted] $low $low_pin $high $high_pin $spread]
-  puts $report "all: $text"
-  puts $report "left out: $skipped clock pins of other cells (clock gates, SRAMs), $unclocked without an arrival"
-  if {$mode eq "func" && $corner eq "SS"} {
-    result skew [expr {$spread <= $limit && $unclocked == 0}] \
-      [format "%s, at most %.0f ps%s" $text $limit \
-        [expr {$unclocked ? ", $unclocked registers without an arrival" : ""}]]
-  } else {
-    note "skew: $text"
   }
 } message]} {
   result skew 0 "could not be measured ($message)"
+  result duty 0 "could not be measured ($message)"
+  result neighbours 0 "could not be measured ($message)"
+  close $report
+  finish
+}
+
+puts $report "\n=== Skew of fclk at the registers and latches, $corner"
+
+# Spread of one edge over the sinks of a list that use it, as {spread text}
+proc spread {list index edge} {
+  set used {}
+  foreach sink $list {
+    if {$edge in [lindex $sink 3]} {
+      lappend used $sink
+    }
+  }
+  if {![llength $used]} {
+    return [list 0.0 "$edge at no sink"]
+  }
+  set sorted [lsort -real -index $index $used]
+  lassign [lindex $sorted 0] low_pin
+  lassign [lindex $sorted end] high_pin
+  set low  [lindex $sorted 0 $index]
+  set high [lindex $sorted end $index]
+  return [list [expr {$high - $low}] \
+    [format "%s at %d from %.1f (%s) to %.1f ps (%s), spread %.1f ps" $edge [llength $used] \
+      $low $low_pin $high $high_pin [expr {$high - $low}]]]
+}
+
+set all {}
+foreach group [lsort [dict keys $sinks]] {
+  set list [dict get $sinks $group]
+  set all [concat $all $list]
+  lassign [spread $list 1 rise] rise_spread rise_text
+  lassign [spread $list 2 fall] fall_spread fall_text
+  set text [format "%d registers and latches; %s; %s" [llength $list] $rise_text $fall_text]
+  puts $report "$group: $text"
+  if {$group ne $level} {
+    judge skew-$group [expr {max($rise_spread, $fall_spread) <= $block_skew_limit}] \
+      [format "%s; at most %.0f ps each" $text $block_skew_limit]
+  }
+}
+lassign [spread $all 1 rise] rise_spread rise_text
+lassign [spread $all 2 fall] fall_spread fall_text
+set limit [dict get $skew_limits $level]
+set text [format "%d fclk registers and latches; %s; %s" [llength $all] $rise_text $fall_text]
+puts $report "all: $text"
+puts $report "left out: $skipped clock pins of other cells (clock gates, SRAMs), $unclocked without an arrival"
+judge skew [expr {max($rise_spread, $fall_spread) <= $limit && $unclocked == 0}] \
+  [format "%s; at most %.0f ps each%s" $text $limit \
+    [expr {$unclocked ? ", $unclocked registers without an arrival" : ""}]]
+
+# Falling arrival less half a period, less the rising arrival, at the sinks
+# of the falling edge
+if {[catch {
+  set duties {}
+  foreach sink $all {
+    lassign $sink name rise fall used
+    if {"fall" in $used} {
+      lappend duties [list $name [expr {$fall - $rise}]]
+    }
+  }
+  if {![llength $duties]} {
+    error "no sink of the falling edge"
+  }
+  set duties [lsort -real -index 1 $duties]
+  set over 0
+  foreach entry $duties {
+    if {abs([lindex $entry 1]) > $duty_limit} {
+      incr over
+    }
+  }
+  set text [format "falling less rising arrival at %d from %.1f (%s) to %.1f ps (%s), %d over, at most %.0f ps either way" \
+    [llength $duties] [lindex $duties 0 1] [lindex $duties 0 0] [lindex $duties end 1] [lindex $duties end 0] $over $duty_limit]
+  puts $report "duty: $text"
+  judge duty [expr {$over == 0 && $unclocked == 0}] $text
+} message]} {
+  result duty 0 "could not be measured ($message)"
+}
+
+# Pairs of a tile's high latch and a latch of another tile that reaches it
+if {$judged && [catch {
+  set pairs [dict create]
+  foreach cell [get_cells -hierarchical * -filter "ref_name =~ DHL*"] {
+    set name [get_full_name $cell]
+    if {![regexp $tile_pattern $name capture_tile] || ![dict exists $arrivals $name/CLK]} continue
+    lassign [dict get $arrivals $name/CLK] capture_rise capture_fall
+    set head [lindex [split $name /] 0]
+    set group [expr {[dict exists $instances $head] ? $head : $level}]
+    foreach start [get_fanin -to [get_pins $name/D] -startpoints_only -only_cells] {
+      if {![regexp {^D[HL]L} [get_property $start ref_name]]} continue
+      set start_name [get_full_name $start]
+      if {![regexp $tile_pattern $start_name launch_tile] || $launch_tile eq $capture_tile} continue
+      if {![dict exists $arrivals $start_name/CLK]} {
+        error "no arrival at $start_name/CLK"
+      }
+      lassign [dict get $arrivals $start_name/CLK] launch_rise launch_fall
+      set value [expr {max(abs($capture_rise - $launch_rise), abs($capture_fall - $launch_fall))}]
+      dict lappend pairs $group [list $value "$start_name to $name"]
+    }
+  }
+  if {![dict size $pairs]} {
+    error "no latch pair between tiles"
+  }
+  foreach group [lsort [dict keys $pairs]] {
+    set list [lsort -real -index 0 [dict get $pairs $group]]
+    set over 0
+    foreach entry $list {
+      if {[lindex $entry 0] > $latch_limit} {
+        incr over
+      }
+    }
+    set text [format "%d latch pairs between tiles, worst %.1f ps (%s), %d over, at most %.0f ps on each edge" \
+      [llength $list] [lindex $list end 0] [lindex $list end 1] $over $latch_limit]
+    puts $report "neighbours of $group: $text"
+    judge [expr {$group eq $level ? "neighbours" : "neighbours-$group"}] [expr {$over == 0}] $text
+  }
+} message]} {
+  result neighbours 0 "could not be measured ($message)"
 }
 
 # -----------------------------------------------------------------------------
