@@ -6,7 +6,8 @@
 # Every tests/cases/CHECK/*.tcl (CHECK: floorplan, vt_share, skew) names its
 # level and the item that must fail. The case damages a copy of the level's
 # DEF of its stage (its own, or STAGE, default 3_place), and checks/CHECK.tcl
-# must then report that item as FAIL.
+# must then report that item as FAIL, with a line that matches '# says:'
+# where the case gives one, since the level may miss that item already.
 # Run from the project's root with the kit's LEF variables set, as the make
 # rules do.
 set -u
@@ -24,6 +25,7 @@ for case in tests/cases/floorplan/*.tcl tests/cases/vt_share/*.tcl tests/cases/s
   name=$check-$(basename "$case" .tcl)
   level=$(sed -n 's/^# level: *//p' "$case")
   item=$(sed -n 's/^# fails: *//p' "$case")
+  says=$(sed -n 's/^# says: *//p' "$case")
   extra=$(sed -n 's/^# env: *//p' "$case")
   case_stage=$(sed -n 's/^# stage: *//p' "$case")
   good=build/$level/${case_stage:-$stage}.def
@@ -51,7 +53,7 @@ for case in tests/cases/floorplan/*.tcl tests/cases/vt_share/*.tcl tests/cases/s
   env $extra LEVEL=$level DEF=$bad SDC_FILE=constraints/$level.sdc $checker checks/$check.tcl \
     > "$out/$name.log" 2>&1
   status=$?
-  if [ $status -ne 0 ] && grep -q "^FAIL $item:" "$out/$name.log"; then
+  if [ $status -ne 0 ] && grep "^FAIL $item:" "$out/$name.log" | grep -q -E "$says"; then
     echo "case $name: seen to fail, $(grep "^FAIL $item:" "$out/$name.log" | cut -c1-150)"
     caught=$((caught + 1))
   else

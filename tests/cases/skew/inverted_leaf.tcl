@@ -5,6 +5,7 @@
 # level: lfc_quadrant
 # stage: 4_cts
 # fails: duty
+# says: from -[4-9][0-9]{2}\.[0-9]
 
 set block [ord::get_db_block]
 set inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_L]

@@ -5,6 +5,7 @@
 # level: lfc_quadrant
 # stage: 4_cts
 # fails: skew
+# says: spread ([1-9][0-9]{2})\.[0-9] ps
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
