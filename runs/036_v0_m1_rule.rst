@@ -124,8 +124,10 @@ seed 2   drc-2        (47.17, 21.73), (141.07, 43.07)  PASS, no marker
 =======  ===========  ===============================  ======================
 
 The sign-off command's slack check was not run on either layout. Both runs
-waited on the machine's one sign-off lock behind other runs, and A's was
-stopped unrun at 07:08 UTC so that B's could take the lock first.
+waited on the machine's one sign-off lock behind other runs. A's was
+stopped unrun at 07:08 UTC so that B's could go first, and B's was stopped
+unrun at 07:27 UTC, when it could no longer end in the time set for this
+run. The timing figures above are the flow's own.
 
 4 Not checked
 =============
