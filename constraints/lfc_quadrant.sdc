@@ -129,3 +129,16 @@ if {$scan_free} {
 set_max_delay 800 -ignore_clock_latency -from [get_ports fuse_repair*]
 # Static, as above: the value never changes near a clock edge
 set_false_path -hold -from [get_ports fuse_repair*]
+
+# The rows' repair settings (site_shift) follow fuse_repair two edges later,
+# through the pin registers alone, and fuse_repair changes only while the
+# fold reset holds, at least 8 cycles before its release. So a new setting
+# settles long before the fabric uses it, and its paths into the repair
+# multiplexers get a second cycle in function mode (make prove-site-shift
+# proves the two-edge delay; the bench asserts the fuse rule at the pins).
+# In shift mode these flops shift scan data like any other.
+if {$mode eq "func"} {
+  set repair_settings [get_cells *.u_row.site_shift*]
+  set_multicycle_path 2 -setup -from $repair_settings
+  set_multicycle_path 1 -hold  -from $repair_settings
+}
