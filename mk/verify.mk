@@ -12,7 +12,8 @@ VERIFY_THREADS ?= 4
 EQ_WALL        ?= 3600
 
 .PHONY: bad-reset-x-ack eq-quadrant eq-cluster reset-x scan-shift-quadrant scan-shift-cluster \
-        prove-bank-gate verify-bad-cases bad-eq bad-reset-x bad-scan-shift bad-bank-gate
+        prove-bank-gate verify-bad-cases bad-eq bad-reset-x bad-scan-shift bad-bank-gate \
+        prove-site-shift bad-site-shift bad-fuse-rule
 
 # -----------------------------------------------------------------------------
 # Netlists of layout stages
@@ -161,6 +162,27 @@ prove-bank-gate: $(bank_gate_files)
 	@$(call bank_gate_proof,.,$(BANK_GATE_DIR))
 
 # -----------------------------------------------------------------------------
+# Repair setting proof
+# -----------------------------------------------------------------------------
+# The rows' repair settings equal the decode of the quadrant's fuse pins two
+# edges back, whatever the other inputs do, which the multicycle paths of
+# the quadrant's constraints rest on.
+SITE_SHIFT_DIR := $(VERIFY_DIR)/site_shift
+site_shift_files := rtl/lfc_pkg.sv rtl/lfc_latch_hi.sv rtl/lfc_latch_lo.sv rtl/lfc_clock_gate.sv \
+                    rtl/lfc_sync.sv rtl/lfc_reset_sync.sv rtl/lfc_tile.sv rtl/lfc_tile_row.sv \
+                    rtl/lfc_lane_assembly.sv rtl/lfc_quad_config.sv rtl/lfc_quadrant.sv \
+                    sim/cells/ICGx1_ASAP7_75t_L.sv verify/bank_gate_sram.sv verify/site_shift_latches.sv \
+                    verify/site_shift_miter.sv verify/site_shift.sby
+
+# $(call site_shift_proof,ROOT,DIR)
+site_shift_proof = (rm -rf $(abspath $(2)) && cd $(1)/verify && sby -f -d $(abspath $(2)) site_shift.sby > /dev/null 2>&1 ; \
+                    tail -n 1 $(abspath $(2))/logfile.txt ; grep -q "DONE .PASS" $(abspath $(2))/logfile.txt)
+
+prove-site-shift: $(site_shift_files)
+	@mkdir -p $(VERIFY_DIR)
+	@$(call site_shift_proof,.,$(SITE_SHIFT_DIR))
+
+# -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each check must fail on its bad input, with the failure named below; a bad
@@ -181,7 +203,7 @@ define expect_failure
 	  echo "bad case $(1): failed as expected"
 endef
 
-verify-bad-cases: bad-eq bad-reset-x bad-scan-shift bad-bank-gate
+verify-bad-cases: bad-eq bad-reset-x bad-scan-shift bad-bank-gate bad-site-shift bad-fuse-rule
 
 bad-eq: $(BUILD_ROOT)/lfc_quadrant/synth.v
 	@mkdir -p $(CASES_DIR)
@@ -217,6 +239,27 @@ bad-bank-gate:
 	@patch -s -d $(bad_gate_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/bank_gate_load_only.patch
 	$(call expect_failure,prove-bank-gate,$(call bank_gate_proof,$(bad_gate_dir),$(bad_gate_dir)/proof), \
 	  "DONE .FAIL",$(CASES_DIR)/bank_gate.log)
+
+# The bench's fuse rule fails a run that sets the fuses after the fold reset
+bad_fuse_dir := $(CASES_DIR)/fuse_after_release
+bad_fuse_tb  := tb/lfc_model_pkg.sv tb/lfc_image_pkg.sv tb/lfc_cluster_tb.sv
+bad-fuse-rule:
+	@rm -rf $(bad_fuse_dir) && mkdir -p $(bad_fuse_dir)
+	@tar -cf - $(bad_fuse_tb) | tar -xf - -C $(bad_fuse_dir)
+	@patch -s -d $(bad_fuse_dir) -p1 --no-backup-if-mismatch < tests/cases/bench/fuse_after_release.patch
+	$(call expect_failure,fuse-rule,($(MAKE) -s bench-verilator BENCH_DIR=$(bad_fuse_dir)/bench \
+	  BENCH_RUNS=+test=repair,+seed=3 BENCH_TB="$(addprefix $(bad_fuse_dir)/,$(bad_fuse_tb))" ; status=$$? ; \
+	  cat $(bad_fuse_dir)/bench/verilator/test-repair_seed-3.log ; exit $$status), \
+	  "fuse_repair changed while the fold reset was released",$(CASES_DIR)/fuse_rule.log)
+
+# A repair setting that also waits on an enable no longer trails the pins
+bad_shift_dir := $(CASES_DIR)/site_shift_enabled
+bad-site-shift:
+	@rm -rf $(bad_shift_dir) && mkdir -p $(bad_shift_dir)
+	@tar -cf - $(site_shift_files) | tar -xf - -C $(bad_shift_dir)
+	@patch -s -d $(bad_shift_dir) -p1 --no-backup-if-mismatch < tests/cases/verify/site_shift_enabled.patch
+	$(call expect_failure,prove-site-shift,$(call site_shift_proof,$(bad_shift_dir),$(bad_shift_dir)/proof), \
+	  "DONE .FAIL",$(CASES_DIR)/site_shift.log)
 
 bad-scan-shift: $(call scan_netlist,lfc_quadrant)
 	@mkdir -p $(CASES_DIR)

@@ -43,6 +43,7 @@ function_checks() {
   signoff_step function-cluster signoff/lfc_cluster.toml -j 3 --only lock,design,bench,coverage,mutants &
   step reset-x make reset-x
   step prove-bank-gate make prove-bank-gate
+  step prove-site-shift make prove-site-shift
   wait
 }
 

@@ -44,6 +44,11 @@ module lfc_cluster_tb;
   int       fsync_cycles = 0;
   bit       frst_level = 1'b0;
   bit       frst_seen = 1'b0;
+
+  // Last fuse setting seen, and the fold cycles since it changed
+  logic [12*lfc_pkg::ROWS-1:0] fuse_seen = '0;
+  int                          fuse_age = 0;
+  bit                          frst_n_seen = 1'b0;
   longint   fsync_edge_cycle = -1;
 
   // Counter of the workload, seen on link_out[3:0]
@@ -129,6 +134,22 @@ module lfc_cluster_tb;
       count_history[1] = count_history[0];
       count_history[0] = value;
     end
+
+    // Fuse rule of the integration notes: fuse_repair changes only while the
+    // fold reset holds, and the rows' repair settings, four edges behind it,
+    // settle before the release. The quadrants' constraints give the repair
+    // settings' paths a second cycle on this rule.
+    if (fuse_repair !== fuse_seen) begin
+      if (frst_n) fail("fuse_repair changed while the fold reset was released");
+      fuse_seen = fuse_repair;
+      fuse_age  = 0;
+    end else if (fuse_age < 8) begin
+      fuse_age++;
+    end
+    if (frst_n && !frst_n_seen && fuse_age < 4) begin
+      fail("fold reset released within 4 cycles of a fuse change");
+    end
+    frst_n_seen = frst_n;
 
     // Fold reset pin, at a varied phase inside the low half of the cycle
     if (frst_level != frst_seen) begin
