@@ -132,13 +132,16 @@ set_false_path -hold -from [get_ports fuse_repair*]
 
 # The rows' repair settings (site_shift) follow fuse_repair two edges later,
 # through the pin registers alone, and fuse_repair changes only while the
-# fold reset holds, at least 8 cycles before its release. So a new setting
-# settles long before the fabric uses it, and its paths into the repair
-# multiplexers get a second cycle in function mode (make prove-site-shift
-# proves the two-edge delay; the bench asserts the fuse rule at the pins).
-# In shift mode these flops shift scan data like any other.
+# fold reset holds. A new setting therefore settles before the fabric runs
+# and never changes while it does, so its paths into the repair multiplexers
+# have no setup check in function mode (make prove-site-shift proves the
+# two-edge delay, and the bench asserts the fuse rule at the pins). A
+# multicycle path would not serve: through the transparent latches behind
+# the multiplexers its second cycle passed on as borrowed time (-595.9 ps at
+# global route). Hold stays timed. In shift mode these flops shift scan
+# data like any other.
 if {$mode eq "func"} {
   set repair_settings [get_cells *.u_row.site_shift*]
-  set_multicycle_path 2 -setup -from $repair_settings
-  set_multicycle_path 1 -hold  -from $repair_settings
+  # Static while the fabric runs, as above
+  set_false_path -setup -from $repair_settings
 }

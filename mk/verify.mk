@@ -165,8 +165,8 @@ prove-bank-gate: $(bank_gate_files)
 # Repair setting proof
 # -----------------------------------------------------------------------------
 # The rows' repair settings equal the decode of the quadrant's fuse pins two
-# edges back, whatever the other inputs do, which the multicycle paths of
-# the quadrant's constraints rest on.
+# edges back, whatever the other inputs do, which the setup false path of
+# the quadrant's constraints rests on.
 SITE_SHIFT_DIR := $(VERIFY_DIR)/site_shift
 site_shift_files := rtl/lfc_pkg.sv rtl/lfc_latch_hi.sv rtl/lfc_latch_lo.sv rtl/lfc_clock_gate.sv \
                     rtl/lfc_sync.sv rtl/lfc_reset_sync.sv rtl/lfc_tile.sv rtl/lfc_tile_row.sv \

@@ -137,8 +137,8 @@ module lfc_cluster_tb;
 
     // Fuse rule of the integration notes: fuse_repair changes only while the
     // fold reset holds, and the rows' repair settings, four edges behind it,
-    // settle before the release. The quadrants' constraints give the repair
-    // settings' paths a second cycle on this rule.
+    // settle before the release. The quadrants' constraints take the repair
+    // settings' paths out of setup timing on this rule.
     if (fuse_repair !== fuse_seen) begin
       if (frst_n) fail("fuse_repair changed while the fold reset was released");
       fuse_seen = fuse_repair;

@@ -85,16 +85,15 @@ if {[catch {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 
-  # The quadrant's repair settings keep their second cycle in each copy, as
-  # the quadrant's constraints give it
+  # The quadrant's repair settings have no setup check in each copy, as the
+  # quadrant's constraints give them
   if {$mode eq "func"} {
     dict for {instance spef} $instances {
       set repair_settings [get_cells -quiet $instance/*.u_row.site_shift*]
       if {![llength $repair_settings]} {
         error "no repair setting registers in $instance"
       }
-      set_multicycle_path 2 -setup -from $repair_settings
-      set_multicycle_path 1 -hold  -from $repair_settings
+      set_false_path -setup -from $repair_settings
     }
   }
   read_spef $::env(SPEF)
