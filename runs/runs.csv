@@ -36,3 +36,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 036,2026-12-23,f7b84ca,lfc_quadrant,B: the same setting in every route of the quadrant (routed repair ECO and finish too); final database,-5.4,-49.8,-0.3,,0,,,runs/036_v0_m1_rule.rst
 034,2026-12-23,a6d2023,lfc_cluster,final database and sign-off slack and electrical (half of M7 taken away over the quadrants at global route: slew 51 pins against 319; spacing rule on 1770 crossing nets did not route),-2.0,-2.0,10.7,,0,,14908,runs/034_long_nets.rst
 037,2026-12-23,9811434,lfc_cluster_revb,revision B ECO third attempt: trunks to revision A's arm trees (2696 added and moved at global route; 3149 at the final database against 2892 after the finish stage's 453 hold buffers; router clean; final netlist equivalent to the RTL; own link check passes),-116.7,-1571.5,5.7,,0,,,runs/037_revision_b_third.rst
+033,2026-12-23,0650c8d,lfc_quadrant,trial (not landed): final database with the tree buffering its own wires over 100 um; skew 44.3 and 53.9 ps by edge; neighbour latches 34.2 ps; sign-off setup -12.6 ps and hold +7.2 ps; port skew 27.0 ps),0,0,0,10532,0,,38767,runs/033_skew_definition.rst
+033,2026-12-23,0650c8d,lfc_quadrant,trial: tree balanced on M4's clock wire values (neighbour latches 12.9 ps after the tree and 47.4 ps final; not landed),-1.7,-4.2,0,14215,0,,38767,runs/033_skew_definition.rst
+033,2026-12-23,0650c8d,lfc_quadrant,trial: tree without BUFx4 (neighbour latches 47.3 ps after the tree; stopped in detailed routing; not landed),-73.4,-440.8,0,12999,,,38767,runs/033_skew_definition.rst
+035,2026-12-23,1ae0dba,lfc_quadrant,trial (not landed): final database with the repair setting registers on an early clock buffer a row; view's minimum period 840.8 ps against 871.3 ps; fold-loop paths met; worst path lane data into SRAM 1; skew check 141.0 ps; one M4 short; sign-off slack group: setup -6.8 ps on SRAM 8 into switch banks and hold -5.7 ps at FF),-7.8,-35.2,0,,1,,38767,runs/035_fold_loop.rst
+035,2026-12-23,7d74574,lfc_quadrant,trial: also no separate clock-net repair after the tree (routed repair at -8.3 ps with 67 pins over limits after 23 rounds; stopped; not landed),-8.3,-44.6,-1.4,,,,38767,runs/035_fold_loop.rst
