@@ -45,6 +45,7 @@ eco_default eco_leaf_fanout  24
 eco_default eco_leaf_adds    2
 eco_default eco_clock_gain   3
 eco_default eco_setup_moves  200
+eco_default eco_port_moves   1
 
 # Delay cells put on the data pins that hold repair leaves: the cell, its
 # setup cost at SS (about twice its 8 ps at FF) and at most this many a pin
@@ -633,7 +634,7 @@ puts "eco: $swapped cells swapped to the slow threshold, [vt_share_text]"
 # Port registers' clocks
 # -----------------------------------------------------------------------------
 clock_tree_nets
-set port_moves [even_port_clocks]
+set port_moves [expr {$eco_port_moves ? [even_port_clocks] : 0}]
 puts "eco: $port_moves port registers moved to another clock net"
 
 # -----------------------------------------------------------------------------

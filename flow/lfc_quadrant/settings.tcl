@@ -116,6 +116,21 @@ set layer_adjust   {M1 0.5 M2 0.4 M3 0.2 M4 0.2 M5 0.2}
 set via_in_pin_layers M1-M1
 
 # -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# Clock pins of registers short of setup stay on their nets. With the repair
+# settings out of setup timing the routed database meets setup, and the six
+# registers that the stage still clocked later were row 6's gs_in port
+# registers, whose new nets broke the clock-pin slew (79.8 ps at TT) and the
+# port skew (71.8 ps) at sign-off (run 038).
+set eco_setup_moves 0
+
+# Port registers stay on their nets too. The stage moved row 6's gs_in
+# registers onto upper nets of the tree, where the extracted wires clocked
+# them later than its estimates and slowed their clock pins (run 038).
+set eco_port_moves 0
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 # Fold loop latches: high-phase on every incoming track and at the row ends,
