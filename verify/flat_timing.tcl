@@ -85,10 +85,11 @@ if {[catch {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 
-  # The quadrant's repair settings have no setup check in each copy, as the
-  # quadrant's constraints give them
-  if {$mode eq "func"} {
-    dict for {instance spef} $instances {
+  # Each copy keeps the quadrant's own exceptions: its static fuse pins
+  # have no hold, and in function mode its repair settings no setup
+  dict for {instance spef} $instances {
+    set_false_path -hold -through [get_pins $instance/fuse_repair*]
+    if {$mode eq "func"} {
       set repair_settings [get_cells -quiet $instance/*.u_row.site_shift*]
       if {![llength $repair_settings]} {
         error "no repair setting registers in $instance"
