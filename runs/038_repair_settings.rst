@@ -101,3 +101,33 @@ power, rtl, coverage, grid, constrained, exceptions, sdc, macros, IR,
 routing, gatesim and drc passed; drc found no V0.M1.AUX.3 marker in its
 129 windows and failed only on the pending row that said it would. Variant
 C's layout was judged only by ``--only slack,clocks,electrical``.
+
+The top
+=======
+
+The top was built from synthesis on variant C's abstract and run whole by
+the sign-off command (09:00 UTC on). Its flow reads setup met at the final
+database (-1.7 ps after detailed routing), and flat timing of the cluster
+meets setup and hold there (hold +11.3 ps at FF), where runs 020 and 021
+missed by 37.4 ps. Flat timing now gives each quadrant copy the
+quadrant's own exceptions, the setup false path of the repair settings and
+the hold false path of the static fuse pins; without the second it read
+-6.1 ps of hold from ``fuse_stage`` into a copy's ``fuse_pin``, which the
+quadrant's view times without hold.
+
+=====================================  ======================  ======================
+Figure at sign-off                     Runs 021 and 023        Run 038
+=====================================  ======================  ======================
+Setup at SS                            -21.3 ps, 10            -1.8 ps, 1
+Minimum period at the quadrant pins    -38.3 ps                met (view 819.9 ps)
+Hold                                   met                     met
+Pins over 320 ps of slew at SS         319 (445 ps)            44 (444.6 ps)
+Clocks (port skew, clock slew)         16 of 16                16 of 16
+Static IR drop, VDD                    0.875%                  4.845%
+=====================================  ======================  ======================
+
+The IR figure now counts each quadrant copy with the 185.1 mW of the
+quadrant's own run. Run 023 was made on a machine that held no run of the
+quadrant, and its power check then likely counted the copies without
+power; that was not shown by a run. The top's grid does not carry the
+quadrants' current within its 1.2% share.

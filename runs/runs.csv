@@ -41,3 +41,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 033,2026-12-23,0650c8d,lfc_quadrant,trial: tree without BUFx4 (neighbour latches 47.3 ps after the tree; stopped in detailed routing; not landed),-73.4,-440.8,0,12999,,,38767,runs/033_skew_definition.rst
 035,2026-12-23,1ae0dba,lfc_quadrant,trial (not landed): final database with the repair setting registers on an early clock buffer a row; view's minimum period 840.8 ps against 871.3 ps; fold-loop paths met; worst path lane data into SRAM 1; skew check 141.0 ps; one M4 short; sign-off slack group: setup -6.8 ps on SRAM 8 into switch banks and hold -5.7 ps at FF),-7.8,-35.2,0,,1,,38767,runs/035_fold_loop.rst
 035,2026-12-23,7d74574,lfc_quadrant,trial: also no separate clock-net repair after the tree (routed repair at -8.3 ps with 67 pins over limits after 23 rounds; stopped; not landed),-8.3,-44.6,-1.4,,,,38767,runs/035_fold_loop.rst
+038,2026-12-23,779b6f7,lfc_quadrant,final database and sign-off slack clocks electrical (repair settings out of setup timing; ECO without clock pin moves; flow met from placement on; view minimum period 819.9 ps; sign-off setup -8.6 ps on an input path and hold met),-8.6,-17.2,0,,0,61698,37298,runs/038_repair_settings.rst
+038,2026-12-23,779b6f7,lfc_cluster,final database and whole sign-off (on run 038's quadrant; flow met; sign-off setup -1.8 ps; minimum period met; slew at 44 pins; flat timing met),-1.8,-1.8,0,,0,316627,14908,runs/038_repair_settings.rst
