@@ -20,16 +20,16 @@ lfc_quadrant,bench_busy_from_ns,7315.6
 lfc_quadrant,bench_busy_to_ns,7747.1
 lfc_quadrant,bench_cycles,9356
 lfc_quadrant,bench_lut_evals_per_row_cycle,16
-lfc_quadrant,cell_area_um2,7157.25
-lfc_quadrant,core_area_um2,60624.9
-lfc_quadrant,die_area_um2,61698.4
-lfc_quadrant,excepted_endpoints,88
-lfc_quadrant,exceptions,5
-lfc_quadrant,hold_slack_ns,-0.005568
+lfc_quadrant,cell_area_um2,7054.59
+lfc_quadrant,core_area_um2,60624.86
+lfc_quadrant,die_area_um2,61698.42
+lfc_quadrant,excepted_endpoints,1240
+lfc_quadrant,exceptions,6
+lfc_quadrant,hold_slack_ns,0.006378
 lfc_quadrant,max_delays_ns,0.8
 lfc_quadrant,period_ns,0.833
-lfc_quadrant,power_mw,185.49
-lfc_quadrant,setup_slack_ns,-0.001803
-lfc_quadrant,synth_cells,38767
-lfc_quadrant,timed_endpoints,39705
-lfc_quadrant,wire_length_um,768474
+lfc_quadrant,power_mw,185.14
+lfc_quadrant,setup_slack_ns,-0.00873
+lfc_quadrant,synth_cells,37298
+lfc_quadrant,timed_endpoints,39677
+lfc_quadrant,wire_length_um,768224.08
