@@ -128,6 +128,12 @@ Static IR drop, VDD                    0.875%                  4.845%
 
 The IR figure now counts each quadrant copy with the 185.1 mW of the
 quadrant's own run. Run 023 was made on a machine that held no run of the
-quadrant, and its power check then likely counted the copies without
-power; that was not shown by a run. The top's grid does not carry the
+quadrant, and its power check read 106.0 mW for the top against 845.8 mW
+in this run, so it counted the copies without power. The top's grid does not carry the
 quadrants' current within its 1.2% share.
+
+The top's whole run ended SIGNOFF FAIL with 23 checks passing. Besides the
+items above, drc found one V0.M1.AUX.3 marker at (428.24, 248.01) in its
+649 sampled windows, which was not traced, and record failed on power and
+setup, whose figures ``runs/signoff.csv`` now holds. No further drc seeds
+were drawn at either level.
