@@ -87,7 +87,7 @@ run was stopped.
 Results
 =======
 
-The table compares the rebuild of revision A (the lead's build of run 020's
+The table compares revision A rebuilt from run 020's
 flow) with this run's layout, through its ECO stage and finish. Setup and
 hold are the flow's own stage reports (SS and FF in one session, with the
 port drivers). The view's figure is read from the written SS view. The figures marked
