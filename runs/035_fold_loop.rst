@@ -88,7 +88,7 @@ Results
 =======
 
 The table compares revision A rebuilt from run 020's
-flow) with this run's layout, through its ECO stage and finish. Setup and
+flow with this run's layout, through its ECO stage and finish. Setup and
 hold are the flow's own stage reports (SS and FF in one session, with the
 port drivers). The view's figure is read from the written SS view. The figures marked
 view, and those of the cause above, were read in sessions of the flow's
