@@ -8,6 +8,7 @@
     "rtl/lfc_sync.sv",
     "rtl/lfc_reset_sync.sv",
     "rtl/lfc_cfg_sram.sv",
+    "rtl/lfc_write_lock.sv",
     "rtl/lfc_tile.sv",
     "rtl/lfc_tile_row.sv",
     "rtl/lfc_lane_assembly.sv",
@@ -56,7 +57,9 @@
       "+test=shift +seed=8",
       "+test=lanes +seed=9",
       "+test=random +seed=10",
-      "+test=config_pattern +seed=11"
+      "+test=config_pattern +seed=11",
+      "+test=crossing_race +seed=12",
+      "+test=status_reset +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

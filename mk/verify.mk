@@ -13,7 +13,7 @@ EQ_WALL        ?= 3600
 
 .PHONY: bad-reset-x-ack eq-quadrant eq-cluster reset-x scan-shift-quadrant scan-shift-cluster \
         prove-bank-gate verify-bad-cases bad-eq bad-reset-x bad-scan-shift bad-bank-gate \
-        prove-site-shift bad-site-shift bad-fuse-rule
+        prove-site-shift bad-site-shift bad-fuse-rule bad-scan-exit
 
 # -----------------------------------------------------------------------------
 # Netlists of layout stages
@@ -107,6 +107,11 @@ reset-x: $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST) $(VERIFY_DIR)/cells/cells.v)
 # shift mode's clocks. SCAN_STAGE_<level> picks another stage, SCAN_NETLIST_
 # <level> another netlist. At the cluster the quadrants' chains run through
 # the quadrant netlist of its own latest stage.
+#
+# The same run then checks the scan exit. Every SRAM is loaded before the
+# shift, a second shift leaves 1 in every flop, scan_en falls with both clocks
+# running, both resets follow as at power-up, and no SRAM word may change.
+# SCAN_PLUSARGS adds bench options (+stray_write for the bad case).
 SCAN_STAGE_lfc_quadrant ?= $(call latest_stage,lfc_quadrant)
 SCAN_STAGE_lfc_cluster  ?= $(call latest_stage,lfc_cluster)
 scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(call stage_netlist,$(1),$(SCAN_STAGE_$(1))))
@@ -128,16 +133,26 @@ scan_dir_$(1) = $$(VERIFY_DIR)/scan_shift/$(2)$$(SCAN_SUFFIX)
 
 scan-shift-$(1): $$(scan_netlists_$(1)) $$(VERIFY_DIR)/cells/cells.v
 	@mkdir -p $$(scan_dir_$(1))
+	@rm -f $$(scan_dir_$(1))/dump.txt $$(scan_dir_$(1))/fill.txt
 	@printf '%s\n' $$(scan_define_$(1)) $$(abspath rtl/lfc_pkg.sv $$(VERIFY_DIR)/cells/cells.v \
 	  sim/fakeram7_64x256.sv $$(scan_netlists_$(1)) verify/scan_shift_tb.sv) \
 	  > $$(scan_dir_$(1))/files.f
+	@python3 verify/scan_shift.py fill $$(scan_args_$(1)) $$(scan_pairs_$(1)) \
+	  --fill $$(scan_dir_$(1))/fill.txt
 	@cycles=$$$$(python3 verify/scan_shift.py cycles $$(scan_args_$(1))) && \
 	  echo "scan-shift-$(1): $$$$cycles cycles through $$(scan_netlists_$(1))" && \
 	  $$(call sim_check_gates,$$(scan_dir_$(1))/files.f,scan_shift_tb,$$(scan_dir_$(1)), \
-	    +cycles=$$$$cycles +dump=$$(abspath $$(scan_dir_$(1)))/dump.txt) \
-	    > $$(scan_dir_$(1))/sim.log 2>&1 || { tail -20 $$(scan_dir_$(1))/sim.log ; exit 1 ; }
-	@python3 verify/scan_shift.py check $$(scan_args_$(1)) $$(scan_pairs_$(1)) \
-	  --dump $$(scan_dir_$(1))/dump.txt
+	    +cycles=$$$$cycles +dump=$$(abspath $$(scan_dir_$(1)))/dump.txt \
+	    +fill=$$(abspath $$(scan_dir_$(1)))/fill.txt $$(SCAN_PLUSARGS)) \
+	    > $$(scan_dir_$(1))/sim.log 2>&1 ; status=$$$$? ; \
+	  test -s $$(scan_dir_$(1))/dump.txt || { tail -20 $$(scan_dir_$(1))/sim.log ; exit 1 ; } ; \
+	  python3 verify/scan_shift.py check $$(scan_args_$(1)) $$(scan_pairs_$(1)) \
+	    --dump $$(scan_dir_$(1))/dump.txt || status=1 ; \
+	  grep "scan_exit" $$(scan_dir_$(1))/sim.log | head -40 ; \
+	  if [ $$$$status -ne 0 ] || ! grep -q "^scan_exit: PASS" $$(scan_dir_$(1))/sim.log ; then \
+	    grep -v "scan_exit" $$(scan_dir_$(1))/sim.log | tail -5 ; \
+	    echo "scan-shift-$(1): FAIL (exit $$$$status)" ; exit 1 ; \
+	  fi
 endef
 
 $(foreach short,$(LEVELS),$(eval $(call scan_rules,$(short),$(level_$(short)))))
@@ -149,7 +164,7 @@ $(foreach short,$(LEVELS),$(eval $(call scan_rules,$(short),$(level_$(short)))))
 # use, so the mutants that force a bank_enable or the gate's enable pin on
 # change no pin. The proof job names its files relative to verify/.
 BANK_GATE_DIR := $(VERIFY_DIR)/bank_gate
-bank_gate_files := rtl/lfc_pkg.sv rtl/lfc_lane_assembly.sv rtl/lfc_quad_config.sv rtl/lfc_clock_gate.sv \
+bank_gate_files := rtl/lfc_pkg.sv verify/lock_flop.sv rtl/lfc_write_lock.sv rtl/lfc_lane_assembly.sv rtl/lfc_quad_config.sv rtl/lfc_clock_gate.sv \
                    sim/cells/ICGx1_ASAP7_75t_L.sv verify/bank_gate_sram.sv verify/bank_gate_miter.sv \
                    verify/bank_gate.sby
 
@@ -170,6 +185,7 @@ prove-bank-gate: $(bank_gate_files)
 SITE_SHIFT_DIR := $(VERIFY_DIR)/site_shift
 site_shift_files := rtl/lfc_pkg.sv rtl/lfc_latch_hi.sv rtl/lfc_latch_lo.sv rtl/lfc_clock_gate.sv \
                     rtl/lfc_sync.sv rtl/lfc_reset_sync.sv rtl/lfc_tile.sv rtl/lfc_tile_row.sv \
+                    verify/lock_flop.sv rtl/lfc_write_lock.sv \
                     rtl/lfc_lane_assembly.sv rtl/lfc_quad_config.sv rtl/lfc_quadrant.sv \
                     sim/cells/ICGx1_ASAP7_75t_L.sv verify/bank_gate_sram.sv verify/site_shift_latches.sv \
                     verify/site_shift_miter.sv verify/site_shift.sby
@@ -203,7 +219,7 @@ define expect_failure
 	  echo "bad case $(1): failed as expected"
 endef
 
-verify-bad-cases: bad-eq bad-reset-x bad-scan-shift bad-bank-gate bad-site-shift bad-fuse-rule
+verify-bad-cases: bad-eq bad-reset-x bad-scan-shift bad-scan-exit bad-bank-gate bad-site-shift bad-fuse-rule
 
 bad-eq: $(BUILD_ROOT)/lfc_quadrant/synth.v
 	@mkdir -p $(CASES_DIR)
@@ -267,3 +283,10 @@ bad-scan-shift: $(call scan_netlist,lfc_quadrant)
 	$(call expect_failure,scan-shift-quadrant,$(verify_make) -o $< scan-shift-quadrant \
 	  SCAN_NETLIST_lfc_quadrant=$(bad_link_v) SCAN_SUFFIX=_bad,"does not follow scan_in", \
 	  $(CASES_DIR)/scan_shift.log)
+
+# The bench overwrites word 0 of one SRAM through its array after scan_en
+# falls, as a write that passed the lock would
+bad-scan-exit: $(call scan_netlist,lfc_quadrant)
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,scan-shift-quadrant scan exit,$(verify_make) -o $< scan-shift-quadrant \
+	  SCAN_PLUSARGS=+stray_write SCAN_SUFFIX=_stray,"u_macro word 0 changed",$(CASES_DIR)/scan_exit.log)

@@ -9,6 +9,7 @@ module lfc_lane_assembly #(
 ) (
   input  logic                  fclk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  seq_valid,
   input  logic [5:0]            seq_fold,
   input  logic                  ld_valid,
@@ -31,6 +32,8 @@ module lfc_lane_assembly #(
   logic                  clear_step;
   logic                  word_done;
   logic [SRAMS-1:0]      write_request;
+  logic [SRAMS-1:0]      write_pin;
+  logic                  write_lock;
 
   // ---------------------------------------------------------------------------
   // Lane assembly
@@ -86,9 +89,21 @@ module lfc_lane_assembly #(
 
     always_ff @(posedge fclk) begin
       sram_ce[s] <= seq_valid || write_request[s];
-      sram_we[s] <= write_request[s] && !seq_valid;
+      write_pin[s] <= write_request[s] && !seq_valid;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Write lock after scan
+  // ---------------------------------------------------------------------------
+  lfc_write_lock u_write_lock (
+    .clk     (fclk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .lock    (write_lock)
+  );
+
+  assign sram_we = write_pin & {SRAMS{~write_lock}};
 
   for (genvar c = 0; c < ADDRESS_COPIES; c++) begin : g_address
     always_ff @(posedge fclk) begin

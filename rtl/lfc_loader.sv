@@ -167,14 +167,13 @@ module lfc_loader (
   // ---------------------------------------------------------------------------
   // Request and acknowledge
   // ---------------------------------------------------------------------------
-  // Reads and local writes answer in the cycle after the take. A crossing write
-  // raises req only once the previous acknowledge has returned to 0, and is not
-  // completed while the fold reset is seen active.
+  // Reads and local writes answer at the edge after the take. A crossing write
+  // raises req only once the previous acknowledge has returned to 0.
   assign idle = !busy && !rp_ack;
   assign take = rp_req && idle;
   assign take_local = take && !crossing;
   assign take_crossing = take && crossing;
-  assign done = busy && req && ack_sync && !fold_reset_sync;
+  assign done = busy && req && ack_sync;
 
   always_ff @(posedge cclk) begin
     if (crst) begin
@@ -244,10 +243,12 @@ module lfc_loader (
     end
   end
 
-  // A set in the cycle of a clear wins
+  // A set in the cycle of a clear wins. The configuration reset clears what was
+  // recorded, but a fold reset event that the fold domain still holds shows at
+  // once, so a read taken at the first edge after the reset sees it.
   always_ff @(posedge cclk) begin
     if (crst) begin
-      fold_reset_seen <= 1'b0;
+      fold_reset_seen <= fold_reset_sync;
       write_while_running <= 1'b0;
     end else begin
       fold_reset_seen <= fold_reset_sync || (fold_reset_seen && !status_clear[0]);
@@ -264,23 +265,25 @@ module lfc_loader (
     end
   end
 
+  // The fold domain's levels are synchronized through the configuration reset,
+  // so that STATUS shows them from the first edge that takes a request
   lfc_sync u_acknowledge_sync (
     .clk (cclk),
-    .rst (crst),
+    .rst (1'b0),
     .d   (ack),
     .q   (ack_sync)
   );
 
   lfc_sync u_running_sync (
     .clk (cclk),
-    .rst (crst),
+    .rst (1'b0),
     .d   (running_flag),
     .q   (running_status)
   );
 
   lfc_sync u_fold_reset_sync (
     .clk (cclk),
-    .rst (crst),
+    .rst (1'b0),
     .d   (fold_reset_event),
     .q   (fold_reset_sync)
   );
@@ -292,23 +295,25 @@ module lfc_loader (
   // ---------------------------------------------------------------------------
   // Command decode
   // ---------------------------------------------------------------------------
+  // The request and the configuration reset pin cross without the fold reset,
+  // because the acknowledge that depends on them outlives it. The pin gates the
+  // fold side's use of cclk levels, since the cclk registers are cleared only
+  // from the third cclk edge of a power-up.
   lfc_sync u_request_sync (
     .clk (fclk),
-    .rst (frst),
+    .rst (1'b0),
     .d   (req),
     .q   (req_sync)
   );
 
-  // The configuration reset pin gates the fold side's use of cclk levels, because
-  // the cclk registers are cleared only from the third cclk edge of a power-up
   lfc_sync u_port_live_sync (
     .clk (fclk),
-    .rst (frst),
+    .rst (1'b0),
     .d   (crst_n),
     .q   (port_live)
   );
 
-  assign execute = req_sync && port_live && !ack && !ack_launch && !waiting;
+  assign execute = req_sync && port_live && !ack && !ack_launch && !waiting && !frst;
   assign fabric_busy = running || !drained;
   assign sram_write = |hold_quadrants || hold_top;
   assign clear_request = hold_ctrl && hold_data[2];
@@ -336,7 +341,7 @@ module lfc_loader (
 
   // A command is acknowledged one edge after it is executed, once its lane has
   // passed the fold feed stage. A fold reset in that edge drops the
-  // acknowledge with the lane, so the cclk side repeats the write.
+  // acknowledge with the lane, so the write is performed again after the reset.
   always_ff @(posedge fclk) begin
     if (frst) begin
       ack_launch <= 1'b0;
@@ -349,7 +354,6 @@ module lfc_loader (
     if (frst) begin
       waiting <= 1'b0;
       abandoned <= 1'b0;
-      ack <= 1'b0;
     end else begin
       if (wait_start) begin
         waiting <= 1'b1;
@@ -362,14 +366,19 @@ module lfc_loader (
       end else if (waiting && !req_sync) begin
         abandoned <= 1'b1;
       end
+    end
+  end
 
-      if (ack_launch) begin
-        ack <= 1'b1;
-      end else if (waiting && finished) begin
-        ack <= req_sync && !abandoned;
-      end else if (!req_sync) begin
-        ack <= 1'b0;
-      end
+  // A raised acknowledge marks the request as served and survives the fold
+  // reset until req falls, so a write taken before the reset is never performed
+  // a second time. Only the configuration reset clears it early.
+  always_ff @(posedge fclk) begin
+    if (!port_live || !req_sync) begin
+      ack <= 1'b0;
+    end else if (!frst && ack_launch) begin
+      ack <= 1'b1;
+    end else if (!frst && waiting && finished) begin
+      ack <= !abandoned;
     end
   end
 

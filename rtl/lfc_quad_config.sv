@@ -83,6 +83,7 @@ module lfc_quad_config (
   ) u_lanes (
     .fclk      (fclk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .seq_valid (seq_valid),
     .seq_fold  (seq_fold),
     .ld_valid  (ld_valid_q),

@@ -41,6 +41,7 @@ module lfc_top_config (
   ) u_lanes (
     .fclk      (fclk),
     .rst       (frst),
+    .scan_en   (scan_en),
     .seq_valid (seq_valid),
     .seq_fold  (seq_fold),
     .ld_valid  (ld_valid),

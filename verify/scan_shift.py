@@ -14,6 +14,10 @@ cycles later, or N - 1 when it starts with a falling-edge flop: scan_in changes
 after a rising edge and scan_out is read before the next one, so that flop
 takes the bit half a cycle after it is driven. Every flop inverts (QN drives
 the next SI), as does every inverter on the way.
+
+The fill command writes the scan_in bits, one line a cycle as in the dump,
+that leave every flop of every chain holding 1 after the falling edge of the
+last cycle, the last shift edge.
 """
 
 import argparse
@@ -39,12 +43,15 @@ PIN = re.compile(r"\.(\\\S+\s|\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
 # Chain files
 # -----------------------------------------------------------------------------
 class Chain:
-    def __init__(self, index, members, falling, source):
+    def __init__(self, index, members, falling, source, edges=None):
         self.index = index
         self.members = members
         self.falling = falling
         self.source = source
+        self.edges = edges if edges is not None else []
         self.inverted = None
+        self.links = None
+        self.entry = 0
 
     @property
     def flops(self):
@@ -71,6 +78,7 @@ def read_chains(path):
                 chains[current] = Chain(current, [], int(fields[-2]), path)
             elif current is not None:
                 chains[current].members.append(fields[0].replace("\\", ""))
+                chains[current].edges.append(fields[1] if len(fields) > 1 else None)
     for index, (flops, falling) in counts.items():
         if chains[index].flops != flops:
             sys.exit(f"scan_shift: {path}: chain {index} lists {chains[index].flops} flops, not {flops}")
@@ -91,7 +99,7 @@ def expected_chains(args):
             problems.append(f"chain {index} holds top flops, but its pins belong to quadrant "
                             f"{index // QUADRANT_CHAINS} chain {index % QUADRANT_CHAINS}")
         inner = quadrant[index % QUADRANT_CHAINS]
-        chains.append(Chain(index, inner.members, inner.falling, inner.source))
+        chains.append(Chain(index, inner.members, inner.falling, inner.source, inner.edges))
     chains += [own[index] for index in sorted(own) if index >= QUADRANTS * QUADRANT_CHAINS]
     return chains, problems
 
@@ -171,12 +179,15 @@ def trace_chains(netlist, chains, problems):
     for chain in chains:
         index = chain.index
         found = []
+        links = []
         kind, name, source, parity = netlist.trace(f"scan_out[{index}]")
         while kind == "flop" and len(found) <= chain.flops:
             found.append(name)
             kind, name, source, passed = netlist.trace(source)
+            links.append(passed)
             parity += 1 + passed
         found.reverse()
+        links.reverse()
         if kind != "net" or name != f"scan_in[{index}]":
             problems.append(f"chain {index}: scan_out[{index}] traces back to {kind} {name} "
                             f"after {len(found)} flops, not to scan_in[{index}]")
@@ -186,6 +197,7 @@ def trace_chains(netlist, chains, problems):
             problems.append(f"chain {index}: the netlist holds {len(found)} flops, the chain file "
                             f"{chain.flops}; they differ from position {position}")
         chain.inverted = parity % 2
+        chain.links = links
     print(f"scan_shift: {netlist.path}: {len(netlist.scan_flops)} scan flops, {on_chains} on chains")
 
 
@@ -204,6 +216,7 @@ def trace_quadrant_pins(netlist, chains, problems):
             problems.append(f"chain {chain.index}: {pin} traces back to {kind} {name}, "
                             f"not to scan_in[{chain.index}]")
         chain.inverted = (chain.inverted + out_parity + in_parity) % 2
+        chain.entry = in_parity
 
 
 # -----------------------------------------------------------------------------
@@ -238,6 +251,59 @@ def find_latency(inputs, outputs, chain):
 
 
 # -----------------------------------------------------------------------------
+# Fill pattern
+# -----------------------------------------------------------------------------
+def fill_bits(chain, cycles):
+    """scan_in bit of each of the cycles that leaves every flop of the chain
+    holding 1 after the falling edge of the last cycle"""
+    if None in chain.edges:
+        sys.exit(f"scan_shift: {chain.source}: chain {chain.index} gives no clock edge (H or L) "
+                 f"for flop {chain.edges.index(None)}")
+    links = list(chain.links or [])[-chain.flops:]
+    links = [0] * (chain.flops - len(links)) + links
+
+    # Times in half cycles: rising edge n at 2n, the falling edge after it at
+    # 2n + 1. A flop holds what the flop before it held at its own last edge,
+    # so a step back costs two half cycles between flops of one edge and one
+    # between a falling and a rising flop.
+    sources = []
+    back = 0
+    for position, edge in enumerate(chain.edges):
+        if position:
+            back += 2 if edge == chain.edges[position - 1] else 1
+        last = 2 * cycles - (1 if edge == "L" else 2)
+        sources.append(last - back)
+
+    bits = [None] * cycles
+    parity = chain.entry
+    for position, time in enumerate(sources):
+        parity += links[position] + (1 if position else 0)
+        cycle = (time - 1) // 2
+        if cycle < 0:
+            sys.exit(f"scan_shift: chain {chain.index} needs more than {cycles} fill cycles")
+        if bits[cycle] is not None:
+            # A falling flop after a rising one holds the same bit
+            sys.exit(f"scan_shift: chain {chain.index}: flop {position} takes the bit of the "
+                     f"flop before it, so the fill cannot set both")
+        bits[cycle] = "0" if parity % 2 else "1"
+    return ["1" if bit is None else bit for bit in bits]
+
+
+def command_fill(args):
+    # A chain that does not trace is filled as far as it traces and fails the
+    # check after the run, which names the fault
+    chains, problems = traced_chains(args)
+    for problem in problems:
+        print(f"scan_shift: {problem}")
+    cycles = max(chain.flops for chain in chains) + 2
+    columns = [fill_bits(chain, cycles) for chain in chains]
+    with open(args.fill, "w") as handle:
+        for cycle in range(cycles):
+            handle.write("".join(column[cycle] for column in reversed(columns)) + "\n")
+    print(f"scan_shift: fill of {cycles} cycles for {len(chains)} chains in {args.fill}")
+
+
+# -----------------------------------------------------------------------------
 # Commands
 # -----------------------------------------------------------------------------
 def command_cycles(args):
@@ -245,11 +311,9 @@ def command_cycles(args):
     print(max(chain.latency for chain in chains) + MARGIN)
 
 
-def command_check(args):
+def traced_chains(args):
+    """Expected chains, each traced in its netlist, and the problems found"""
     chains, problems = expected_chains(args)
-    width = len(chains)
-
-    # Structure: each chain file against its netlist
     top = None
     for pair in args.netlist:
         path, chain_file = pair.rsplit(":", 1)
@@ -259,6 +323,7 @@ def command_check(args):
             trace_chains(netlist, [inner[index] for index in sorted(inner)], problems)
             for chain in chains[:QUADRANTS * QUADRANT_CHAINS]:
                 chain.inverted = inner[chain.index % QUADRANT_CHAINS].inverted
+                chain.links = inner[chain.index % QUADRANT_CHAINS].links
         else:
             trace_chains(netlist, [chain for chain in chains if chain.source == chain_file], problems)
             top = netlist
@@ -269,6 +334,12 @@ def command_check(args):
             trace_quadrant_pins(top, chains, problems)
     if any(chain.inverted is None for chain in chains):
         problems.append("a chain was not traced in any netlist")
+    return chains, problems
+
+
+def command_check(args):
+    chains, problems = traced_chains(args)
+    width = len(chains)
 
     # Data: length and values of each chain in the dump
     inputs, outputs = read_dump(args.dump, width)
@@ -305,14 +376,19 @@ def command_check(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["cycles", "check"])
+    parser.add_argument("command", choices=["cycles", "check", "fill"])
     parser.add_argument("--chains", required=True)
     parser.add_argument("--quadrant-chains")
     parser.add_argument("--dump")
+    parser.add_argument("--fill")
     parser.add_argument("--netlist", action="append", default=[])
     args = parser.parse_args()
     if args.command == "cycles":
         command_cycles(args)
+    elif args.command == "fill":
+        if not args.fill or not args.netlist:
+            sys.exit("scan_shift: fill needs --fill and --netlist")
+        command_fill(args)
     elif not args.dump or not args.netlist:
         sys.exit("scan_shift: check needs --dump and --netlist")
     else:
