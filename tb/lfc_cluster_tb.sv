@@ -30,7 +30,11 @@ module lfc_cluster_tb;
   lfc_image image;
   longint   fold_cycle = 0;
 
+  // Set while a step needs naming in a failure
+  string    fail_note = "";
+
   task automatic fail(string message);
+    if (fail_note != "") message = {fail_note, ": ", message};
     $display("BENCH FAIL %s: %s (at %0t ps, fold cycle %0d)", test_name, message, $time, fold_cycle);
     $fatal(1, "BENCH FAIL");
   endtask
@@ -44,6 +48,8 @@ module lfc_cluster_tb;
   int       fsync_cycles = 0;
   bit       frst_level = 1'b0;
   bit       frst_seen = 1'b0;
+  real      frst_fall_ns = -1.0;
+  bit       frst_fall_due = 1'b0;
 
   // Last fuse setting seen, and the fold cycles since it changed
   logic [12*lfc_pkg::ROWS-1:0] fuse_seen = '0;
@@ -151,6 +157,33 @@ module lfc_cluster_tb;
     end
     frst_n_seen = frst_n;
 
+    // Fold reset fall at a set time, kept 3 ps clear of a rising edge so that the
+    // edge that first sees it is defined. A fall after the rising edge reaches
+    // the model at the next falling edge.
+    if (frst_fall_due) begin
+      model.fold_reset_assert();
+      frst_fall_due = 1'b0;
+    end
+    if (frst_fall_ns >= 0.0 && frst_fall_ns < $realtime + fclk_low_ns + fclk_high_ns) begin
+      real rise_ns;
+      real delay;
+      rise_ns = $realtime + fclk_low_ns;
+      if (frst_fall_ns > rise_ns - 0.003 && frst_fall_ns < rise_ns + 0.003) frst_fall_ns = rise_ns - 0.003;
+      if (frst_fall_ns < $realtime) fail("fold reset fall placed in the past");
+      delay = frst_fall_ns - $realtime;
+      frst_level = 1'b0;
+      frst_seen = 1'b0;
+      if (frst_fall_ns < rise_ns) model.fold_reset_assert();
+      else frst_fall_due = 1'b1;
+      frst_fall_ns = -1.0;
+      fork
+        begin
+          #(delay);
+          frst_n = 1'b0;
+        end
+      join_none
+    end
+
     // Fold reset pin, at a varied phase inside the low half of the cycle
     if (frst_level != frst_seen) begin
       real delay;
@@ -197,10 +230,12 @@ module lfc_cluster_tb;
   // ---------------------------------------------------------------------------
   // Register port: one request at a time, the next one in the cycle after rp_ack
   // ---------------------------------------------------------------------------
+  // A request left out of the model is checked by the run that makes it
   typedef struct {
     bit        write;
     bit [15:0] address;
     bit [31:0] data;
+    bit        unmodelled;
   } request_t;
 
   request_t  rp_queue [$];
@@ -213,12 +248,15 @@ module lfc_cluster_tb;
   bit        rp_local = 1'b0;
   int        rp_awake = 0;
   int        rp_edges = 0;
+  longint    rp_raised = 0;
+  longint    rp_latency = 0;
+  real       rp_ack_ns = 0.0;
 
   // Rising cclk edges since crst_n rose
   always @(posedge cclk) rp_edges = crst_n ? rp_edges + 1 : 0;
 
   always @(negedge cclk) begin
-    model.cclk_now++;
+    model.cclk_step(crst_n === 1'b1);
     // The reset synchronizer is held off while scan_en is high and its stages
     // hold shifted data, so the count starts again when a shift ends
     rp_reset_cycles = (crst_n || scan_en) ? 0 : rp_reset_cycles + 1;
@@ -234,7 +272,10 @@ module lfc_cluster_tb;
           fail($sformatf("%s 0x%04h answered on the cclk side %0d cycles late",
                          rp_current.write ? "write" : "read", rp_current.address, rp_wait));
         end
-        if (!model.complete(rp_current.write, rp_current.address, rp_current.data, expected, mask)) begin
+        if (rp_current.unmodelled) begin
+          expected = '0;
+          mask = rp_current.write ? '1 : '0;
+        end else if (!model.complete(rp_current.write, rp_current.address, rp_current.data, expected, mask)) begin
           fail($sformatf("write 0x%08h to 0x%04h: %s", rp_current.data, rp_current.address, model.last_error));
         end
         if ((rp_rdata & mask) != (expected & mask)) begin
@@ -242,6 +283,8 @@ module lfc_cluster_tb;
                          rp_current.write ? "write" : "read", rp_current.address, rp_rdata, expected, mask));
         end
         rp_last_rdata = rp_rdata;
+        rp_latency = model.cclk_now - rp_raised;
+        rp_ack_ns = $realtime;
         rp_busy = 1'b0;
         rp_done++;
       end else begin
@@ -261,7 +304,8 @@ module lfc_cluster_tb;
         rp_we    = rp_current.write;
         rp_addr  = rp_current.address;
         rp_wdata = rp_current.data;
-        model.request(rp_current.write, rp_current.address, rp_current.data);
+        if (!rp_current.unmodelled) model.request(rp_current.write, rp_current.address, rp_current.data);
+        rp_raised = model.cclk_now;
         rp_busy  = 1'b1;
         rp_wait  = (!crst_n || !frst_n) ? -6 : 0;
         // The port leaves its reset from the fifth or sixth edge after crst_n rises
@@ -277,11 +321,12 @@ module lfc_cluster_tb;
     if (!crst_n && rp_reset_cycles >= 3 && rp_ack !== 1'b0) fail("rp_ack high during the configuration reset");
   end
 
-  task automatic rp_post(bit write, bit [15:0] address, bit [31:0] data);
+  task automatic rp_post(bit write, bit [15:0] address, bit [31:0] data, bit unmodelled = 1'b0);
     request_t item;
     item.write = write;
     item.address = address;
     item.data = data;
+    item.unmodelled = unmodelled;
     rp_queue.push_back(item);
   endtask
 
@@ -331,8 +376,6 @@ module lfc_cluster_tb;
     #(0.7);
     crst_n = 1'b1;
     model.config_reset();
-    // The fold domain holds its reset event until the cclk side has recorded it
-    model.reset_seen = 1'b1;
     cclk_cycles(12);
     read_check(STATUS_ADDRESS, 32'h2, "STATUS after power-up");
     rp_write(STATUS_ADDRESS, 32'h6);
@@ -722,7 +765,6 @@ module lfc_cluster_tb;
     frst_level = 1'b1;
     cclk_cycles(9);
     config_reset_release();
-    model.reset_seen = 1'b1;
     cclk_cycles(4);
     status_check(1'b0, 1'b1, 1'b0, "STATUS after a fold reset that ended inside the configuration reset");
     rp_write(STATUS_ADDRESS, 32'h2);
@@ -1178,6 +1220,417 @@ module lfc_cluster_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Crossing writes raced against the fold reset
+  // ---------------------------------------------------------------------------
+  typedef enum int {
+    RACE_CLEAR_RUNNING, RACE_FOLDS_RUNNING, RACE_LANE_RUNNING, RACE_START, RACE_HALT,
+    RACE_CLEAR, RACE_FOLDS, RACE_QUAD_LANE, RACE_TOP_LANE
+  } race_kind_e;
+
+  // Lane races write fold 0 of SRAM 0 in quadrant 1 (seen on nbe_out[15:0]) and of
+  // top SRAM 5, which holds the codes of nbw_out[15:0]
+  localparam bit [15:0] RACE_QUAD_WORD = {7'(21), 6'd0, 3'd0};
+  localparam bit [15:0] RACE_TOP_WORD  = {7'(TOP_INDEX + 5), 6'd0, 3'd0};
+
+  // Crossing write after a race, rp_req to rp_ack (4 or 5 cycles when none is held up)
+  localparam int RACE_NEXT_CYCLES = 8;
+
+  real race_take_ns;
+  real race_fall_ns;
+  real race_rise_ns;
+  real race_ack_ns;
+  int  race_before [RACE_TOP_LANE + 1];
+  int  race_after  [RACE_TOP_LANE + 1];
+
+  // Row 0 of every quadrant gives 1 from every LUT in fold 0, so that the
+  // outputs fed by row 0 are 1 while the configuration is kept
+  task automatic race_image();
+    image.erase();
+    for (int c = 0; c < n_cols; c++) begin
+      for (int j = 0; j < 4; j++) image.lut(-1, 0, c, 0, j, 16'hFFFF);
+    end
+    load_image();
+  endtask
+
+  // The write is taken at the next rising cclk edge, and frst_n falls the given
+  // number of quarter fclk cycles after that edge. The rise comes low_cycles
+  // falling edges later, within the low half of a cycle.
+  task automatic race_write(race_kind_e kind, bit [15:0] address, bit [31:0] data, int quarter, int low_cycles);
+    // The previous acknowledge has returned to 0, so req rises at the take
+    rp_drain();
+    cclk_cycles(2);
+    checking = 1'b0;
+    fail_note = $sformatf("%s, frst_n fell %0.2f fclk cycles after the take", kind.name(), quarter / 4.0);
+    if (address == CTRL_ADDRESS) model.ctrl_shadow = data[1:0];
+    if (address == FOLDS_ADDRESS) model.folds_shadow = data[5:0];
+    rp_post(1'b1, address, data, 1'b1);
+    wait (rp_busy);
+    race_take_ns = $realtime + cclk_low_ns;
+    race_fall_ns = race_take_ns + quarter * fclk_period_ns / 4.0;
+    frst_fall_ns = race_fall_ns;
+    @(negedge frst_n);
+    fclk_cycles(low_cycles);
+    frst_level = 1'b1;
+    @(posedge frst_n);
+    race_rise_ns = $realtime;
+    rp_drain();
+    race_ack_ns = rp_ack_ns;
+  endtask
+
+  // A crossing write made right after the race must not wait for a write that is
+  // performed again without its acknowledge
+  task automatic race_next(bit [15:0] address, bit [31:0] data, bit unmodelled = 1'b0);
+    rp_post(1'b1, address, data, unmodelled);
+    rp_drain();
+    if (rp_latency > RACE_NEXT_CYCLES) begin
+      fail($sformatf("the next crossing write was acknowledged %0d cclk cycles after its request, more than %0d",
+                     rp_latency, RACE_NEXT_CYCLES));
+    end
+  endtask
+
+  // STATUS read outside the model
+  task automatic race_status(output bit [31:0] status);
+    rp_post(1'b0, STATUS_ADDRESS, 32'h0, 1'b1);
+    rp_drain();
+    status = rp_last_rdata;
+    if (status[31:3] != 0 || !status[1]) fail($sformatf("STATUS 0x%08h after the race", status));
+  endtask
+
+  // A write performed after the fold reset cannot be acknowledged before the fold
+  // side leaves its reset, four fclk edges after frst_n rises, and the acknowledge
+  // has crossed back through two cclk edges
+  function automatic bit race_late();
+    return race_ack_ns >= race_rise_ns + 4.0 * fclk_period_ns + 2.0 * (cclk_high_ns + cclk_low_ns);
+  endfunction
+
+  task automatic race_outcome(race_kind_e kind, bit after, string what);
+    if (after && !race_late()) begin
+      fail($sformatf("%s after the fold reset, but acknowledged %0.2f ns after frst_n rose", what, race_ack_ns - race_rise_ns));
+    end
+    if (after) race_after[kind]++;
+    else race_before[kind]++;
+  endtask
+
+  task automatic race_cleared();
+    model.cfg.clear_all();
+    foreach (model.quad_lanes[q]) model.quad_lanes[q].empty();
+    model.top_lanes.empty();
+    image.erase();
+  endtask
+
+  // A free run outside the model, from the halted state to the halted and drained
+  // state, whose outputs decide an outcome that STATUS does not show
+  task automatic race_probe(output bit [15:0] nbw_bits, output bit [15:0] nbe_bits, output int link_ones);
+    rp_post(1'b1, CTRL_ADDRESS, 32'h1, 1'b1);
+    rp_drain();
+    fclk_cycles(8);
+    nbw_bits = nbw_out[15:0];
+    nbe_bits = nbe_out[15:0];
+    link_ones = 0;
+    repeat (8) begin
+      @(negedge fclk);
+      link_ones += $countones(link_out[15:0]);
+    end
+    rp_post(1'b1, CTRL_ADDRESS, 32'h0, 1'b1);
+    rp_drain();
+    model.ctrl_shadow = 2'b00;
+  endtask
+
+  // Outputs fed by row 0 of quadrant 0 over eight cycles
+  task automatic race_ones(output int ones);
+    ones = 0;
+    fclk_cycles(8);
+    repeat (8) begin
+      @(negedge fclk);
+      ones += $countones(link_out[15:0]);
+    end
+  endtask
+
+  task automatic race(race_kind_e kind, int quarter, int low_cycles);
+    bit [31:0]  status;
+    bit [255:0] word;
+    bit [255:0] other;
+    bit [15:0]  nbw_bits;
+    bit [15:0]  nbe_bits;
+    int         ones;
+
+    case (kind)
+      // Discarded while running: the configuration is kept and flagged, or the
+      // clear is performed after the reset and zeroes the SRAMs
+      RACE_CLEAR_RUNNING: begin
+        race_write(kind, CTRL_ADDRESS, 32'h5, quarter, low_cycles);
+        race_next(FOLDS_ADDRESS, 32'h0);
+        race_status(status);
+        if (status[0]) fail("running after the fold reset");
+        race_outcome(kind, !status[2], "clear performed");
+        if (status[2]) model.write_error = 1'b1;
+        else race_cleared();
+        rp_write(STATUS_ADDRESS, 32'h6);
+        checking = 1'b1;
+        run_sync();
+        race_ones(ones);
+        if (status[2] && ones == 0) fail("clear discarded, but the outputs read 0 in the next run");
+        if (!status[2] && ones != 0) fail("clear performed, but the outputs are driven in the next run");
+        if (!status[2]) begin
+          halt();
+          race_image();
+          run_sync();
+        end
+      end
+
+      // Discarded while running, or applied after the reset: 64 folds or 1 in the next run
+      RACE_FOLDS_RUNNING: begin
+        race_write(kind, FOLDS_ADDRESS, 32'h0, quarter, low_cycles);
+        race_next(CTRL_ADDRESS, 32'h3);
+        race_status(status);
+        race_outcome(kind, !status[2], "FOLDS applied");
+        if (status[2]) model.write_error = 1'b1;
+        else foreach (model.candidates[i]) model.candidates[i].fold_count = 1;
+        rp_write(STATUS_ADDRESS, 32'h6);
+        checking = 1'b1;
+        fsync_pulse(1);
+        fclk_cycles(16);
+      end
+
+      // Lane 0 discarded while running, or delivered after the reset so that lanes
+      // 1 to 7 written next complete the word
+      RACE_LANE_RUNNING: begin
+        word = ~model.cfg.quad_word[1][0][0];
+        race_write(kind, RACE_QUAD_WORD, word[31:0], quarter, low_cycles);
+        race_next(RACE_QUAD_WORD | 16'd1, word[63:32], 1'b1);
+        for (int lane = 2; lane < 8; lane++) rp_post(1'b1, RACE_QUAD_WORD | 16'(lane), word[32 * lane +: 32], 1'b1);
+        race_status(status);
+        if (status[0]) fail("running after the fold reset");
+        race_outcome(kind, !status[2], "lane 0 delivered");
+        if (status[2]) model.write_error = 1'b1;
+        else model.cfg.write_quad(1, 0, 0, word);
+        rp_write(STATUS_ADDRESS, 32'h6);
+        checking = 1'b1;
+        set_folds(1);
+        run_sync();
+        fclk_cycles(16);
+      end
+
+      // Started and stopped by the reset, or started after it. STATUS is read
+      // first, because the next write halts.
+      RACE_START: begin
+        race_write(kind, CTRL_ADDRESS, 32'h1, quarter, low_cycles);
+        cclk_cycles(4);
+        race_status(status);
+        if (status[2]) fail("write_while_running set");
+        race_outcome(kind, status[0], "run started");
+        if (status[0]) begin
+          model.fold_running = 1'b1;
+          model.running_changed = model.cclk_now;
+        end
+        race_next(CTRL_ADDRESS, 32'h0);
+        rp_write(STATUS_ADDRESS, 32'h6);
+        checking = 1'b1;
+      end
+
+      // Halted either way, counted as performed after the reset where the
+      // acknowledge allows it
+      RACE_HALT: begin
+        run_sync();
+        fclk_cycles(4);
+        race_write(kind, CTRL_ADDRESS, 32'h0, quarter, low_cycles);
+        race_next(CTRL_ADDRESS, 32'h0);
+        race_status(status);
+        if (status[0] || status[2]) fail($sformatf("STATUS 0x%08h after the race", status));
+        if (race_late()) race_after[kind]++;
+        else race_before[kind]++;
+        rp_write(STATUS_ADDRESS, 32'h6);
+        checking = 1'b1;
+      end
+
+      // The reset always meets the clear, which runs again in full
+      RACE_CLEAR: begin
+        race_write(kind, CTRL_ADDRESS, 32'h4, quarter, low_cycles);
+        race_next(FOLDS_ADDRESS, 32'h0);
+        race_status(status);
+        if (status[0] || status[2]) fail($sformatf("STATUS 0x%08h after the race", status));
+        race_outcome(kind, 1'b1, "clear performed");
+        race_cleared();
+        rp_write(STATUS_ADDRESS, 32'h6);
+        checking = 1'b1;
+        run_sync();
+        race_ones(ones);
+        if (ones != 0) fail("clear performed, but the outputs are driven in the next run");
+        halt();
+        race_image();
+      end
+
+      // FOLDS applied before the reset (64 folds after it) or after it (1 fold)
+      RACE_FOLDS: begin
+        race_write(kind, FOLDS_ADDRESS, 32'h0, quarter, low_cycles);
+        race_next(CTRL_ADDRESS, 32'h0);
+        race_status(status);
+        if (status[0] || status[2]) fail($sformatf("STATUS 0x%08h after the race", status));
+        rp_write(STATUS_ADDRESS, 32'h6);
+        race_probe(nbw_bits, nbe_bits, ones);
+        if (ones != 0 && ones != 8 * 16) fail($sformatf("%0d ones in 8 cycles, neither 1 fold nor 64", ones));
+        race_outcome(kind, ones != 0, "FOLDS applied");
+        if (ones != 0) foreach (model.candidates[i]) model.candidates[i].fold_count = 1;
+        checking = 1'b1;
+      end
+
+      // Lane 7 after lanes 0 to 6: the word is written before the reset, or the lane
+      // meets the emptied assembly after it and the word is unchanged
+      RACE_QUAD_LANE: begin
+        other = model.cfg.quad_word[1][0][0];
+        word = ~other;
+        for (int lane = 0; lane < 7; lane++) rp_post(1'b1, RACE_QUAD_WORD | 16'(lane), word[32 * lane +: 32]);
+        race_write(kind, RACE_QUAD_WORD | 16'd7, word[255:224], quarter, low_cycles);
+        race_next(FOLDS_ADDRESS, 32'h0);
+        race_status(status);
+        if (status[0] || status[2]) fail($sformatf("STATUS 0x%08h after the race", status));
+        rp_write(STATUS_ADDRESS, 32'h6);
+        race_probe(nbw_bits, nbe_bits, ones);
+        if (nbe_bits == {16{word[0]}}) begin
+          race_outcome(kind, 1'b0, "word written");
+          model.cfg.write_quad(1, 0, 0, word);
+        end else if (nbe_bits == {16{other[0]}}) begin
+          race_outcome(kind, 1'b1, "lane 7 dropped");
+        end else begin
+          fail($sformatf("nbe_out[15:0] 0x%04h shows neither word", nbe_bits));
+        end
+        checking = 1'b1;
+      end
+
+      // Lane 0 before the reset is emptied by it and lanes 1 to 7 are dropped, or
+      // lane 0 after the reset restarts the word and lanes 1 to 7 complete it.
+      // Code 0 passes row 0 of quadrant 0 (ones), code 3 the nbe_in pins (held at 0).
+      RACE_TOP_LANE: begin
+        other = model.cfg.top_word[5][0];
+        word = ~other;
+        race_write(kind, RACE_TOP_WORD, word[31:0], quarter, low_cycles);
+        race_next(RACE_TOP_WORD | 16'd1, word[63:32], 1'b1);
+        for (int lane = 2; lane < 8; lane++) rp_post(1'b1, RACE_TOP_WORD | 16'(lane), word[32 * lane +: 32], 1'b1);
+        race_status(status);
+        if (status[0] || status[2]) fail($sformatf("STATUS 0x%08h after the race", status));
+        rp_write(STATUS_ADDRESS, 32'h6);
+        set_folds(1);
+        race_probe(nbw_bits, nbe_bits, ones);
+        if (nbw_bits == {16{!word[128]}}) begin
+          race_outcome(kind, 1'b1, "word written");
+          model.cfg.write_top(5, 0, word);
+        end else if (nbw_bits == {16{!other[128]}}) begin
+          race_outcome(kind, 1'b0, "lane 0 lost");
+        end else begin
+          fail($sformatf("nbw_out[15:0] 0x%04h shows neither word", nbw_bits));
+        end
+        checking = 1'b1;
+      end
+
+      default: ;
+    endcase
+    fail_note = "";
+  endtask
+
+  // Every step quarters of an fclk cycle from first to last, and at 0, 8, 18 and
+  // 30 cycles
+  task automatic race_sweep(race_kind_e kind, int first, int last, int step);
+    int count;
+    longint from_cycle;
+    count = 0;
+    from_cycle = fold_cycle;
+    for (int quarter = 0; quarter <= 120; quarter++) begin
+      bit dense;
+      dense = quarter >= first && quarter <= last && (quarter - first) % step == 0;
+      if (dense || quarter == 0 || quarter == 32 || quarter == 72 || quarter == 120) begin
+        race(kind, quarter, 9);
+        count++;
+      end
+    end
+    $display("%s: %0d races, %0d taken before the fold reset, %0d performed after it, %0d fold cycles",
+             kind.name(), count, race_before[kind], race_after[kind], fold_cycle - from_cycle);
+  endtask
+
+  // Each kind of crossing write with the fold reset falling across its acknowledge
+  task automatic run_crossing_race();
+    power_up();
+    clear_config();
+    race_image();
+    input_mode = INPUT_ZERO;
+
+    set_folds(1);
+    run_sync();
+    race_sweep(RACE_CLEAR_RUNNING, 1, 24, 1);
+    race_sweep(RACE_FOLDS_RUNNING, 2, 24, 2);
+    race_sweep(RACE_LANE_RUNNING, 2, 22, 4);
+    halt();
+    race_sweep(RACE_START, 2, 24, 2);
+    race_sweep(RACE_HALT, 30, 50, 2);
+    race_sweep(RACE_CLEAR, 12, 12, 1);
+    race_sweep(RACE_FOLDS, 2, 22, 4);
+    race_sweep(RACE_QUAD_LANE, 2, 22, 4);
+    race_sweep(RACE_TOP_LANE, 2, 22, 4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // STATUS in the first request after the configuration reset
+  // ---------------------------------------------------------------------------
+  // A STATUS read raised in the first cclk cycle after crst_n rises, which the
+  // port takes at the fifth or sixth edge after the rise
+  task automatic status_first_read(bit [31:0] expected, string what);
+    @(posedge cclk);
+    #(0.3);
+    crst_n = 1'b1;
+    model.config_reset();
+    rp_post(1'b0, STATUS_ADDRESS, 32'h0);
+    rp_drain();
+    if (rp_edges < 5 || rp_edges > 6) fail($sformatf("%s: rp_ack on cclk edge %0d after crst_n rose", what, rp_edges));
+    if (rp_last_rdata != expected) fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, rp_last_rdata, expected));
+  endtask
+
+  task automatic run_status_reset();
+    // Power-up, fold reset released first
+    frst_level = 1'b0;
+    cclk_cycles(12);
+    frst_level = 1'b1;
+    fclk_cycles(2);
+    checking = 1'b1;
+    cclk_cycles(4);
+    status_first_read(32'h2, "STATUS at power-up, fold reset released first");
+
+    // The fold side holds the event until the cclk side has recorded it, and a
+    // clear written before the event is dropped would not take
+    cclk_cycles(8);
+    rp_write(STATUS_ADDRESS, 32'h6);
+    read_check(STATUS_ADDRESS, 32'h0, "STATUS after clearing it");
+
+    // Both resets again, configuration reset released first and the fold reset
+    // two cycles later, before the read is taken
+    frst_level = 1'b0;
+    config_reset_assert();
+    cclk_cycles(13);
+    fork
+      begin
+        @(posedge crst_n);
+        cclk_cycles(2);
+        frst_level = 1'b1;
+      end
+    join_none
+    status_first_read(32'h2, "STATUS at power-up, configuration reset released first");
+    cclk_cycles(8);
+    read_check(STATUS_ADDRESS, 32'h2, "STATUS after the fold reset ended");
+    rp_write(STATUS_ADDRESS, 32'h6);
+    read_check(STATUS_ADDRESS, 32'h0, "STATUS after clearing it");
+
+    // Configuration reset alone while the fabric runs
+    clear_config();
+    set_folds(1);
+    run_free();
+    fclk_cycles(40);
+    config_reset_assert();
+    cclk_cycles(13);
+    status_first_read(32'h1, "STATUS after a configuration reset while running");
+    read_check(CTRL_ADDRESS, 32'h0, "CTRL after the configuration reset");
+    halt();
+    status_check(1'b0, 1'b0, 1'b0, "STATUS after the halt");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
   initial begin
@@ -1207,6 +1660,8 @@ module lfc_cluster_tb;
       "lanes":          run_lanes();
       "random":         run_random();
       "config_pattern": run_config_pattern();
+      "crossing_race":  run_crossing_race();
+      "status_reset":   run_status_reset();
       default:          fail("unknown test");
     endcase
 

@@ -520,6 +520,7 @@ package lfc_model_pkg;
     bit [1:0]     ctrl_shadow;
     bit [5:0]     folds_shadow;
     bit           reset_seen;
+    bit           reset_held;
     bit           write_error;
     longint       cclk_now;
     longint       running_changed;
@@ -538,9 +539,11 @@ package lfc_model_pkg;
       pending = NO_EVENT;
       for (int q = 0; q < n_quads; q++) quad_lanes[q] = new();
       top_lanes = new();
+      // Both reset pins are low from the start
+      reset_held = 1;
       config_reset();
       fold_running = 0;
-      fold_in_reset = 0;
+      fold_in_reset = 1;
       running_changed = 0;
       cclk_now = 0;
     endfunction
@@ -664,6 +667,7 @@ package lfc_model_pkg;
       fold_running = 0;
       fold_in_reset = 1;
       reset_seen = 1;
+      reset_held = 1;
       foreach (quad_lanes[q]) quad_lanes[q].empty();
       top_lanes.empty();
     endfunction
@@ -674,11 +678,19 @@ package lfc_model_pkg;
       running_changed = cclk_now;
     endfunction
 
+    // The fold domain holds its reset event until the cclk side has recorded it,
+    // so fold_reset_seen survives a configuration reset that began before then
     function void config_reset();
       ctrl_shadow = 2'b00;
       folds_shadow = 6'd63;
-      reset_seen = 0;
+      reset_seen = reset_held;
       write_error = 0;
+    endfunction
+
+    // Falling cclk edge: the event is recorded once both resets have ended
+    function void cclk_step(bit port_live);
+      cclk_now++;
+      if (port_live && !fold_in_reset) reset_held = 0;
     endfunction
 
     // -------------------------------------------------------------------------
