@@ -241,7 +241,9 @@ Step  Action
 ====  ==============================================================================================
 
 A fold reset alone halts the fabric and zeroes its outputs from the fifth ``fclk`` edge after ``frst_n``
-falls, and software then rewrites FOLDS, CTRL and any word that was in flight.
+falls.
+Software then reads STATUS, writes CTRL with ``run`` clear, rewrites FOLDS and the words that were in
+flight, and then writes CTRL.
 A configuration reset alone leaves the fabric running.
 
 5.2 Fuse settings
@@ -300,9 +302,14 @@ Index      Clock      Chain                             Flip-flops  Falling edge
 20         ``cclk``   top configuration-domain chain    90          0
 =========  =========  ================================  ==========  ==============
 
-``scan_en`` forces the clock gates on, holds both synchronous resets inactive and blocks SRAM writes, so
-the configuration survives a shift.
-The fold latches (9,328 in the cluster) and the four reset-synchronizer flops are not in the chains.
+``scan_en`` forces the clock gates on, holds both synchronous resets inactive and blocks SRAM writes.
+The registers that start an SRAM write hold pattern bits after a shift, so a write lock in each of the five
+lane assemblies keeps SRAM writes blocked after ``scan_en`` falls, until a fold reset.
+To leave scan, lower ``scan_en`` with both clocks running, then reset both domains together as at power-up,
+with both pins low together for at least 8 cycles of their own clocks, before any register access.
+The configuration then survives the shift.
+The fold latches (9,328 in the cluster), the four reset-synchronizer flops and the 20 write-lock flops are
+not in the chains.
 The stuck-at coverage of the scan logic, with those cells and their cones excluded, is listed below.
 
 =========  ==============  =============  =====

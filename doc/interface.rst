@@ -91,8 +91,8 @@ While no reset is active, every request is acknowledged within 32 ``cclk`` cycle
 This covers a clear (64 ``fclk`` cycles) and a halt (9 ``fclk`` cycles after the last issued fold) with their
 crossings.
 
-For a request answered on the ``cclk`` side (section 3.1), ``rp_ack`` is high in the cycle right after the
-take.
+For a request answered on the ``cclk`` side (section 3.1), ``rp_ack`` is registered at the edge that takes the
+request.
 A crossing write is typically acknowledged with ``rp_ack`` registered at the third ``cclk`` edge after the take,
 or the fourth when the request follows the previous acknowledge directly, and a halt or a clear adds its time
 in the fold domain.
@@ -162,7 +162,7 @@ Bit    Field            Function
 0      ``run``          1 starts a run, 0 halts it (section 3.2)
 1      ``sync_enable``  1 makes the sequencer wait for and restart on ``fsync_in``
 2      ``clear``        1 zeroes every configuration SRAM while halted, reads 0
-31:3   reserved         reads 0
+31:3   reserved         reads 0, writes ignored
 =====  ===============  ================================================================================
 
 The fields of FOLDS are as follows.
@@ -171,7 +171,7 @@ The fields of FOLDS are as follows.
 Bit    Field            Function
 =====  ===============  ================================================================================
 5:0    ``last_fold``    fold count minus one, so a user cycle is folds 0 to ``last_fold``
-31:6   reserved         reads 0
+31:6   reserved         reads 0, writes ignored
 =====  ===============  ================================================================================
 
 CTRL and FOLDS read back the value last written to them, from shadows on the ``cclk`` side, even where the
@@ -184,8 +184,11 @@ The fields of STATUS are as follows.
 Bit    Field                     Access  Function
 =====  ========================  ======  ==========================================================
 0      ``running``               RO      the fold domain is armed, running or halting (a clear in
-                                         progress does not count), synchronized into ``cclk``
-1      ``fold_reset_seen``       W1C     set by each fold reset, sticky
+                                         progress does not count), synchronized into ``cclk``.
+                                         A read taken after the acknowledge of a start or a halt
+                                         returns the new state.
+1      ``fold_reset_seen``       W1C     set by each fold reset, sticky, and read as 1 from the
+                                         fifth ``cclk`` edge after ``frst_n`` falls
 2      ``write_while_running``   W1C     set by a write discarded because the fabric was running
 31:3   reserved                  RO      reads 0
 =====  ========================  ======  ==========================================================
@@ -251,6 +254,8 @@ With ``sync_enable`` it issues fold 0 in the cycle starting at edge E + 1 after 
 E, and the tiles apply it from edge E + 5.
 A halt stops the sequencer at once, whatever fold it has reached.
 With n the cycle of the last issued fold, the fold side raises its acknowledge at the edge ending cycle n + 9.
+A halt written while armed has no fold to drain, and the fold side raises its acknowledge at the edge ending
+the cycle after it takes the write.
 From then on the output pins and every fabric register hold 0, so the outputs read 0 by the time software sees
 ``rp_ack``.
 A clear runs as 64 one-cycle steps, and the fold side raises its acknowledge 65 ``fclk`` edges after the edge
@@ -285,14 +290,25 @@ Request held across the configuration reset
 
 Request held across the fold reset
    Reads and local writes are answered as usual.
-   The fold side's acknowledge clears on the fold reset, and a crossing write is not acknowledged while the
-   reset is active, so the ``cclk`` side waits.
-   When the reset ends the write is performed in the reset state and acknowledged once, even if it took
-   effect before the reset.
-   Every crossing write can be repeated in this way.
-   CTRL and FOLDS take the same value again, and a clear interrupted by the fold reset runs again in full.
-   A lane 0 restarts the assembly, and a lane n > 0 meets the emptied assembly and is dropped, so
+   Once raised, the fold side's acknowledge marks the request as served and is held through the fold reset
+   until the request falls.
+   A crossing write acknowledged before the reset is therefore complete, and it is not performed again.
+   A crossing write not yet acknowledged when the reset comes (still in the fold feed stage, or a halt or a
+   clear waiting for the drain), or taken during the reset, is performed when the reset ends, in the reset
+   state, and acknowledged once.
+   Either way the write gives exactly one ``rp_ack``.
+   A write performed a second time does no harm, because CTRL and FOLDS take the same value again and a
+   clear interrupted by the fold reset runs again in full.
+   The reset empties the lane assemblies, and a lane n > 0 that follows it is dropped, so
    ``fold_reset_seen`` tells software to rewrite the words that were in flight.
+
+Fold reset shortly before a configuration reset
+   A configuration reset clears ``fold_reset_seen`` for a fold reset whose ``frst_n`` rose at least 3
+   ``cclk`` cycles before ``crst_n`` falls.
+   A fold reset whose ``frst_n`` rises less than 3 ``cclk`` cycles before ``crst_n`` falls may or may not
+   leave ``fold_reset_seen`` set after the configuration reset, because the fold domain holds the reset
+   event until the ``cclk`` side has recorded it.
+   One whose ``frst_n`` is still low when ``crst_n`` falls, or falls later, leaves it set.
 
 Fold sync in mid user cycle
    With ``sync_enable`` set, the sequencer issues fold 0 next (section 3.2), the folds already issued
@@ -302,6 +318,7 @@ Fold sync in mid user cycle
 Access in the first cycle after each reset ends
    A request made in the first cycle after ``crst_n`` rises is taken when the configuration reset ends
    (from the fifth or sixth ``cclk`` edge after the rise) and handled normally.
+   A STATUS read taken then returns the fold domain's state, so ``running`` reads 1 if the fabric runs.
    A crossing write made in the first cycle after the fold reset ends is performed in the halted state:
    a lane write is delivered, FOLDS is applied, and CTRL run = 1 starts a run.
    No access is lost or performed twice.
@@ -399,3 +416,5 @@ The quadrant's internal reset follows ``frst_n`` one cycle later, because of the
 While it is active, ``gs_out`` is 0, the banks are zeroed, the lane assembly is empty and ``ld_valid`` is
 ignored.
 ``scan_en`` forces the row clock gates on, holds the reset inactive and blocks SRAM writes.
+SRAM writes stay blocked after ``scan_en`` falls until the internal reset has been active at four edges in a
+row.

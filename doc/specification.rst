@@ -539,14 +539,18 @@ set the sticky error bit STATUS.write_while_running.
 
 Each reset pin (``frst_n``, ``crst_n``) drives ``lfc_reset_sync``, two DFFASRHQNx1 flops with asynchronous
 assertion and synchronous release.
-They are the only asynchronous-reset flops in the design and sit outside the scan chains.
+With the write-lock flops of section 12.1, they are the only asynchronous-reset flops in the design, and they
+sit outside the scan chains.
 Two ordinary scan flops follow them, and their output is the domain's synchronous reset, so assertion and
 release both reach the logic on a clock edge as timed paths.
 ``scan_en`` holds the synchronous resets inactive.
 Every other register clears synchronously while its domain's reset is active.
-The exceptions take no reset: registers that drive SRAM pins or hold crossing data, the first stage of each
-``lfc_sync``, the input pin registers of the chip link and neighbour tracks, the ``fuse_repair`` registers,
-and the fold feed registers (``lfc_fold_feed``).
+The exceptions take no reset: registers that drive SRAM pins or hold crossing data, the ``lfc_sync``
+synchronizers (except the output stage of the one that returns the recorded fold reset event, which takes
+the fold reset), the input pin registers of the chip link and neighbour tracks, the ``fuse_repair``
+registers, and the fold feed registers (``lfc_fold_feed``).
+The fold side's acknowledge clears only when the synchronized ``crst_n`` or the request is low, and
+STATUS.fold_reset_seen follows the fold domain's held reset event during the configuration reset.
 A feed register copies a sequencer or loader register, so its valid bits are 0 from the 4th edge, and its
 data bits, like their sources, are used only with ``ld_valid``.
 The banks clear because the row clock gates are forced on during the fold reset while ``bank_load`` is 0.
@@ -564,7 +568,7 @@ below.
 =====================================================  ================================  ==============
 Registers                                              Further reset registers           Cleared from
 =====================================================  ================================  ==============
-Other registers of the top, the select registers      none                              3rd edge
+Other registers of the top, the select registers       none                              3rd edge
 beside the top SRAMs included
 Quadrant registers                                     one, inside the quadrant          4th edge
 Global-switch registers                                one, in the horizontal arm        4th edge
@@ -583,19 +587,21 @@ A fold reset (``frst_n`` low, ``crst_n`` high) does the following.
 * Lane assemblies are cleared.
 * The global-switch registers and the ``fsync_in`` register are held at 0, so ``link_in``, ``nbw_in``,
   ``nbe_in`` and ``fsync_in`` have no effect.
-* The fold side's acknowledge clears, and crossing writes are not acknowledged until the reset ends, so the
-  ``cclk`` side waits.
-  The fold side raises its acknowledge one edge after it sends a lane, when the lane has passed the fold
-  feed stage, so that a reset that drops the lane also drops its acknowledge.
-  A crossing write that meets the reset is performed again after it ends, even if it took effect before, and
-  is acknowledged once.
-  Every crossing write can be repeated without harm (interface description, section 3.3).
+* The fold side's acknowledge, once raised, survives the reset and clears only when the request falls, so a
+  crossing write acknowledged before the reset is complete and is not performed again.
+  A crossing write not yet acknowledged when the reset comes (still in the fold feed stage, or a halt or a
+  clear waiting for the drain) is performed when the reset ends, in the reset state, and acknowledged once.
+  The ``cclk`` side completes on the acknowledge alone, so every crossing write gives one ``rp_ack``, and a
+  write performed a second time does no harm (interface description, section 3.3).
 * STATUS.fold_reset_seen (sticky, ``cclk`` domain) is set.
   The fold domain holds the reset event until the ``cclk`` side has recorded it, so the bit reads 1 after
   power-up whichever reset ends first.
 
-The ``cclk`` side keeps its CTRL and FOLDS shadows, so after a fold reset software reads STATUS, rewrites FOLDS
-and CTRL, and rewrites the words that were in flight.
+The ``cclk`` side keeps its CTRL and FOLDS shadows.
+After a fold reset software reads STATUS, writes CTRL with run = 0, rewrites FOLDS and the words that were in
+flight, and then writes CTRL.
+The halt comes first because a start still in flight is performed after the reset, and a running fabric
+would discard the rewrites.
 
 11.3 Configuration reset alone
 ------------------------------
@@ -603,9 +609,11 @@ and CTRL, and rewrites the words that were in flight.
 A configuration reset (``crst_n`` low, ``frst_n`` high) does the following.
 
 * The register port goes idle and ``rp_ack`` stays low.
-* The CTRL and FOLDS shadows return to their reset values and the sticky STATUS bits clear.
+* The CTRL and FOLDS shadows return to their reset values and the sticky STATUS bits clear, except that
+  ``fold_reset_seen`` stays set by a fold reset event that the fold domain still holds.
 * The fold side takes no command while the synchronized ``crst_n`` is low.
-* The fabric keeps running, because the run state lives in the fold domain.
+* The fabric keeps running, because the run state lives in the fold domain, and a STATUS read taken as
+  soon as the reset ends shows it.
 * A halt or clear in progress is finished by the fold side without an acknowledge.
 * A request held across the reset is taken after the reset ends.
   A crossing write taken then waits for a halt or clear in progress to end.
@@ -617,10 +625,18 @@ A configuration reset (``crst_n`` low, ``frst_n`` high) does the following.
 12.1 Scan chains
 ----------------
 
-Every flip-flop except the four reset-synchronizer flops is a scan flop after the flow's swap.
+Every flip-flop except the four reset-synchronizer flops and the write-lock flops is a scan flop after the
+flow's swap.
 Each chain holds one clock domain, and in a chain the falling-edge flops come first.
 ``scan_en`` forces every clock gate on, holds the synchronous resets inactive and blocks SRAM writes in
-``lfc_cfg_sram``, so a shift leaves the SRAM contents unchanged.
+``lfc_cfg_sram``.
+After a shift the registers that start an SRAM write hold pattern bits, so each lane assembly has a write
+lock (``lfc_write_lock``), set asynchronously while ``scan_en`` is high, which blocks its SRAM writes until its
+fold reset has been seen at four edges in a row (one more than a pattern can hold through the quadrant's three
+reset registers).
+To leave scan, ``scan_en`` is lowered with both clocks running, and both domains are then reset together as
+at power-up (both pins low together for at least 8 cycles of their own clocks) before any register access.
+A shift therefore leaves the SRAM contents unchanged.
 The chains are listed below.
 
 ===============  ==========  ======  ===============================================
@@ -646,6 +662,7 @@ Cell                               Type          Per unit                   Clus
 ``lfc_latch_lo`` LUT outputs       DLLx1         4 per site                 560
 ``lfc_latch_hi`` row ends          DHLx1         16 per row                 448
 ``lfc_reset_sync``                 DFFASRHQNx1   2 per domain               4
+``lfc_write_lock``                 DFFASRHQNx1   4 per lane assembly        20
 =================================  ============  =========================  ==============
 
 A quadrant at R = 7 therefore holds 1,152 high latches and 1,180 low latches, as the trial synthesis mapped.
