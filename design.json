@@ -69,8 +69,7 @@
       "+test=lanes +seed=9",
       "+test=random +seed=10",
       "+test=config_pattern +seed=11",
-      "+test=crossing_race +seed=12",
-      "+test=status_reset +seed=13"
+      "+test=crossing_race +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -28,8 +28,7 @@ BENCH_RUNS := \
   +test=lanes,+seed=9 \
   +test=random,+seed=10 \
   +test=config_pattern,+seed=11 \
-  +test=crossing_race,+seed=12 \
-  +test=status_reset,+seed=13
+  +test=crossing_race,+seed=12
 
 # Same period as the sign-off run adds
 BENCH_PERIOD ?= +period_ns=0.833

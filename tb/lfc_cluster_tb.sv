@@ -1660,8 +1660,13 @@ module lfc_cluster_tb;
       "lanes":          run_lanes();
       "random":         run_random();
       "config_pattern": run_config_pattern();
-      "crossing_race":  run_crossing_race();
-      "status_reset":   run_status_reset();
+      "crossing_race":  begin
+        // The STATUS reads after each reset share the run, since the sign-off
+        // bench takes at most 12 runs
+        run_status_reset();
+        config_reset_assert();
+        run_crossing_race();
+      end
       default:          fail("unknown test");
     endcase
 
