@@ -19,26 +19,26 @@ Each figure names the run that made it, whose record is kept under ``runs/``.
 1.1 Revision A
 --------------
 
-The signal pins of revision A are listed below by edge and layer, as the abstract of run 028 places them.
+The signal pins of revision A are listed below by edge and layer, as the abstract of run 039 places them.
 Every signal pin is a shape of 0.024 x 0.084 um at the die edge, and spans are the range of pin centres
 along the edge, in um from the die's lower left corner.
 
 =====  =====  ========================  =====  ==================
 Edge   Layer  Pins                      Count  Span (um)
 =====  =====  ========================  =====  ==================
-North  M5     ``link_in``               256    x 164.65 to 406.67
-North  M5     ``link_out``              256    x 247.40 to 349.84
-West   M4     ``nbw_in``                128    y 218.99 to 233.77
-West   M4     ``nbw_out``               128    y 229.36 to 243.47
-East   M4     ``nbe_in``                128    y 218.99 to 231.37
-East   M4     ``nbe_out``               128    y 231.18 to 243.47
-South  M5     ``scan_in``               21     x 14.12 to 121.45
+North  M5     ``link_in``               256    x 161.87 to 413.10
+North  M5     ``link_out``              256    x 248.27 to 352.33
+West   M4     ``nbw_in``                128    y 218.99 to 232.72
+West   M4     ``nbw_out``               128    y 230.51 to 243.66
+East   M4     ``nbe_in``                128    y 218.99 to 231.18
+East   M4     ``nbe_out``               128    y 231.28 to 243.47
+South  M5     ``scan_in``               21     x 14.12 to 121.36
 South  M5     ``scan_en``               1      x 98.32
-South  M5     ``scan_out``              21     x 107.44 to 119.92
-South  M5     register port             83     x 107.72 to 120.68
-South  M5     ``cclk``                  1      x 109.55
-South  M5     ``frst_n``, ``crst_n``    2      x 110.12, 110.22
-South  M5     ``fsync_in``              1      x 115.88
+South  M5     ``scan_out``              21     x 107.44 to 120.59
+South  M5     register port             83     x 109.36 to 120.30
+South  M5     ``cclk``                  1      x 108.88
+South  M5     ``frst_n``, ``crst_n``    2      x 121.45, 110.70
+South  M5     ``fsync_in``              1      x 113.39
 South  M5     ``fclk``                  1      x 292.00
 South  M5     ``fuse_repair``           84     x 462.35 to 510.25
 =====  =====  ========================  =====  ==================
@@ -73,10 +73,10 @@ window.
 The outline, the clocks, the scan chain order, the supply pins and the keep-out stay as in revision A, and
 the link budgets become 417 ps each way (section 2.2).
 
-On the ECO database of run 029 the port registers' clock arrivals at SS are 611.6 to 634.0 ps, within
-14.4 ps of their mean of 626.0 ps, which is 46 ps after the mean over every fold-clock register.
-That run did not route clean and did not keep within the 8% bound of added and moved cells, so revision B
-has no final database, views or sign-off results yet.
+On the final database of run 039's ECO the port registers' clock arrivals at SS are 613.4 to 650.6 ps,
+within 19.8 ps of their mean of 633.3 ps, which is 69 ps after the mean over every fold-clock register.
+That ECO adds and moves 3,490 cells against the 8% bound of 2,892, leaves 24 router violations and misses
+setup by 97.9 ps at sign-off, so revision B has no views and has not passed sign-off.
 
 
 2 Clocks and port budgets
@@ -117,9 +117,10 @@ register port                    2.5 ns                2.5 ns
 
 In scan shift every data port has 4.0 ns against the 10 ns clocks.
 
-The mean arrivals and the spread of the port registers about them are listed below, as the sign-off
-run 023 measured them on revision A (read from its report in run 028).
-The sign-off rule holds the spread within 30 ps of the mean (the specification, section 8).
+The sign-off rule holds the spread of the port registers' clock arrivals within 30 ps of their mean (the
+specification, section 8).
+The means and spreads below are those that sign-off run 023 measured on revision A, and they were not
+measured on run 039.
 
 =========  ================  ==========  ==========  ==========  =========================
 Clock      Port registers    SS          TT          FF          Spread (SS, TT, FF)
@@ -130,22 +131,26 @@ Clock      Port registers    SS          TT          FF          Spread (SS, TT,
 
 The stand-alone constraints of section 8 give each budget against a reference pin, the register clock
 pin nearest the mean arrival of its clock.
-On the flow's extraction at SS these are ``fuse_pin[72]$_DFF_P_/CLK`` at 573.8 ps for ``fclk`` and
-``u_loader.hold_data[10]$_DFFE_PP_/CLK`` at 151.8 ps for ``cclk`` (run 028).
-The ``fclk`` reference lies 16 ps before the sign-off mean, because it is the mean over all the top's
-rising-edge ``fclk`` registers, timed on the flow's extraction, and the sign-off mean is over the port
+On the flow's extraction at SS these are ``u_nbw_port.pin_out[65]$_DFF_P_/CLK`` at 553.0 ps for ``fclk``
+and ``u_loader.rp_rdata[8]$_SDFF_PP0_/CLK`` at 149.9 ps for ``cclk`` (run 039).
+The ``fclk`` reference need not match the sign-off mean, because it is taken from the mean over all the
+top's rising-edge ``fclk`` registers on the flow's extraction, and the sign-off mean is over the port
 registers on the sign-off extraction.
 
 The timing views give the block's ports from its clock pins, with the clock insertion delay inside the
-arcs.
-For the fold-domain ports (``link_``, ``nbw_``, ``nbe_``) of revision A they read as follows (run 028).
+arcs and declared at each clock pin as its clock tree path.
+OpenSTA takes that insertion out again where the clock at the pin is ideal, as in the read-back, so the
+figures below count from the port registers' own clock.
+With a propagated clock the insertion stays in, and the latest clock to output at SS is then 725.5 ps
+(run 039).
+For the fold-domain ports (``link_``, ``nbw_``, ``nbe_``) of revision A they read as follows (run 039).
 
 ======  =====================  =====================  ======================
 Corner  Worst input setup      Worst input hold       Latest clock to output
 ======  =====================  =====================  ======================
-SS      150.4 ps               -170.4 ps              265.8 ps
-TT      99.1 ps                -127.9 ps              167.9 ps
-FF      75.2 ps                -100.1 ps              117.8 ps
+SS      223.3 ps               -170.6 ps              133.2 ps
+TT      146.4 ps               -145.5 ps              69.4 ps
+FF      109.4 ps               -125.3 ps              33.3 ps
 ======  =====================  =====================  ======================
 
 2.3 Resets
@@ -165,7 +170,7 @@ clock, and time no hold on them.
 
 ``VDD`` and ``VSS`` enter on M7 stripes 0.544 um wide that run north to south over the whole die.
 ``VDD`` stripes stand at x = 6.128 + 10.8k um and ``VSS`` stripes at x = 0.728 + 10.8k um, for k = 0 to
-53, so 54 of each (run 028).
+53, so 54 of each (run 039).
 The stripes above the keep-out (seven of ``VDD`` and six of ``VSS``) start at y = 67.842 um, and all others
 span the die.
 The chip mesh is assumed to feed every M7 stripe.
@@ -179,19 +184,22 @@ The chip connects to the M7 stripes only.
 The static IR-drop limit of 3% of the supply per rail is shared between the levels, 1.8% in a quadrant
 and 1.2% in the top, because their drops add.
 Each SRAM counts 5 mW, which gives 460 mW of SRAM at R = 7.
-The drops were computed with an ideal supply at every M7 pin shape and are listed below.
+The drops below were computed by the sign-off command on run 039 with an ideal supply at every pin shape
+of the level (M5 in the quadrant, M7 at the top), the top counting each quadrant with the quadrant's own
+185.3 mW.
 
 =================  =======  ============================  ============================
 Level              Share    VDD                           VSS
 =================  =======  ============================  ============================
-Quadrant           1.8%     1.211% (run 020)              1.114% (run 020)
-Top                1.2%     0.875%, 6.12 mV (run 023)     0.775%, 5.42 mV (run 023)
-Block, summed      3.0%     2.086%                        1.888%
+Quadrant           1.8%     0.806%, 5.64 mV               0.766%, 5.36 mV
+Top                1.2%     4.850%, 34.0 mV               5.018%, 35.1 mV
+Block, summed      3.0%     5.656%                        5.784%
 =================  =======  ============================  ============================
 
 The drop in the chip's own grid and bumps, down to the M7 stripes, is the chip's and adds to these
 figures.
-Of the block's 3%, 0.914% of VDD and 1.112% of VSS are not used.
+The top's grid is far over its share with the quadrants' current counted, and this is an open item
+(section 9).
 
 
 4 Keep-out and layers
@@ -201,7 +209,7 @@ The southeast corner of the block, one eighth of the die width by one eighth of 
 the chip's fuse bank.
 It spans (511.002, 0) to (584.010, 67.770) um and holds no cell, no signal wire and no supply stripe of
 the block.
-The abstract of run 028 obstructs no layer inside it.
+The abstract of run 039 obstructs no layer inside it.
 
 The block routes on M1 to M7: the quadrants on M1 to M5, and the top's nets on M6 and M7 where they cross
 the quadrants.
@@ -287,15 +295,15 @@ and 3.
 ===============
 
 The block has 21 scan chains, each on one clock, shifted at 10 ns on both clocks with ``scan_en`` high.
-They are listed below with their flip-flops on the layouts of runs 020 and 021.
+They are listed below with their flip-flops on the layouts of run 039.
 In a chain the falling-edge flops come first.
 
 =========  =========  ================================  ==========  ==============
 Index      Clock      Chain                             Flip-flops  Falling edge
 =========  =========  ================================  ==========  ==============
-4q         ``fclk``   chain 0 of quadrant q             1,483       192
-4q + 1     ``fclk``   chain 1 of quadrant q             1,483       703
-4q + 2     ``fclk``   chain 2 of quadrant q             1,483       321
+4q         ``fclk``   chain 0 of quadrant q             1,483       200
+4q + 1     ``fclk``   chain 1 of quadrant q             1,483       702
+4q + 2     ``fclk``   chain 2 of quadrant q             1,483       314
 4q + 3     ``fclk``   chain 3 of quadrant q             1,484       448
 16 to 18   ``fclk``   top fold-domain chains            1,204 each  0
 19         ``fclk``   top fold-domain chain             1,205       0
@@ -315,8 +323,8 @@ The stuck-at coverage of the scan logic, with those cells and their cones exclud
 =========  ==============  =============  =====
 Level      Fault coverage  Test coverage  Run
 =========  ==============  =============  =====
-Quadrant   99.31%          100.00%        010
-Top        99.53%          100.00%        021
+Quadrant   99.49%          100.00%        039
+Top        99.50%          100.00%        039
 =========  ==============  =============  =====
 
 The fabric itself (latches, LUTs, selects and switch boxes) is tested by configuration patterns loaded
@@ -344,10 +352,10 @@ judge the block around them only.
 ``make handoff`` writes the views below for each revision under ``build/handoff/a`` and
 ``build/handoff/b``, and ``make handoff-check`` reads each back as an integrator would.
 A revision whose database is missing fails with its name and path.
-Revision A's views and their read-back are those of run 028.
+Revision A's views and their read-back are those of run 039.
 
 ================  ==========================  ====================================================
-View              File                        Read back in run 028 (revision A)
+View              File                        Read back in run 039 (revision A)
 ================  ==========================  ====================================================
 GDS               ``lfc_cluster.gds``         one top cell, the four quadrants merged, SRAMs empty
 LEF abstract      ``lfc_cluster.lef``         outline, 1,550 pin shapes and 1,241 labels equal to
@@ -358,7 +366,7 @@ Netlist           ``lfc_cluster.v``           equal to the netlist written from 
 SPEF              ``lfc_cluster_ss.spef``,    no driver with a load unannotated (134 without a
                   ``_tt.spef``, ``_ff.spef``  load, none of them partly annotated)
 Constraints       ``lfc_cluster_func.sdc``,   read with no warning, every port constrained; in
-                  ``lfc_cluster_shift.sdc``   func mode setup +11.4 ps at SS and hold +10.4 ps at FF
+                  ``lfc_cluster_shift.sdc``   func mode setup +5.6 ps at SS and hold +11.0 ps at FF
 ================  ==========================  ====================================================
 
 The timing views are written in functional mode, one corner a session and without driving cells.
@@ -370,8 +378,8 @@ the views are pessimistic there.
 The SPEF files come from the flow's extraction with the kit's rules, which hold one model for every
 corner, so the three files carry the same parasitics.
 The sign-off extraction reads the top's long straight M7 wires slower (123 ps against 74 ps on a 226 um
-wire, run 023), so these files are optimistic on the long nets over the quadrants, and the sign-off
-figures of section 9 are the ones that bind.
+wire in run 023, not measured on run 039), so these files are optimistic on the long nets over the
+quadrants, and the sign-off figures of section 9 are the ones that bind.
 
 The constraints stand alone: the budgets are numbers, each referred to its reference pin (section 2.2),
 and no other file is sourced.
@@ -388,26 +396,37 @@ The open items of revision A are listed below with their figures, as the list of
 ================================  ===================================================  ==========
 Item                              Figure                                               Run
 ================================  ===================================================  ==========
-Quadrant setup at SS              -1.8 ps on 4 fold-loop latch paths of row 3          020
-Quadrant hold at FF               -5.6 ps on 3 paths (-0.6 ps on 1 at TT)              020
-Quadrant port skew                44.1 ps against 41.7 ps, 8 of 362 port registers     020
-Quadrant skew                     89.9 ps against 60 ps                                024
-Top setup at SS                   -21.3 ps on 10 of 12,679 endpoints (select           021, 023
-                                  registers into the switch), +11.3 ps in the flow
-Top minimum period at SS          -38.3 ps at the four quadrants' ``fclk`` pins (the   021, 023
-                                  quadrant view's 871.3 ps, the fold loop)
-Top slew at SS                    319 pins over 320 ps, worst 445 ps, on long nets     021, 023
-                                  over the quadrants
-DRC, V0.M1.AUX.3                  3 markers inside quadrant copies, 649 of 3,245       023
+Quadrant port skew                66.5 ps against 41.7 ps at SS, 54 of 362 port        039
+                                  registers (59.2 ps at TT, 54.7 ps at FF)
+Quadrant clock pin slew at TT     93.5 ps against 60 ps, 2 of 8,269 clock pins         039
+Quadrant skew                     94.9 ps rising and 100.5 ps falling against 60 ps    039
+                                  (89.0 and 88.0 ps in flat timing)
+Quadrant neighbour skew           81.5 ps against 25 ps, 900 of 8,528 latch pairs      039
+                                  (76.4 ps and 878 pairs in flat timing)
+Top duty cycle                    26.2 ps against 25 ps, 4 of 8 quadrant extremes      039
+                                  (26.4 ps at 566 of 15,984 falling-edge sinks in
+                                  flat timing)
+Top setup at SS                   -6.5 ps on 2 of 12,683 endpoints (a quadrant         039
+                                  output into the switch), met in the flow
+Top slew                          33 pins over 320 ps at SS, worst 446.2 ps (23 at     039
+                                  TT, 22 at FF), on long nets over the quadrants
+Top IR drop                       4.850% of VDD and 5.018% of VSS against the top's    039
+                                  1.2% share
+DRC, V0.M1.AUX.3                  1 marker at (428.24, 248.01) um, 649 of 3,245        038
                                   windows judged
-Die area goal                     316,630 um2 against 305,000 um2                      021, 023
-Levels                            the quadrant's own run ends open, not passed         020
+Levels                            the quadrant's own whole sign-off run fails (drc,    038
+                                  slack, clocks, electrical, record)
+Die area goal                     316,627 um2 against 305,000 um2                      039
+Utilization at placement          54.8% against 57%                                    039
+Bench run time                    456 s against 40 s in the quadrant's bench check     039
+                                  on a loaded machine (171.9 s on a quiet one, run
+                                  026)
 ================================  ===================================================  ==========
 
 The views have open items of their own.
 
-* Revision B's views are not written, because its ECO (run 029) left 25,910 router violations. Once its
-  run closes, ``make handoff REVISION=b`` writes and ``make handoff-check REVISION=b`` reads them.
+* Revision B's views are not written, because its ECO has not closed (section 1.2). Once its run
+  closes, ``make handoff REVISION=b`` writes and ``make handoff-check REVISION=b`` reads them.
 * The abstract gives no outline that leaves the keep-out to the chip's placer (section 4).
 * The SPEF files are the flow's extraction, optimistic on the long nets (section 8).
 * The timing views are functional only. Scan shift is timed with the netlist, its SPEF and the shift

@@ -145,3 +145,69 @@ Top, ``--only slack,clocks,electrical`` on the final layout:
 Flat timing of the cluster meets setup and hold at the final database (hold
 +1.2 ps at FF) and at the routed database that CI times (setup met, where
 run 038 read -2.8 ps).
+
+Whole runs
+==========
+
+The quadrant's whole run (00:41 to 02:59 UTC, on a machine that also ran
+the top's whole run, revision B's ECO and CI) passed 23 checks, among them
+LVS, equivalence, crossings, IR (0.806% of VDD, 0.766% of VSS), drc (no
+marker in its 129 windows), routing, gatesim, bench, coverage and mutants
+(27 of 30 and 19 of 20). It ended SIGNOFF FAIL on four checks, three of
+them for reasons mended since:
+
+* design: 13 bench runs against at most 12, mended by folding the STATUS
+  reads into ``crossing_race`` (commit 6f70df4);
+* slack and electrical: only the rows of run 038's setup and slew misses,
+  which nothing failed under any more; the rows were removed while the run
+  went on, and the three checks run again with ``--only`` pass;
+* record: cell area 7,683.4 um2 against the recorded 7,054.6 um2, which
+  ``runs/signoff.csv`` now holds with the run's other changed figures.
+
+Clocks stayed open on port skew and clock-pin slew.
+
+The top's whole run was started at 01:23 UTC, before the quadrant's had
+ended, so its power check found no report of the quadrant and counted the
+copies with no power (62.8 mW), and its IR check passed on that figure. The
+power and IR checks were run again with ``--only`` once the quadrant's run
+had ended: 844.1 mW, and 4.850% of VDD and 5.018% of VSS against the top's
+1.2% share. The top's whole run had passed 22 checks when this record was
+written (lock, size, structure, design, rtl, equivalence, bench, coverage,
+grid, crossings, placement, LVS, gatesim, macros, power, parasitics, corners,
+clocks, exceptions, constrained, sdc, routing), with slack and electrical
+open as above. Its drc check had judged about 270 of its 649 windows at
+04:00 UTC at about 3.5 windows a minute, so drc, mutants, levels, goals,
+faults and record had not ended, and the run has no verdict.
+
+Revision B
+==========
+
+The ECO script of run 037 ran unchanged on run 039's revision A (4
+threads, 00:37 to 02:40 UTC). Its own link check passes: port-register
+arrivals 613.4 to 650.6 ps, within 19.8 ps of their mean of 633.3 ps. It
+does not close:
+
+=====================================  ======================  ======================
+Figure                                 Run 037                 Run 039
+=====================================  ======================  ======================
+Added and moved (ECO's count)          3,149 (final)           3,021 (before finish)
+Added and moved (sign-off's count)     not made                3,490
+Router violations left                 0                       24
+Setup at SS (sign-off)                 -73.9 ps, 74            -97.9 ps, 267
+Hold (sign-off)                        -43.1 ps at FF          met
+Clock-pin slew at TT (sign-off)        143.2 ps, 474 pins      131.0 ps, 461 pins
+Frozen check                           could not read netlist  37 clock tree changes
+=====================================  ======================  ======================
+
+The detailed route of the ECO fell from 61,702 violations to about 3,000
+in seven iterations and then only slowly, and ended with 24. The
+fixes that run 037 proposed (hold padding inside the ECO, leaves filled by
+pin order, larger trunk repeaters) were not made.
+
+Not run
+=======
+
+The sum of the two levels' IR drops (``make ir-sum``) was not run on this
+build; the summed figure in the integration notes
+is the sum of the two sign-off figures. Revision B's whole run, its views
+and its other checks were not run.

@@ -43,3 +43,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 035,2026-12-23,7d74574,lfc_quadrant,trial: also no separate clock-net repair after the tree (routed repair at -8.3 ps with 67 pins over limits after 23 rounds; stopped; not landed),-8.3,-44.6,-1.4,,,,38767,runs/035_fold_loop.rst
 038,2026-12-23,779b6f7,lfc_quadrant,final database and sign-off slack clocks electrical (repair settings out of setup timing; ECO without clock pin moves; flow met from placement on; view minimum period 819.9 ps; sign-off setup -8.6 ps on an input path and hold met),-8.6,-17.2,0,,0,61698,37298,runs/038_repair_settings.rst
 038,2026-12-23,779b6f7,lfc_cluster,final database and whole sign-off (on run 038's quadrant; flow met; sign-off setup -1.8 ps; minimum period met; slew at 44 pins; flat timing met),-1.8,-1.8,0,,0,316627,14908,runs/038_repair_settings.rst
+039,2026-12-24,c830338,lfc_quadrant,final database and whole sign-off (loader and SRAM write path mends; flow met from placement on; sign-off setup and hold met and data slew met; port skew 66.5 ps and clock slew 93.5 ps open),0,0,0,,0,61698,37371,runs/039_loader_mends.rst
+039,2026-12-24,c830338,lfc_cluster,final database and sign-off (flow met after detailed route; sign-off setup -6.5 ps on 2 endpoints; slew at 33 pins; IR 4.850%; drc not ended),-6.5,-10.8,0,,0,316627,14958,runs/039_loader_mends.rst
+039,2026-12-24,c830338,lfc_cluster_revb,ECO on run 039's revision A (3490 added and moved by sign-off; 24 router violations; sign-off setup -97.9 ps),-97.9,-6341,0,,24,316627,,runs/039_loader_mends.rst
