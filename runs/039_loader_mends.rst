@@ -171,13 +171,18 @@ ended, so its power check found no report of the quadrant and counted the
 copies with no power (62.8 mW), and its IR check passed on that figure. The
 power and IR checks were run again with ``--only`` once the quadrant's run
 had ended: 844.1 mW, and 4.850% of VDD and 5.018% of VSS against the top's
-1.2% share. The top's whole run had passed 22 checks when this record was
+1.2% share. The top's whole run had passed 23 checks when this record was
 written (lock, size, structure, design, rtl, equivalence, bench, coverage,
 grid, crossings, placement, LVS, gatesim, macros, power, parasitics, corners,
-clocks, exceptions, constrained, sdc, routing), with slack and electrical
-open as above. Its drc check had judged about 270 of its 649 windows at
-04:00 UTC at about 3.5 windows a minute, so drc, mutants, levels, goals,
-faults and record had not ended, and the run has no verdict.
+clocks, exceptions, constrained, sdc, routing, and mutants with 29 of 30 and
+16 of 20 control mutants caught), with slack and electrical open as above. Its drc check had judged about 270 of its 649 windows at
+04:00 UTC at about 3.5 windows a minute, so drc, levels, goals, faults
+and record had not ended, and the run has no verdict. It was stopped at
+05:18 UTC, before landing.
+
+CI: ``.ci/run`` in a fresh clone of de790fe passed 27 of 28 steps (the SLVT
+bad case no longer crossed 28%, mended in 4d70340); in a fresh clone of
+4d70340 it passed all 28 steps in 108 minutes beside two sign-off runs.
 
 Revision B
 ==========
