@@ -103,7 +103,7 @@ The quadrant's figures at placement and global route of run 038 are those of
 the rebuild of its flow at the start of this session (the same commit).
 
 Equivalence of the RTL to the synthesis netlists and to the final netlists
-of both levels passes (own check, eqcheck). The scan shift simulation passes
+of both levels passes (own check, with the equivalence checker). The scan shift simulation passes
 through every chain at both levels, and stuck-at scan coverage is 99.49% in
 the quadrant and 99.50% at the top, test coverage 100% at both.
 
