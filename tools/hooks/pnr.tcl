@@ -15,8 +15,8 @@ proc hook_place_settings {} {
 
 # Clock tree with a bound on skew, which laypnr would otherwise spend on
 # timing
-proc hook_clock_tree {buffers root max_skew} {
-  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew
+proc hook_clock_tree {buffers root max_skew args} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew {*}$args
 }
 
 # Timing and hold repaired on extracted wires, each round routed and
