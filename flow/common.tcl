@@ -37,6 +37,7 @@ set place_density      0.60
 set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root           BUFx12f_ASAP7_75t_L
 set cts_max_skew       60
+set cts_options       {}
 set hold_margin        10
 set routed_hold_margin 10
 set sram_master        fakeram7_64x256

@@ -47,8 +47,8 @@ foreach inst [insts_of_master $sram_master] {
 }
 
 # Tree
-if {![hook clock_tree $cts_buffers $cts_root $cts_max_skew]} {
-  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root
+if {![hook clock_tree $cts_buffers $cts_root $cts_max_skew {*}$cts_options]} {
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root {*}$cts_options
 }
 
 # Level-specific leaf sizing right after the tree (the top's east band)

@@ -53,6 +53,10 @@ eco_default eco_delay_cell  BUFx2_ASAP7_75t_L
 eco_default eco_delay_cost  20
 eco_default eco_delay_limit 3
 
+# Slew repair on the extracted wires, where a level allows new buffers
+# anywhere along its nets
+eco_default eco_repair_design 0
+
 # Detailed route calls at most, while violations are left
 eco_default eco_route_rounds 3
 
@@ -636,6 +640,13 @@ puts "eco: $swapped cells swapped to the slow threshold, [vt_share_text]"
 clock_tree_nets
 set port_moves [expr {$eco_port_moves ? [even_port_clocks] : 0}]
 puts "eco: $port_moves port registers moved to another clock net"
+
+# -----------------------------------------------------------------------------
+# Slew and capacitance on the extracted wires
+# -----------------------------------------------------------------------------
+if {$eco_repair_design} {
+  repair_design
+}
 
 # -----------------------------------------------------------------------------
 # Setup and hold repair

@@ -88,6 +88,13 @@ set cts_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root       BUFx12f_ASAP7_75t_L
 set hold_margin    10
 
+# Left free, the tree builder hung a leaf of one channel's latches on a buffer
+# in the next channel across an SRAM column pair (121 um, 93.5 ps of slew at
+# TT), and drove its upper levels over 250 to 300 um nets with 110 to 150 ps
+# of slew (run 039). Clusters stay within a channel, tree wires are
+# buffered every 100 um, and leaves aim under the 60 ps clock-pin limit.
+set cts_options    {-sink_clustering_max_diameter 40 -max_sink_slew 45 -distance_between_buffers 100}
+
 # Routed repair reads most nets by a quick extraction, which read hold up to
 # 20 ps better than the full extraction of the reports, and the final hold
 # came out at -7.6 ps after aiming 25 ps over: it aims 35 ps over
@@ -129,6 +136,10 @@ set eco_setup_moves 0
 # registers onto upper nets of the tree, where the extracted wires clocked
 # them later than its estimates and slowed their clock pins (run 038).
 set eco_port_moves 0
+
+# A write data net of 232 um read 373 ps of slew at a repeater after routing,
+# on the flow's extraction as at sign-off, so the stage repairs slew too
+set eco_repair_design 1
 
 # -----------------------------------------------------------------------------
 # Reports
