@@ -187,15 +187,25 @@ Bit    Field                     Access  Function
                                          progress does not count), synchronized into ``cclk``.
                                          A read taken after the acknowledge of a start or a halt
                                          returns the new state.
-1      ``fold_reset_seen``       W1C     set by each fold reset, sticky, and read as 1 from the
-                                         fifth ``cclk`` edge after ``frst_n`` falls
+1      ``fold_reset_seen``       W1C     set once by each fold reset, sticky, and read as 1 from
+                                         the fifth ``cclk`` edge after ``frst_n`` falls
 2      ``write_while_running``   W1C     set by a write discarded because the fabric was running
 31:3   reserved                  RO      reads 0
 =====  ========================  ======  ==========================================================
 
-If the fold reset sets ``fold_reset_seen`` in the cycle of a write that clears it, the bit stays set.
-After power-up ``fold_reset_seen`` reads 1 whichever reset ends first, because the fold domain holds the
-reset event until the ``cclk`` side has recorded it.
+The fold domain holds the event of each fold reset until the ``cclk`` side has recorded it.
+During normal running the ``cclk`` side records it at the third or fourth ``cclk`` edge after ``frst_n`` falls,
+and the fold reset sets ``fold_reset_seen`` at that edge only.
+A clear of the bit taken at that edge is lost, and one taken at any later edge takes.
+A fold reset that holds ``frst_n`` low for 4 ``cclk`` cycles or more is recorded while ``frst_n`` is still low.
+A clear taken after the record then takes although the fold reset goes on, and only a later fold reset sets
+the bit again.
+Two fold resets can be recorded as one, because a fold reset that begins before the ``cclk`` side has seen
+the previous event fall is merged into it.
+This happens only where ``frst_n`` is high for less than 3 ``cclk`` cycles between them (``fclk`` 833 ps,
+``cclk`` 5.0 ns).
+After power-up ``fold_reset_seen`` reads 1 whichever reset ends first, because the held event is recorded
+once the configuration reset has ended.
 A write to STATUS clears each W1C bit written as 1 and has no other effect.
 
 The fields of INFO are as follows.
@@ -303,12 +313,15 @@ Request held across the fold reset
    ``fold_reset_seen`` tells software to rewrite the words that were in flight.
 
 Fold reset shortly before a configuration reset
-   A configuration reset clears ``fold_reset_seen`` for a fold reset whose ``frst_n`` rose at least 3
-   ``cclk`` cycles before ``crst_n`` falls.
-   A fold reset whose ``frst_n`` rises less than 3 ``cclk`` cycles before ``crst_n`` falls may or may not
-   leave ``fold_reset_seen`` set after the configuration reset, because the fold domain holds the reset
-   event until the ``cclk`` side has recorded it.
-   One whose ``frst_n`` is still low when ``crst_n`` falls, or falls later, leaves it set.
+   A configuration reset clears ``fold_reset_seen`` for a fold reset whose ``frst_n`` rose, and after which
+   the ``cclk`` side had run normally, at least 3 ``cclk`` cycles before ``crst_n`` falls (``fclk`` 833 ps,
+   ``cclk`` 5.0 ns).
+   The 3 cycles count from the later of the rise of ``frst_n`` and the first ``cclk`` edge of normal
+   running after an earlier configuration reset.
+   The fold domain drops the held event only when the ``cclk`` side has recorded it while the synchronized
+   ``crst_n`` is high, and a held event is recorded again after the configuration reset.
+   With less than 3 cycles, ``fold_reset_seen`` may or may not be left set after the configuration reset.
+   A fold reset whose ``frst_n`` is still low when ``crst_n`` falls, or falls later, leaves it set.
 
 Fold sync in mid user cycle
    With ``sync_enable`` set, the sequencer issues fold 0 next (section 3.2), the folds already issued

@@ -245,13 +245,15 @@ module lfc_loader (
 
   // A set in the cycle of a clear wins. The configuration reset clears what was
   // recorded, but a fold reset event that the fold domain still holds shows at
-  // once, so a read taken at the first edge after the reset sees it.
+  // once, so a read taken at the first edge after the reset sees it. A held
+  // event sets the bit only at the edge that records it, because the event
+  // takes further edges to fall after the record and would undo a clear.
   always_ff @(posedge cclk) begin
     if (crst) begin
       fold_reset_seen <= fold_reset_sync;
       write_while_running <= 1'b0;
     end else begin
-      fold_reset_seen <= fold_reset_sync || (fold_reset_seen && !status_clear[0]);
+      fold_reset_seen <= (fold_reset_sync && !fold_reset_taken) || (fold_reset_seen && !status_clear[0]);
       write_while_running <= (done && error) || (write_while_running && !status_clear[1]);
     end
   end

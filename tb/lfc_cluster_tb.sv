@@ -307,9 +307,10 @@ module lfc_cluster_tb;
         if (!rp_current.unmodelled) model.request(rp_current.write, rp_current.address, rp_current.data);
         rp_raised = model.cclk_now;
         rp_busy  = 1'b1;
-        rp_wait  = (!crst_n || !frst_n) ? -6 : 0;
-        // The port leaves its reset from the fifth or sixth edge after crst_n rises
+        // The port leaves its reset from the fifth or sixth edge after crst_n rises. A
+        // local request is answered at once during a fold reset too.
         rp_local = rp_awake > 6 && model.local_request(rp_current.write, rp_current.address);
+        rp_wait  = (!crst_n || (!frst_n && !rp_local)) ? -6 : 0;
       end else begin
         // Idle: the other request signals carry junk, which the port must ignore
         rp_req   = 1'b0;
@@ -921,11 +922,22 @@ module lfc_cluster_tb;
     halt();
   endtask
 
-  // SRAM contents unchanged across a scan shift
+  // Odd neighbour pins show quadrants 2 and 3 and even ones quadrants 0 and 1, for rows 0 to 2
+  function automatic void all_quadrants_word(int f);
+    for (int j = 0; j < 48; j++) begin
+      image.nbw_code(f, j, j % 2);
+      image.nbe_code(f, j, j % 2);
+    end
+  endfunction
+
+  // SRAM contents unchanged across a scan shift, writes locked until the reset after it
   task automatic run_shift();
     power_up();
     clear_config();
     busy_program(1, 0, 2);
+    image.drive_luts(-1, 0, 0, 0, WEST);
+    image.drive_luts(-1, 0, n_cols - 1, 0, EAST);
+    all_quadrants_word(0);
     load_image();
     set_folds(1);
     input_mode = INPUT_RANDOM;
@@ -952,12 +964,39 @@ module lfc_cluster_tb;
       @(negedge fclk);
       scan_in = '0;
     end
-    scan_en = 1'b0;
+
+    // Scan exit with the fold reset already released, so that no fold reset reaches the locks
     set_fclk(fclk_period_ns);
     cclk_high_ns = 2.5;
     cclk_low_ns = 2.5;
-    fclk_cycles(16);
+    frst_level = 1'b1;
+    fclk_cycles(8);
+    scan_en = 1'b0;
+    fclk_cycles(8);
+    config_reset_release();
+    cclk_cycles(8);
+
+    // A fold reset low across one fclk edge holds the lock's rst for three edges, one short of
+    // a release. The clear after it is left out of the model and must leave every SRAM as it was.
+    @(negedge fclk);
+    #(0.1);
+    frst_level = 1'b0;
+    @(negedge fclk);
+    #(0.1);
+    frst_level = 1'b1;
+    fclk_cycles(12);
     checking = 1'b1;
+    rp_post(1'b1, CTRL_ADDRESS, 32'h4, 1'b1);
+    rp_drain();
+    set_folds(1);
+    run_sync();
+    fclk_cycles(40);
+    halt();
+
+    // Both domains reset together
+    frst_level = 1'b0;
+    config_reset_assert();
+    cclk_cycles(9);
     frst_level = 1'b1;
     fclk_cycles(4);
     config_reset_release();
@@ -968,6 +1007,15 @@ module lfc_cluster_tb;
     set_folds(1);
     run_sync();
     fclk_cycles(60);
+    halt();
+
+    // Complemented LUTs in row 0, which drives its row ends, reach every quadrant
+    for (int c = 0; c < n_cols; c++) begin
+      for (int j = 0; j < 4; j++) image.lut(-1, 0, c, 0, j, ~image.quad_word[0][0][0][64 * c + 16 * j +: 16]);
+    end
+    load_image();
+    run_sync();
+    fclk_cycles(40);
     halt();
   endtask
 
@@ -1571,16 +1619,72 @@ module lfc_cluster_tb;
   // STATUS in the first request after the configuration reset
   // ---------------------------------------------------------------------------
   // A STATUS read raised in the first cclk cycle after crst_n rises, which the
-  // port takes at the fifth or sixth edge after the rise
-  task automatic status_first_read(bit [31:0] expected, string what);
+  // port takes at the fifth or sixth edge after the rise. With clear set,
+  // fold_reset_seen is cleared in the cycle after its rp_ack.
+  task automatic status_first_read(bit [31:0] expected, string what, bit clear = 1'b0);
+    longint served;
+    int     read_edge;
     @(posedge cclk);
     #(0.3);
     crst_n = 1'b1;
     model.config_reset();
+    served = rp_done;
     rp_post(1'b0, STATUS_ADDRESS, 32'h0);
-    rp_drain();
-    if (rp_edges < 5 || rp_edges > 6) fail($sformatf("%s: rp_ack on cclk edge %0d after crst_n rose", what, rp_edges));
+    if (clear) begin
+      rp_post(1'b1, STATUS_ADDRESS, 32'h2);
+      rp_post(1'b0, STATUS_ADDRESS, 32'h0);
+    end
+    wait (rp_done == served + 1);
+    read_edge = rp_edges;
+    if (read_edge < 5 || read_edge > 6) fail($sformatf("%s: rp_ack on cclk edge %0d after crst_n rose", what, read_edge));
     if (rp_last_rdata != expected) fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, rp_last_rdata, expected));
+    if (clear) begin
+      wait (rp_done == served + 2);
+      if (rp_edges != read_edge + 2) fail($sformatf("%s: clear taken at cclk edge %0d, expected %0d", what, rp_edges, read_edge + 2));
+      status_cleared(what);
+    end
+  endtask
+
+  // The two requests after a clear of fold_reset_seen, at once and 20 cycles later
+  task automatic status_cleared(string what);
+    fail_note = $sformatf("%s, read after the clear", what);
+    rp_drain();
+    if (rp_last_rdata != 32'h0) fail($sformatf("read 0x%08h, expected 0", rp_last_rdata));
+    cclk_cycles(20);
+    fail_note = $sformatf("%s, read 20 cycles after the clear", what);
+    read_check(STATUS_ADDRESS, 32'h0, "STATUS");
+    fail_note = "";
+  endtask
+
+  // Fold reset alone: STATUS polled outside the model until it shows fold_reset_seen,
+  // which is then cleared at once. Unless held, the fold reset ends after 12 cycles.
+  task automatic status_fold_reset(bit held, string what);
+    longint served;
+    int     polls;
+    frst_level = 1'b0;
+    if (!held) begin
+      fork
+        begin
+          fclk_cycles(12);
+          frst_level = 1'b1;
+        end
+      join_none
+    end
+
+    polls = 0;
+    do begin
+      served = rp_done;
+      rp_post(1'b0, STATUS_ADDRESS, 32'h0, 1'b1);
+      wait (rp_done == served + 1);
+      polls++;
+    end while (!rp_last_rdata[1] && polls < 8);
+    if (!rp_last_rdata[1]) fail($sformatf("%s: fold_reset_seen not shown in %0d reads", what, polls));
+
+    rp_post(1'b1, STATUS_ADDRESS, 32'h2);
+    rp_post(1'b0, STATUS_ADDRESS, 32'h0);
+    wait (rp_done == served + 2);
+    frst_level = 1'b1;
+    status_cleared(what);
   endtask
 
   task automatic run_status_reset();
@@ -1591,13 +1695,7 @@ module lfc_cluster_tb;
     fclk_cycles(2);
     checking = 1'b1;
     cclk_cycles(4);
-    status_first_read(32'h2, "STATUS at power-up, fold reset released first");
-
-    // The fold side holds the event until the cclk side has recorded it, and a
-    // clear written before the event is dropped would not take
-    cclk_cycles(8);
-    rp_write(STATUS_ADDRESS, 32'h6);
-    read_check(STATUS_ADDRESS, 32'h0, "STATUS after clearing it");
+    status_first_read(32'h2, "STATUS at power-up, fold reset released first", 1'b1);
 
     // Both resets again, configuration reset released first and the fold reset
     // two cycles later, before the read is taken
@@ -1611,11 +1709,12 @@ module lfc_cluster_tb;
         frst_level = 1'b1;
       end
     join_none
-    status_first_read(32'h2, "STATUS at power-up, configuration reset released first");
-    cclk_cycles(8);
-    read_check(STATUS_ADDRESS, 32'h2, "STATUS after the fold reset ended");
-    rp_write(STATUS_ADDRESS, 32'h6);
-    read_check(STATUS_ADDRESS, 32'h0, "STATUS after clearing it");
+    status_first_read(32'h2, "STATUS at power-up, configuration reset released first", 1'b1);
+
+    // Fold reset alone, cleared while it is held and after it ends. The held event
+    // stays high for some cycles after the clear and must not set the bit again.
+    status_fold_reset(1'b1, "STATUS cleared during a fold reset");
+    status_fold_reset(1'b0, "STATUS cleared after a fold reset");
 
     // Configuration reset alone while the fabric runs
     clear_config();

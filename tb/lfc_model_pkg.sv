@@ -57,6 +57,11 @@ package lfc_model_pkg;
   // from the third edge. Nothing cleared earlier shows at the pins before this edge.
   localparam int RESET_EDGE = 5;
 
+  // cclk steps after a fold reset's fall from which a STATUS clear is taken after the edge that
+  // records it, the third cclk edge after the event rises. A clear raised in the third step can
+  // land on either side of that edge and is counted as early.
+  localparam int RECORD_STEPS = 4;
+
   // Loop bounds held in variables, so that the compiled model keeps its loops
   // instead of unrolling them into hundreds of megabytes of code
   int n_quads  = QUADS;
@@ -521,6 +526,11 @@ package lfc_model_pkg;
     bit [5:0]     folds_shadow;
     bit           reset_seen;
     bit           reset_held;
+    bit           record_pending;
+    bit           clear_early;
+    longint       reset_fall_cclk;
+    int           port_awake;
+    bit           port_served;
     bit           write_error;
     longint       cclk_now;
     longint       running_changed;
@@ -599,6 +609,8 @@ package lfc_model_pkg;
         if (pending_edges == RESET_EDGE) begin
           foreach (candidates[i]) begin
             candidates[i].reset();
+            // A fold reset shorter than the reset latency has ended already
+            candidates[i].in_reset = fold_in_reset;
             candidates[i].origin = "fold reset";
           end
           pending = NO_EVENT;
@@ -668,6 +680,8 @@ package lfc_model_pkg;
       fold_in_reset = 1;
       reset_seen = 1;
       reset_held = 1;
+      record_pending = 1;
+      reset_fall_cclk = cclk_now;
       foreach (quad_lanes[q]) quad_lanes[q].empty();
       top_lanes.empty();
     endfunction
@@ -684,13 +698,24 @@ package lfc_model_pkg;
       ctrl_shadow = 2'b00;
       folds_shadow = 6'd63;
       reset_seen = reset_held;
+      record_pending = reset_held;
+      port_served = 0;
       write_error = 0;
     endfunction
 
-    // Falling cclk edge: the event is recorded once both resets have ended
+    // Falling cclk edge. The fold side drops its event once both resets have ended. The cclk
+    // side records a held event once, at its first edge out of the configuration reset or three
+    // edges after the event rises, and a STATUS clear taken up to that edge does not take. A
+    // request raised after the port has answered one, or more than 6 steps after crst_n rose,
+    // is taken after the first edge.
     function void cclk_step(bit port_live);
       cclk_now++;
+      port_awake = port_live ? port_awake + 1 : 0;
       if (port_live && !fold_in_reset) reset_held = 0;
+      if (record_pending && port_live && (port_served || port_awake > 6) &&
+          cclk_now - reset_fall_cclk >= RECORD_STEPS) begin
+        record_pending = 0;
+      end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -711,6 +736,7 @@ package lfc_model_pkg;
 
     // The request is presented: a run or halt decided by the crossing opens a window
     function void request(bit write, bit [15:0] address, bit [31:0] data);
+      clear_early = record_pending;
       if (write && address == CTRL_ADDRESS && !data[2]) begin
         if (fold_running && !data[0]) begin
           pending = HALT_EVENT;
@@ -821,7 +847,7 @@ package lfc_model_pkg;
           end
           STATUS_ADDRESS: begin
             if (write) begin
-              if (data[1] && !fold_in_reset) reset_seen = 0;
+              if (data[1] && !clear_early) reset_seen = 0;
               if (data[2]) write_error = 0;
             end else begin
               expected = {29'b0, write_error, reset_seen, fold_running};
@@ -835,6 +861,7 @@ package lfc_model_pkg;
         endcase
       end
       if (write) expected = '0;
+      port_served = 1;
       return ok;
     endfunction
   endclass
