@@ -46,3 +46,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 039,2026-12-24,c830338,lfc_quadrant,final database and whole sign-off (loader and SRAM write path mends; flow met from placement on; sign-off setup and hold met and data slew met; port skew 66.5 ps and clock slew 93.5 ps open),0,0,0,,0,61698,37371,runs/039_loader_mends.rst
 039,2026-12-24,c830338,lfc_cluster,final database and sign-off (flow met after detailed route; sign-off setup -6.5 ps on 2 endpoints; slew at 33 pins; IR 4.850%; drc not ended),-6.5,-10.8,0,,0,316627,14958,runs/039_loader_mends.rst
 039,2026-12-24,c830338,lfc_cluster_revb,ECO on run 039's revision A (3490 added and moved by sign-off; 24 router violations; sign-off setup -97.9 ps),-97.9,-6341,0,,24,316627,,runs/039_loader_mends.rst
+040,2026-12-24,989ad2b,lfc_quadrant,final database and whole sign-off (tree kept within a channel and buffered every 100 um; ECO slew repair; SIGNOFF PASS),0,0,8.8,,0,61698,37350,runs/040_tree_and_status.rst
+040,2026-12-24,629bea4,lfc_cluster,final database (STATUS mend on the run 040 quadrant; routed met; ECO with a 15 ps setup margin left -38.5 ps; not signed off),-38.5,-117.8,0,,0,316627,,runs/040_tree_and_status.rst

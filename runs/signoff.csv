@@ -4,8 +4,8 @@ lfc_cluster,bench_busy_to_ns,7747.1
 lfc_cluster,bench_cycles,9356
 lfc_cluster,bench_lut_evals_per_row_cycle,16
 lfc_cluster,cell_area_um2,6686.26
-lfc_cluster,core_area_um2,316626.86
-lfc_cluster,die_area_um2,316626.86
+lfc_cluster,core_area_um2,316627
+lfc_cluster,die_area_um2,316627
 lfc_cluster,excepted_endpoints,702
 lfc_cluster,exceptions,12
 lfc_cluster,hold_slack_ns,0.010569
@@ -15,21 +15,21 @@ lfc_cluster,power_mw,844.13
 lfc_cluster,setup_slack_ns,-0.006507
 lfc_cluster,synth_cells,14875
 lfc_cluster,timed_endpoints,26375
-lfc_cluster,wire_length_um,1961536.57
+lfc_cluster,wire_length_um,1.96154e+06
 lfc_quadrant,bench_busy_from_ns,7315.6
 lfc_quadrant,bench_busy_to_ns,7747.1
 lfc_quadrant,bench_cycles,9356
 lfc_quadrant,bench_lut_evals_per_row_cycle,16
-lfc_quadrant,cell_area_um2,7683.41
-lfc_quadrant,core_area_um2,60624.86
-lfc_quadrant,die_area_um2,61698.42
+lfc_quadrant,cell_area_um2,6763.69
+lfc_quadrant,core_area_um2,60624.9
+lfc_quadrant,die_area_um2,61698.4
 lfc_quadrant,excepted_endpoints,1240
 lfc_quadrant,exceptions,6
-lfc_quadrant,hold_slack_ns,0.022129
+lfc_quadrant,hold_slack_ns,0.008846
 lfc_quadrant,max_delays_ns,0.8
 lfc_quadrant,period_ns,0.833
-lfc_quadrant,power_mw,185.34
+lfc_quadrant,power_mw,185.066
 lfc_quadrant,setup_slack_ns,0
 lfc_quadrant,synth_cells,37350
 lfc_quadrant,timed_endpoints,39682
-lfc_quadrant,wire_length_um,767454.58
+lfc_quadrant,wire_length_um,750324

@@ -233,11 +233,6 @@ set wide_late_nets 2
 set eco_hold_margin  $hold_margin
 set eco_setup_moves  0
 
-# Sign-off read the worst path into the switch, a quadrant output over the
-# arm, 11.3 ps worse than the flow's final database (run 039), so repair aims
-# that far over its own reading
-set eco_setup_margin 15
-
 # Nets over the quadrants run unbuffered, since no top cell may stand there.
 # Sign-off's extraction keeps such a straight M7 run as one resistor with all
 # its coupling on the far end (run 023), so a net with neighbours on both
