@@ -48,10 +48,10 @@ function_checks() {
 }
 
 # -----------------------------------------------------------------------------
-# Layout flow at full size, as far as it goes
+# Layout flow at full size, both levels to their final databases
 # -----------------------------------------------------------------------------
 QUADRANT_STAGE=${QUADRANT_STAGE:-finish}
-CLUSTER_STAGE=${CLUSTER_STAGE:-route}
+CLUSTER_STAGE=${CLUSTER_STAGE:-finish}
 
 layout_flow() {
   step flow-quadrant make "$QUADRANT_STAGE-quadrant"
