@@ -41,7 +41,7 @@ signoff: finish-quadrant abstract-quadrant finish-cluster
 	@status=0 ; \
 	signoff run signoff/lfc_quadrant.toml -j $(SIGNOFF_JOBS) || status=1 ; \
 	signoff run signoff/lfc_cluster.toml -j $(SIGNOFF_JOBS) || status=1 ; \
-	$(MAKE) flat-cluster ir-sum || status=1 ; \
+	$(MAKE) flat-cluster ir-sum ir-joins ir-joins-cases || status=1 ; \
 	$(MAKE) signoff-revb || status=1 ; \
 	exit $$status
 

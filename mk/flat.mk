@@ -138,6 +138,67 @@ ir-sum:
 	@python3 scripts/listed.py ir_sum -- python3 checks/ir_sum.py --limit $(IR_LIMIT) $(IR_REPORTS)
 
 # -----------------------------------------------------------------------------
+# Top's drop with the quadrants loading every join
+# -----------------------------------------------------------------------------
+# The ir check takes a quadrant copy's power in at one node of each of its M5
+# supply straps, on the copy's centre line (its current report of run 039),
+# where the quadrant's cells draw it along the straps' whole length. This
+# check spreads each copy's power from the quadrant's whole sign-off run
+# evenly over the vias that join the top's M6 straps to the copy's straps,
+# and judges the top's drop on the final database against the top's share.
+# The top's cells take the timer's power at a data activity of 0.3, at which
+# it gives 36.2 mW, against 35.9 mW of clock, sequential and combinational
+# power in the top's sign-off power check of run 039. ir-joins-cases must
+# fail with the copies' power on the joins of their centre row alone.
+IR_JOINS_DIR      ?= $(BUILD_ROOT)/checks/ir_joins
+IR_JOINS_STAGE    ?= 7_finish
+IR_JOINS_ACTIVITY ?= 0.3
+IR_JOINS_LIMIT    ?= 1.2
+IR_JOINS_THREADS  ?= 2
+IR_QUADRANT_REPORT ?= $(BUILD_ROOT)/signoff/lfc_quadrant/report.json
+
+.PHONY: ir-joins ir-joins-cases
+ir_joins_power = $$(python3 -c 'import json,sys; r=json.load(open(sys.argv[1])); \
+  v=r.get("verdict"); p=r["figures"]["power_mw"]; \
+  sys.exit("the quadrant report is from a partial run") if v not in ("PASS","OPEN","FAIL") else print(p)' \
+  $(IR_QUADRANT_REPORT))
+
+# $(call ir_joins_run,NET,SPREAD)
+define ir_joins_run
+	@mkdir -p $(IR_JOINS_DIR)
+	@power=$(ir_joins_power) || { echo "FAIL drop-$(1): no quadrant power from $(IR_QUADRANT_REPORT)" ; exit 1 ; } ; \
+	  $(cluster_env) THREADS=$(IR_JOINS_THREADS) MACRO_LEFS="$(MACRO_LEFS) $(lfc_cluster_LEFS)" \
+	  LIB_FILES="$(call cluster_libs,TT)" STAGE=$(IR_JOINS_STAGE) NET=$(1) VOLTS=0.7 \
+	  QUADRANT_MW=$$power ACTIVITY=$(IR_JOINS_ACTIVITY) MACRO_MW=5.0 LIMIT_PCT=$(IR_JOINS_LIMIT) \
+	  LOAD_SPREAD=$(2) OUT=$(IR_JOINS_DIR)/$(1)_$(2).txt \
+	  $(pnr_command) verify/ir_joins.tcl \
+	  > $(IR_JOINS_DIR)/$(1)_$(2).log 2>&1 ; status=$$? ; \
+	  grep -E '^(PASS|FAIL) ' $(IR_JOINS_DIR)/$(1)_$(2).log || { tail -20 $(IR_JOINS_DIR)/$(1)_$(2).log ; \
+	    echo "FAIL drop-$(1): the check did not end" ; exit 1 ; } ; exit $$status
+endef
+
+ir-joins: THREADS = $(IR_JOINS_THREADS)
+ir-joins:
+	@status=0 ; \
+	for net in VDD VSS ; do \
+	  python3 scripts/listed.py ir-joins-lfc_cluster -- $(flat_make) ir-joins-$$net-joins || status=1 ; \
+	done ; exit $$status
+
+ir-joins-%-joins ir-joins-%-centre: THREADS = $(IR_JOINS_THREADS)
+ir-joins-%-joins:
+	$(call ir_joins_run,$*,joins)
+ir-joins-%-centre:
+	$(call ir_joins_run,$*,centre)
+
+ir-joins-cases: THREADS = $(IR_JOINS_THREADS)
+ir-joins-cases:
+	@if $(flat_make) ir-joins-VSS-centre > $(IR_JOINS_DIR)-case.log 2>&1 ; then \
+	  cat $(IR_JOINS_DIR)-case.log ; echo "ir-joins-cases: FAIL (the centre-row load passed)" ; exit 1 ; fi
+	@grep -q "^FAIL drop-VSS: .*spread as 'centre'" $(IR_JOINS_DIR)-case.log \
+	  || { cat $(IR_JOINS_DIR)-case.log ; echo "ir-joins-cases: FAIL (no drop judged)" ; exit 1 ; }
+	@echo "ir-joins-cases: PASS (the check failed with each copy's power on its centre row: $$(grep -o '[0-9.]*%' $(IR_JOINS_DIR)-case.log | head -1))"
+
+# -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each tests/cases/flat/*.sdc replaces the quadrant's constraints in one
