@@ -60,6 +60,12 @@ eco_default eco_repair_design 0
 # Detailed route calls at most, while violations are left
 eco_default eco_route_rounds 3
 
+# Long nets whose far-end slew in the routed stage's lumped report (the
+# model of sign-off's extraction) reaches this many ps are routed again
+# under a rule that keeps their adjacent tracks free; 0 leaves them
+eco_default eco_spaced_slew 0
+eco_default eco_spaced_rule {}
+
 # -----------------------------------------------------------------------------
 # Helpers
 # -----------------------------------------------------------------------------
@@ -600,6 +606,63 @@ proc route_changes {drc_report} {
   }
 }
 
+# Nets of the routed stage's lumped report at or over eco_spaced_slew, with
+# their slew: {name slew ...}
+proc spaced_candidates {report} {
+  if {![file exists $report]} {
+    error "eco: no lumped report $report"
+  }
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set found {}
+  set table 0
+  foreach line $lines {
+    if {[string match "Net *Layer*" $line]} {
+      set table 1
+      continue
+    }
+    if {!$table} {
+      continue
+    }
+    if {[string trim $line] eq "" || [string match "===*" $line]} {
+      break
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] < 8 || ![string is double [lindex $fields 7]]} {
+      error "eco: unread line of $report: $line"
+    }
+    if {[lindex $fields 7] >= $::eco_spaced_slew} {
+      lappend found [lindex $fields 0] [lindex $fields 7]
+    }
+  }
+  if {!$table} {
+    error "eco: no table in $report"
+  }
+  return $found
+}
+
+# Gives the nets the spacing rule and destroys their wires, so that the
+# incremental route wires them anew; returns how many
+proc space_nets {candidates} {
+  set block [ord::get_db_block]
+  create_ndr -name eco_spaced {*}$::eco_spaced_rule
+  set count 0
+  foreach {name slew} $candidates {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    assign_ndr -ndr eco_spaced -net $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $name spaced, [format %.1f $slew] ps in the routed stage's lumped report"
+    incr count
+  }
+  return $count
+}
+
 proc destroy_unreachable {message} {
   set block [ord::get_db_block]
   foreach {- name} [regexp -all -inline {No access point for (\S+?)\.?(?:\s|$)} $message] {
@@ -678,6 +741,11 @@ if {$swapped_again} {
 # -----------------------------------------------------------------------------
 set rewired [rewire_moved_pins]
 puts "eco: wires of $rewired clock nets destroyed for the route"
+set spaced 0
+if {$eco_spaced_slew > 0} {
+  set spaced [space_nets [spaced_candidates $report_dir/6_route_func_lumped.rpt]]
+}
+puts "eco: $spaced long nets routed again with their adjacent tracks free"
 detailed_placement
 global_route -end_incremental
 route_changes $report_dir/6_eco_drc.rpt
@@ -690,6 +758,7 @@ puts $handle "routed database: $before"
 puts $handle "threshold swaps: $swapped, then $swapped_again after repair"
 puts $handle "clock pins moved: $port_moves port registers, $macro_moves macros earlier, $setup_moves registers that missed setup later"
 puts $handle "hold: [llength $short] data pins short of $eco_hold_margin ps after repair, $padded delay cells ($eco_delay_cell)"
+puts $handle "long nets routed again with their adjacent tracks free: $spaced"
 puts $handle "after the ECO, on estimates for the changed nets: $after"
 close $handle
 

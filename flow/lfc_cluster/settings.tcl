@@ -248,6 +248,15 @@ set crossing_track_cut 0.5
 # away (0.096 um) or none, a um of M6 over M5 or M7 over M6 in the kit's
 # rules
 set lumped_nets_script flow/lfc_cluster/crossing_nets.tcl
+
+# The ECO routes the crossing nets that the routed stage's lumped report
+# puts at 250 ps or more again, with one free track to each side on M6 and
+# M7: a neighbour two tracks away couples a third as much as one on the next
+# track. Sign-off read 24 of run 041's 44 slew nets and its worst setup path
+# on such nets, each at 252 ps or more in that report, mostly with
+# neighbours on both adjacent tracks.
+set eco_spaced_slew 250
+set eco_spaced_rule {-spacing {M6 0.096 M7 0.096}}
 set lumped_wire {
   M6 {resistance 11.88 coupling {0.1097 0.0349} ground {0.0327 0.0421} alone 0.0668}
   M7 {resistance 12.51 coupling {0.1122 0.0373} ground {0.0217 0.0385} alone 0.0639}
