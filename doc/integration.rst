@@ -19,26 +19,26 @@ Each figure names the run that made it, whose record is kept under ``runs/``.
 1.1 Revision A
 --------------
 
-The signal pins of revision A are listed below by edge and layer, as the abstract of run 039 places them.
+The signal pins of revision A are listed below by edge and layer, as the abstract of run 042 places them.
 Every signal pin is a shape of 0.024 x 0.084 um at the die edge, and spans are the range of pin centres
 along the edge, in um from the die's lower left corner.
 
 =====  =====  ========================  =====  ==================
 Edge   Layer  Pins                      Count  Span (um)
 =====  =====  ========================  =====  ==================
-North  M5     ``link_in``               256    x 161.87 to 413.10
-North  M5     ``link_out``              256    x 248.27 to 352.33
-West   M4     ``nbw_in``                128    y 218.99 to 232.72
-West   M4     ``nbw_out``               128    y 230.51 to 243.66
+North  M5     ``link_in``               256    x 158.22 to 411.18
+North  M5     ``link_out``              256    x 249.42 to 352.24
+West   M4     ``nbw_in``                128    y 218.99 to 234.73
+West   M4     ``nbw_out``               128    y 229.64 to 243.47
 East   M4     ``nbe_in``                128    y 218.99 to 231.18
 East   M4     ``nbe_out``               128    y 231.28 to 243.47
 South  M5     ``scan_in``               21     x 14.12 to 121.36
 South  M5     ``scan_en``               1      x 98.32
 South  M5     ``scan_out``              21     x 107.44 to 120.59
-South  M5     register port             83     x 109.36 to 120.30
-South  M5     ``cclk``                  1      x 108.88
-South  M5     ``frst_n``, ``crst_n``    2      x 121.45, 110.70
-South  M5     ``fsync_in``              1      x 113.39
+South  M5     register port             83     x 109.26 to 120.20
+South  M5     ``cclk``                  1      x 110.70
+South  M5     ``frst_n``, ``crst_n``    2      x 121.45, 109.74
+South  M5     ``fsync_in``              1      x 112.81
 South  M5     ``fclk``                  1      x 292.00
 South  M5     ``fuse_repair``           84     x 462.35 to 510.25
 =====  =====  ========================  =====  ==================
@@ -119,20 +119,21 @@ In scan shift every data port has 4.0 ns against the 10 ns clocks.
 
 The sign-off rule holds the spread of the port registers' clock arrivals within 30 ps of their mean (the
 specification, section 8).
-The means and spreads below are those that sign-off run 023 measured on revision A, and they were not
-measured on run 039.
+The means and spreads below are those that sign-off measured on revision A in run 042.
+The spread of ``fclk`` is over those 30 ps at every corner, and at SS also over the sign-off command's
+bar of 5% of the period (41.65 ps); this is an open item (section 9).
 
 =========  ================  ==========  ==========  ==========  =========================
 Clock      Port registers    SS          TT          FF          Spread (SS, TT, FF)
 =========  ================  ==========  ==========  ==========  =========================
-``fclk``   1,025             590.0 ps    453.0 ps    374.6 ps    25.9, 22.0, 20.6 ps
-``cclk``   81                153.1 ps    117.2 ps    97.2 ps     0.5, 0.5, 0.6 ps
+``fclk``   1,025             565.8 ps    434.4 ps    359.7 ps    55.2, 40.2, 32.2 ps
+``cclk``   81                147.5 ps    114.8 ps    96.6 ps     0.6, 0.6, 0.8 ps
 =========  ================  ==========  ==========  ==========  =========================
 
 The stand-alone constraints of section 8 give each budget against a reference pin, the register clock
 pin nearest the mean arrival of its clock.
-On the flow's extraction at SS these are ``u_nbw_port.pin_out[65]$_DFF_P_/CLK`` at 553.0 ps for ``fclk``
-and ``u_loader.rp_rdata[8]$_SDFF_PP0_/CLK`` at 149.9 ps for ``cclk`` (run 039).
+On the flow's extraction at SS these are ``switch_reset[14]$_SDFF_PP0_/CLK`` at 551.8 ps for ``fclk``
+and ``u_loader.folds_shadow[3]$_DFFE_PP_/CLK`` at 148.1 ps for ``cclk`` (run 042).
 The ``fclk`` reference need not match the sign-off mean, because it is taken from the mean over all the
 top's rising-edge ``fclk`` registers on the flow's extraction, and the sign-off mean is over the port
 registers on the sign-off extraction.
@@ -141,16 +142,17 @@ The timing views give the block's ports from its clock pins, with the clock inse
 arcs and declared at each clock pin as its clock tree path.
 OpenSTA takes that insertion out again where the clock at the pin is ideal, as in the read-back, so the
 figures below count from the port registers' own clock.
-With a propagated clock the insertion stays in, and the latest clock to output at SS is then 725.5 ps
-(run 039).
-For the fold-domain ports (``link_``, ``nbw_``, ``nbe_``) of revision A they read as follows (run 039).
+With a propagated clock the insertion stays in; the latest clock to output at SS was then 725.5 ps in run
+039, and this was not measured on run 042.
+Over every timed port of revision A, the read-back of ``make handoff-check`` gives them as follows (run
+042).
 
 ======  =====================  =====================  ======================
 Corner  Worst input setup      Worst input hold       Latest clock to output
 ======  =====================  =====================  ======================
-SS      223.3 ps               -170.6 ps              133.2 ps
-TT      146.4 ps               -145.5 ps              69.4 ps
-FF      109.4 ps               -125.3 ps              33.3 ps
+SS      223.1 ps               -152.9 ps              180.1 ps
+TT      145.7 ps               -121.4 ps              95.9 ps
+FF      107.6 ps               -104.3 ps              55.9 ps
 ======  =====================  =====================  ======================
 
 2.3 Resets
@@ -170,7 +172,7 @@ clock, and time no hold on them.
 
 ``VDD`` and ``VSS`` enter on M7 stripes 0.544 um wide that run north to south over the whole die.
 ``VDD`` stripes stand at x = 6.128 + 10.8k um and ``VSS`` stripes at x = 0.728 + 10.8k um, for k = 0 to
-53, so 54 of each (run 039).
+53, so 54 of each (run 042).
 The stripes above the keep-out (seven of ``VDD`` and six of ``VSS``) start at y = 67.842 um, and all others
 span the die.
 The chip mesh is assumed to feed every M7 stripe.
@@ -209,7 +211,7 @@ The southeast corner of the block, one eighth of the die width by one eighth of 
 the chip's fuse bank.
 It spans (511.002, 0) to (584.010, 67.770) um and holds no cell, no signal wire and no supply stripe of
 the block.
-The abstract of run 039 obstructs no layer inside it.
+The abstract of run 042 obstructs no layer inside it.
 
 The block routes on M1 to M7: the quadrants on M1 to M5, and the top's nets on M6 and M7 where they cross
 the quadrants.
@@ -295,7 +297,7 @@ and 3.
 ===============
 
 The block has 21 scan chains, each on one clock, shifted at 10 ns on both clocks with ``scan_en`` high.
-They are listed below with their flip-flops on the layouts of run 039.
+They are listed below with their flip-flops on the layouts of run 040 (quadrant) and run 042 (top).
 In a chain the falling-edge flops come first.
 
 =========  =========  ================================  ==========  ==============
@@ -323,8 +325,8 @@ The stuck-at coverage of the scan logic, with those cells and their cones exclud
 =========  ==============  =============  =====
 Level      Fault coverage  Test coverage  Run
 =========  ==============  =============  =====
-Quadrant   99.49%          100.00%        039
-Top        99.50%          100.00%        039
+Quadrant   99.32%          100.00%        040
+Top        99.51%          100.00%        042
 =========  ==============  =============  =====
 
 The fabric itself (latches, LUTs, selects and switch boxes) is tested by configuration patterns loaded
@@ -352,10 +354,10 @@ judge the block around them only.
 ``make handoff`` writes the views below for each revision under ``build/handoff/a`` and
 ``build/handoff/b``, and ``make handoff-check`` reads each back as an integrator would.
 A revision whose database is missing fails with its name and path.
-Revision A's views and their read-back are those of run 039.
+Revision A's views and their read-back are those of run 042.
 
 ================  ==========================  ====================================================
-View              File                        Read back in run 039 (revision A)
+View              File                        Read back in run 042 (revision A)
 ================  ==========================  ====================================================
 GDS               ``lfc_cluster.gds``         one top cell, the four quadrants merged, SRAMs empty
 LEF abstract      ``lfc_cluster.lef``         outline, 1,550 pin shapes and 1,241 labels equal to
@@ -366,7 +368,7 @@ Netlist           ``lfc_cluster.v``           equal to the netlist written from 
 SPEF              ``lfc_cluster_ss.spef``,    no driver with a load unannotated (134 without a
                   ``_tt.spef``, ``_ff.spef``  load, none of them partly annotated)
 Constraints       ``lfc_cluster_func.sdc``,   read with no warning, every port constrained; in
-                  ``lfc_cluster_shift.sdc``   func mode setup +5.6 ps at SS and hold +11.0 ps at FF
+                  ``lfc_cluster_shift.sdc``   func mode setup +0.5 ps at SS and hold +10.4 ps at FF
 ================  ==========================  ====================================================
 
 The timing views are written in functional mode, one corner a session and without driving cells.
@@ -378,7 +380,7 @@ the views are pessimistic there.
 The SPEF files come from the flow's extraction with the kit's rules, which hold one model for every
 corner, so the three files carry the same parasitics.
 The sign-off extraction reads the top's long straight M7 wires slower (123 ps against 74 ps on a 226 um
-wire in run 023, not measured on run 039), so these files are optimistic on the long nets over the
+wire in run 023, not measured since), so these files are optimistic on the long nets over the
 quadrants, and the sign-off figures of section 9 are the ones that bind.
 
 The constraints stand alone: the budgets are numbers, each referred to its reference pin (section 2.2),
