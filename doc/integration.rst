@@ -186,22 +186,31 @@ The chip connects to the M7 stripes only.
 The static IR-drop limit of 3% of the supply per rail is shared between the levels, 1.8% in a quadrant
 and 1.2% in the top, because their drops add.
 Each SRAM counts 5 mW, which gives 460 mW of SRAM at R = 7.
-The drops below were computed by the sign-off command on run 039 with an ideal supply at every pin shape
-of the level (M5 in the quadrant, M7 at the top), the top counting each quadrant with the quadrant's own
-185.3 mW.
+The drops below were computed by the sign-off command with an ideal supply at every pin shape of the
+level (M5 in the quadrant, M7 at the top), the top counting each quadrant copy with the quadrant's own
+185.1 mW: the quadrant on run 040 and the top on run 042.
 
 =================  =======  ============================  ============================
 Level              Share    VDD                           VSS
 =================  =======  ============================  ============================
-Quadrant           1.8%     0.806%, 5.64 mV               0.766%, 5.36 mV
-Top                1.2%     4.850%, 34.0 mV               5.018%, 35.1 mV
-Block, summed      3.0%     5.656%                        5.784%
+Quadrant           1.8%     0.485%, 3.40 mV               1.056%, 7.39 mV
+Top                1.2%     4.843%, 33.9 mV               5.010%, 35.1 mV
+Block, summed      3.0%     5.328%                        6.066%
 =================  =======  ============================  ============================
+
+The sign-off command's figure for the top is not a fair one: it takes each quadrant copy's power in at
+one node of each of the copy's 51 M5 supply straps, on the copy's centre line, where the quadrant's cells
+draw along the straps' whole length, and its worst nodes lie on those centre lines.
+The project's own check (``make ir-joins``) spreads each copy's power over all 2,091 joins between its
+straps and the top's M6 straps, and reads 1.247% (8.73 mV) for VDD and 0.634% (4.44 mV) for VSS on run
+042, the worst at the SRAM clock buffers in the south band's clock gap; the joins themselves drop under
+1 mV.
+With the quadrant's own figures that sums to 1.732% for VDD and 1.690% for VSS, within 3%, but the VDD
+drop in the top is still over its 1.2% share.
 
 The drop in the chip's own grid and bumps, down to the M7 stripes, is the chip's and adds to these
 figures.
-The top's grid is far over its share with the quadrants' current counted, and this is an open item
-(section 9).
+The top's VDD drop is an open item (section 9).
 
 
 4 Keep-out and layers
@@ -398,31 +407,25 @@ The open items of revision A are listed below with their figures, as the list of
 ================================  ===================================================  ==========
 Item                              Figure                                               Run
 ================================  ===================================================  ==========
-Quadrant port skew                66.5 ps against 41.7 ps at SS, 54 of 362 port        039
-                                  registers (59.2 ps at TT, 54.7 ps at FF)
-Quadrant clock pin slew at TT     93.5 ps against 60 ps, 2 of 8,269 clock pins         039
-Quadrant skew                     94.9 ps rising and 100.5 ps falling against 60 ps    039
-                                  (89.0 and 88.0 ps in flat timing)
-Quadrant neighbour skew           81.5 ps against 25 ps, 900 of 8,528 latch pairs      039
-                                  (76.4 ps and 878 pairs in flat timing)
-Top duty cycle                    26.2 ps against 25 ps, 4 of 8 quadrant extremes      039
-                                  (26.4 ps at 566 of 15,984 falling-edge sinks in
-                                  flat timing)
-Top setup at SS                   -6.5 ps on 2 of 12,683 endpoints (a quadrant         039
-                                  output into the switch), met in the flow
-Top slew                          33 pins over 320 ps at SS, worst 446.2 ps (23 at     039
-                                  TT, 22 at FF), on long nets over the quadrants
-Top IR drop                       4.850% of VDD and 5.018% of VSS against the top's    039
-                                  1.2% share
-DRC, V0.M1.AUX.3                  1 marker at (428.24, 248.01) um, 649 of 3,245        038
-                                  windows judged
-Levels                            the quadrant's own whole sign-off run fails (drc,    038
-                                  slack, clocks, electrical, record)
-Die area goal                     316,627 um2 against 305,000 um2                      039
-Utilization at placement          54.8% against 57%                                    039
-Bench run time                    456 s against 40 s in the quadrant's bench check     039
-                                  on a loaded machine (171.9 s on a quiet one, run
-                                  026)
+Quadrant skew                     60.7 ps rising and 63.9 ps falling against 60 ps     040
+                                  (59.5 and 63.3 ps in flat timing)
+Quadrant neighbour skew           52.2 ps against 25 ps, 513 of 8,528 latch pairs      040
+                                  (52.8 ps and 210 pairs in flat timing)
+Top setup at SS                   -3.8 ps on 7 of 12,683 endpoints (select registers   042
+                                  into the switch across a quadrant), met in the flow
+Top slew                          42 pins over 320 ps at SS, worst 509.3 ps (33 at     042
+                                  TT, 28 at FF), on long nets over the quadrants and
+                                  along the horizontal arm
+Top port skew                     55.2 ps at SS against 41.65 ps, 183 of 1,025 port    042
+                                  registers (40.2 ps at TT, 32.2 ps at FF; the
+                                  specification's 30 ps is missed at every corner)
+Top IR drop                       sign-off's figure 4.843% of VDD and 5.010% of VSS,   042
+                                  a 'tool:' item (section 3.2); own check 1.247% of
+                                  VDD against the top's 1.2%
+Die area goal                     316,627 um2 against 305,000 um2                      042
+Utilization at placement          54.8% against 57%                                    042
+Bench run time                    321 s for the quadrant's sign-off bench check        041
+                                  against 40 s, on a quiet machine
 ================================  ===================================================  ==========
 
 The views have open items of their own.
