@@ -76,6 +76,25 @@ scan exit pass; stuck-at coverage passes; SLVT 16.5%; the tree stage's skew
 and duty (24.6 ps) pass; the east band's leaves under revision B's load
 shift at most 10.8 ps with 51.4 ps of slew.
 
+Run 042's whole sign-off
+========================
+
+``signoff run signoff/lfc_cluster.toml -j 8 --record`` at commit 6ee8213,
+18:53 to 21:01 UTC, beside revision B's layout::
+
+  SIGNOFF OPEN lfc_cluster (not signed off): 24 passed; open: ir, slack,
+  clocks, electrical, goals; not applicable: frozen, antenna, rebuilt,
+  faults, record
+  figures: ... synth_cells=14877 cell_area_um2=6482.5 power_mw=844.47
+  setup_slack_ns=-0.00383 hold_slack_ns=0.009979 timed_endpoints=26380
+
+drc passed with no marker in its 649 windows, LVS 7 of 7, levels on the
+quadrant's PASS run, routing 6 of 6. The ir check read 4.843% for VDD and
+5.010% for VSS, its worst nodes on quadrant copies' centre lines (the
+'tool:' item above). ``make ir-sum`` then reads 5.328% and 6.066% against
+3% (listed); with the own check's figures in the top's place the sums are
+1.732% and 1.690%.
+
 IR drop
 =======
 
