@@ -73,10 +73,13 @@ window.
 The outline, the clocks, the scan chain order, the supply pins and the keep-out stay as in revision A, and
 the link budgets become 417 ps each way (section 2.2).
 
-On the final database of run 039's ECO the port registers' clock arrivals at SS are 613.4 to 650.6 ps,
-within 19.8 ps of their mean of 633.3 ps, which is 69 ps after the mean over every fold-clock register.
-That ECO adds and moves 3,490 cells against the 8% bound of 2,892, leaves 24 router violations and misses
-setup by 97.9 ps at sign-off, so revision B has no views and has not passed sign-off.
+On the final database of run 042's ECO (on run 042's revision A) the port registers' clock arrivals at SS
+are 612.8 to 646.9 ps, within 19.3 ps of their mean of 632.0 ps, which is 64 ps after the mean over every
+fold-clock register (own link check).
+By its own count that ECO adds 1,586 cells and moves 1,296, 2,882 together against the 8% bound of 2,892;
+it leaves 20 router violations, misses setup by 103.2 ps on 128 endpoints at sign-off, and changes 33
+cells of revision A's clock tree beyond the sinks it may move.
+So revision B has no views and has not passed sign-off; its whole sign-off run was not made.
 
 
 2 Clocks and port budgets

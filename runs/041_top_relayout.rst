@@ -95,6 +95,30 @@ quadrant's PASS run, routing 6 of 6. The ir check read 4.843% for VDD and
 3% (listed); with the own check's figures in the top's place the sums are
 1.732% and 1.690%.
 
+Revision B on run 042
+=====================
+
+``make revb`` on run 042's revision A took 106 minutes at four threads.
+The ECO's own count: 512 link pins, 520 port registers and 512 pin buffers
+moved, 264 gates and inverters moved, 3,453 buffers and inverters removed,
+949 trunk repeaters added; 1,586 added and 1,296 moved, 2,882 together
+against 2,892. Its detailed route left 20 violations after three rounds
+(16, 110 and 20 after the rounds' ends as logged), and the flow read setup
+-104.5 ps at the final database. ``make check-revb`` passes: pins on the
+east edge between the keep-out and the ``nbe_`` window, in order, 417 ps
+budgets, port register arrivals 612.8 to 646.9 ps, 19.3 ps from their
+mean. Sign-off with ``--only slack,clocks,frozen,routing,goals``:
+
+* setup -103.2 ps on 128 endpoints (run 039: -97.9 ps on 267);
+* clock-pin slew at TT 125.1 ps at 450 pins (131.0 ps at 461);
+* port skew at FF 42.1 ps against 41.65 ps, 19 registers, the east band's
+  loaded leaves (new);
+* frozen: 33 changes of revision A's clock tree, clock buffers removed
+  (37 in run 039); the removals were not traced.
+
+Revision B's whole run was not made: the top's whole run took the machine
+until 21:01 UTC, and revision B's would not have ended within the session.
+
 IR drop
 =======
 
