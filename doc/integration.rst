@@ -77,7 +77,7 @@ On the final database of run 042's ECO (on run 042's revision A) the port regist
 are 612.8 to 646.9 ps, within 19.3 ps of their mean of 632.0 ps, which is 64 ps after the mean over every
 fold-clock register (own link check).
 By its own count that ECO adds 1,586 cells and moves 1,296, 2,882 together against the 8% bound of 2,892;
-it leaves 20 router violations, misses setup by 103.2 ps on 128 endpoints at sign-off, and changes 33
+its final database keeps 11 router violations, it misses setup by 103.2 ps on 128 endpoints at sign-off, and changes 33
 cells of revision A's clock tree beyond the sinks it may move.
 So revision B has no views and has not passed sign-off; its whole sign-off run was not made.
 

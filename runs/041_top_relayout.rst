@@ -102,9 +102,9 @@ Revision B on run 042
 The ECO's own count: 512 link pins, 520 port registers and 512 pin buffers
 moved, 264 gates and inverters moved, 3,453 buffers and inverters removed,
 949 trunk repeaters added; 1,586 added and 1,296 moved, 2,882 together
-against 2,892. Its detailed route left 20 violations after three rounds
-(16, 110 and 20 after the rounds' ends as logged), and the flow read setup
--104.5 ps at the final database. ``make check-revb`` passes: pins on the
+against 2,892. Its detailed route left 20 violations (the ECO's route report) and the
+finish stage's route 11, and the flow read setup -104.5 ps at the final
+database. ``make check-revb`` passes: pins on the
 east edge between the keep-out and the ``nbe_`` window, in order, 417 ps
 budgets, port register arrivals 612.8 to 646.9 ps, 19.3 ps from their
 mean. Sign-off with ``--only slack,clocks,frozen,routing,goals``:

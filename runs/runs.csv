@@ -50,4 +50,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 040,2026-12-24,629bea4,lfc_cluster,final database (STATUS mend on the run 040 quadrant; routed met; ECO with a 15 ps setup margin left -38.5 ps; not signed off),-38.5,-117.8,0,,0,316627,,runs/040_tree_and_status.rst
 041,2026-12-24,1467283,lfc_cluster,final database (committed flow on the run 040 quadrant; flow met; sign-off --only: setup -23.9 ps on 3 endpoints; slew at 89 pins; port skew 55.1 ps at SS),-23.9,-26.4,,,0,316627,14877,runs/041_top_relayout.rst
 042,2026-12-24,6ee8213,lfc_cluster,final database and whole sign-off (crossing nets at 250 ps or more routed with free adjacent tracks; SIGNOFF OPEN; setup -3.8 ps on 7 endpoints; slew at 42 pins; port skew 55.2 ps; drc clean),-3.8,-10.7,10.0,,0,316627,14877,runs/041_top_relayout.rst
-042,2026-12-24,6ee8213,lfc_cluster_revb,ECO on run 042's revision A (2882 added and moved by the ECO's count; 20 router violations; sign-off --only setup -103.2 ps on 128 endpoints),-103.2,-2789,,,20,316627,,runs/041_top_relayout.rst
+042,2026-12-24,6ee8213,lfc_cluster_revb,ECO on run 042's revision A (2882 added and moved by the ECO's count; 11 router violations at the final database; sign-off --only setup -103.2 ps on 128 endpoints),-103.2,-2789,,,11,316627,,runs/041_top_relayout.rst
