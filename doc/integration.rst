@@ -76,7 +76,8 @@ the link budgets become 417 ps each way (section 2.2).
 On the final database of run 042's ECO (on run 042's revision A) the port registers' clock arrivals at SS
 are 612.8 to 646.9 ps, within 19.3 ps of their mean of 632.0 ps, which is 64 ps after the mean over every
 fold-clock register (own link check).
-By its own count that ECO adds 1,586 cells and moves 1,296, 2,882 together against the 8% bound of 2,892;
+By its own count that ECO adds 1,586 cells and moves 1,296, 2,882 together, and by the sign-off count
+2,957, against the 8% bound of 2,892;
 its final database keeps 11 router violations, it misses setup by 103.2 ps on 128 endpoints at sign-off, and changes 33
 cells of revision A's clock tree beyond the sinks it may move.
 So revision B has no views and has not passed sign-off; its whole sign-off run was not made.

@@ -114,7 +114,12 @@ mean. Sign-off with ``--only slack,clocks,frozen,routing,goals``:
 * port skew at FF 42.1 ps against 41.65 ps, 19 registers, the east band's
   loaded leaves (new);
 * frozen: 33 changes of revision A's clock tree, clock buffers removed
-  (37 in run 039); the removals were not traced.
+  (37 in run 039); the removals were not traced;
+* cells added and moved 2,957 by the sign-off's count (3,490 in run 039);
+* routing: 10 rule violations and 8 shorts, most beside the switch at x
+  429 to 433 um (24 router violations in run 039);
+* goals' other items could not be judged with ``--only`` (no bench or die
+  figure in such a run).
 
 Revision B's whole run was not made: the top's whole run took the machine
 until 21:01 UTC, and revision B's would not have ended within the session.
