@@ -6,9 +6,10 @@ The top was laid out with the committed flow on the run 040 quadrant and
 the STATUS mend of commit 629bea4 (run 041), then given a new ECO step for
 the nets that cross a quadrant (run 042, commit 6ee8213), and run 042 went
 through the top's whole sign-off. Layout at eight threads, 2026-12-24.
-Floorplan to detailed route are those of run 040 (the flow is
-deterministic and only ECO settings changed since), so both runs start
-from run 040's routed database.
+Floorplan to detailed route were not run again: make was told to keep run
+040's databases, since only ECO settings had changed and the flow repeats
+exactly, so both runs start from run 040's routed database. A clean build,
+such as CI's, runs every stage.
 
 Run 041: the committed flow
 ===========================
@@ -34,8 +35,8 @@ end) read a worst far-end slew of 411.0 ps, 8 nets over the limit and setup
   ``pin_out`` and ``to_switch`` registers on ``clknet_leaf_214_fclk``, a
   BUFx12f leaf of 14 sinks on the north edge (510.6 ps against a mean of
   565.7 ps). The ECO moved 46 port registers, but it aims at the mean of all
-  fclk sinks in the flow's timing (551.7 ps there, where the port registers'
-  mean is 531.2 ps) and moves a pin only to a nearby net with room. Run 039
+  fclk sinks in the flow's timing (551.7 ps there, where the mean over the 1,118
+  port registers of the ECO's own selection is 531.2 ps) and moves a pin only to a nearby net with room. Run 039
   met this item.
 
 Flat timing of the cluster on run 041 met setup and hold (+1.96 ps at FF in
