@@ -122,6 +122,10 @@ mean. Sign-off with ``--only slack,clocks,frozen,routing,goals``:
 * goals' other items could not be judged with ``--only`` (no bench or die
   figure in such a run).
 
+``runs/042_revision_b_final.png`` is the flow's picture of revision B's
+final database (drawn by its finish stage): the east band's link registers
+and trunks beside the SE quadrant, and the keep-out open.
+
 Revision B's whole run was not made: the top's whole run took the machine
 until 21:01 UTC, and revision B's would not have ended within the session.
 
