@@ -123,8 +123,7 @@ mean. Sign-off with ``--only slack,clocks,frozen,routing,goals``:
   figure in such a run).
 
 ``runs/042_revision_b_final.png`` is the flow's picture of revision B's
-final database (drawn by its finish stage): the east band's link registers
-and trunks beside the SE quadrant, and the keep-out open.
+final database, drawn by its finish stage.
 
 Revision B's whole run was not made: the top's whole run took the machine
 until 21:01 UTC, and revision B's would not have ended within the session.
