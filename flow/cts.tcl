@@ -178,6 +178,16 @@ clock_tree_done
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+# A level may delay the subtrees whose port registers all arrive early, so
+# that repair times their paths with the new arrivals
+if {[info exists cts_port_subtrees] && $cts_port_subtrees} {
+  source flow/clock_ports.tcl
+  set delayed [delay_early_subtrees 0 cts]
+  puts "cts: $delayed buffers delay clock subtrees whose port registers arrive early"
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -8,12 +8,9 @@ source flow/common.tcl
 # -----------------------------------------------------------------------------
 # Settings
 # -----------------------------------------------------------------------------
-# A level's settings.tcl may set any of these first
-proc eco_default {name value} {
-  if {![info exists ::$name]} {
-    set ::$name $value
-  }
-}
+# A level's settings.tcl may set any of these first; the port registers'
+# settings and the clock procedures come with flow/clock_ports.tcl
+source flow/clock_ports.tcl
 
 # Extraction model of each corner, by index into the kit's rules
 eco_default eco_rc_models {slow 0 fast 0}
@@ -30,22 +27,20 @@ eco_default eco_vt_margin  25
 eco_default eco_setup_margin 5
 eco_default eco_hold_margin  14
 
-# Clock pins moved to another net of their own tree. Registers on port
-# paths are held this near the mean arrival: sign-off allows 5% of the
-# period, and read the worst register of run 010 about 7 ps further out
-# than the flow read the routed database. Ports held constant at sign-off
-# are left out. A net is taken within reach of the pin, up to a fanout, at
-# most a few times, and only where it gains. Macros short of setup are
+# Clock pins moved to another net of their own tree, where a port register
+# lies further than eco_port_spread from the mean arrival (sign-off read
+# the worst register of run 010 about 7 ps further out than the flow read
+# the routed database). A net is taken within reach of the pin, up to a
+# fanout, at most a few times, and only where it gains. Macros short of setup are
 # clocked earlier through their own clock buffer, and the registers most
 # short of setup, up to a count, later.
-eco_default eco_port_spread  30
-eco_default eco_static_ports {scan_en}
 eco_default eco_leaf_reach   25
 eco_default eco_leaf_fanout  24
 eco_default eco_leaf_adds    2
 eco_default eco_clock_gain   3
 eco_default eco_setup_moves  200
 eco_default eco_port_moves   1
+eco_default eco_port_subtrees 0
 
 # Delay cells put on the data pins that hold repair leaves: the cell, its
 # setup cost at SS (about twice its 8 ps at FF) and at most this many a pin
@@ -54,8 +49,11 @@ eco_default eco_delay_cost  20
 eco_default eco_delay_limit 3
 
 # Slew repair on the extracted wires, where a level allows new buffers
-# anywhere along its nets
+# anywhere along its nets, with a share of each limit kept in hand. A level
+# whose nets cross blocks that no cell may stand on leaves those nets out.
 eco_default eco_repair_design 0
+eco_default eco_slew_margin   0
+eco_default eco_repair_skip_across 0
 
 # Detailed route calls at most, while violations are left
 eco_default eco_route_rounds 3
@@ -214,58 +212,15 @@ proc pad_hold {pins} {
   return $padded
 }
 
-# Rising-edge arrival at a pin, midway between early and late, at the slow
-# corner
-proc pin_arrival {name} {
-  set scene {}
-  if {[llength [sta::scenes]] > 1} {
-    set scene [list -scene slow]
-  }
-  with_output_to_variable text {
-    report_arrival {*}$scene [get_pins $name]
-  }
-  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
 
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
-proc clock_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
-proc is_buffer {inst} {
-  global buffer_masters
-  set master [[$inst getMaster] getName]
-  if {![dict exists $buffer_masters $master]} {
-    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
-    dict set buffer_masters $master [expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}]
-  }
-  return [dict get $buffer_masters $master]
-}
 
 # Nets of the clock trees above the register sinks, each with its root: the
 # first driver above it that is no buffer (a clock gate, an inverter or the
@@ -421,40 +376,8 @@ proc unhang_pin {iterm old} {
   hang_pin $iterm $old
 }
 
-proc timing_state {} {
-  return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]]
-}
 
-# True if setup WNS, TNS and hold WNS are no worse than in state
-proc timing_kept {state} {
-  lassign $state setup tns hold
-  lassign [timing_state] new_setup new_tns new_hold
-  return [expr {$new_setup >= $setup - 1e-13 && $new_tns >= $tns - 1e-13 && $new_hold >= $hold - 1e-13}]
-}
 
-# Registers at the far ends of port paths, ports held at sign-off left out
-proc port_registers {} {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni $::eco_static_ports} {
-      lappend inputs $port
-    }
-  }
-  set pins [concat [get_fanout -from $inputs -endpoints_only] \
-    [get_fanin -to [all_outputs] -startpoints_only]]
-  set block [ord::get_db_block]
-  set found {}
-  foreach pin $pins {
-    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
-      continue
-    }
-    set inst [$block findInst [get_full_name $cell]]
-    if {$inst ne "NULL" && [regexp $::clock_sink_masters [[$inst getMaster] getName]]} {
-      dict set found $inst 1
-    }
-  }
-  return [dict keys $found]
-}
 
 # Port registers that arrive further than the spread from the mean, moved
 # to a net at half the spread on their side where setup loses nothing. Hold
@@ -487,6 +410,10 @@ proc even_port_clocks {} {
   }
   return $moved
 }
+
+
+
+
 
 proc data_pin_owner {pin} {
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -700,6 +627,9 @@ puts "eco: $swapped cells swapped to the slow threshold, [vt_share_text]"
 # -----------------------------------------------------------------------------
 # Port registers' clocks
 # -----------------------------------------------------------------------------
+set delayed_nets {}
+set subtree_buffers [expr {$eco_port_subtrees ? [delay_early_subtrees 1 eco] : 0}]
+puts "eco: $subtree_buffers buffers delay clock subtrees whose port registers arrive early"
 clock_tree_nets
 set port_moves [expr {$eco_port_moves ? [even_port_clocks] : 0}]
 puts "eco: $port_moves port registers moved to another clock net"
@@ -708,7 +638,27 @@ puts "eco: $port_moves port registers moved to another clock net"
 # Slew and capacitance on the extracted wires
 # -----------------------------------------------------------------------------
 if {$eco_repair_design} {
-  repair_design
+  set untouched {}
+  if {$eco_repair_skip_across} {
+    source $lumped_nets_script
+    foreach {net kind} [crossing_nets] {
+      if {$kind eq "across" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend untouched $net
+      }
+    }
+  }
+  if {$eco_slew_margin > 0} {
+    repair_design -slew_margin $eco_slew_margin
+  } else {
+    repair_design
+  }
+  foreach net $untouched {
+    $net setDoNotTouch 0
+  }
+  if {$eco_repair_skip_across} {
+    puts "eco: slew repair on the extracted wires, [llength $untouched] nets across the quadrants left out"
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -740,6 +690,13 @@ if {$swapped_again} {
 # Incremental route
 # -----------------------------------------------------------------------------
 set rewired [rewire_moved_pins]
+foreach name [dict keys $delayed_nets] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
 puts "eco: wires of $rewired clock nets destroyed for the route"
 set spaced 0
 if {$eco_spaced_slew > 0} {

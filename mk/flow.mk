@@ -159,7 +159,7 @@ $$($(1)_build)/3_place.odb: $$($(1)_build)/3_place.odb.md5
 	$$(call picture,$(1),3_place)
 
 # Clock tree and its repair
-$$($(1)_build)/4_cts.odb.md5: $$($(1)_build)/3_place.odb flow/cts.tcl flow/report.tcl \
+$$($(1)_build)/4_cts.odb.md5: $$($(1)_build)/3_place.odb flow/cts.tcl flow/clock_ports.tcl flow/report.tcl \
   $$(PNR_HOOKS) $$($(1)_scripts) FORCE
 	$$(call stamp,$$($(1)_words))
 
@@ -186,7 +186,7 @@ $$($(1)_build)/6_route.odb: $$($(1)_build)/6_route.odb.md5
 
 # ECO on the routed database: extraction, threshold recovery, clock moves,
 # repair and incremental route
-$$($(1)_build)/6_eco.odb.md5: $$($(1)_build)/6_route.odb flow/eco.tcl flow/report.tcl \
+$$($(1)_build)/6_eco.odb.md5: $$($(1)_build)/6_route.odb flow/eco.tcl flow/clock_ports.tcl flow/report.tcl \
   $$($(1)_scripts) FORCE
 	$$(call stamp,$$($(1)_words))
 
