@@ -81,7 +81,10 @@ set sram_order    {6 0 3 1 4 2 5 7}
 set sram_channel  14.04
 set sram_channel_min 8.1
 set sram_gap      1.08
-set clock_gap     16.2
+# Half a strap pitch wider than three pitches, so that VDD gets four M5
+# straps in the gap as VSS gets three: at 16.2 um it had two, and the gap's
+# drop on VDD was twice that on VSS (run 042)
+set clock_gap     18.9
 set fuse_zone_min 10.0
 set pin_zone_min  20.0
 
@@ -232,6 +235,23 @@ set wide_late_nets 2
 # extracted.
 set eco_hold_margin  $hold_margin
 set eco_setup_moves  0
+
+# The chip link's registers on the north edge hang on a subtree that
+# arrived 42 to 59 ps before the mean (run 042: port skew 55.2 ps at SS,
+# every one of its 512 port registers early, so no pin move could help).
+# Such a subtree gets buffers ahead of its driver once the tree is built,
+# ahead of repair, and the ECO evens what is left.
+set cts_port_subtrees 1
+set eco_port_subtrees 1
+
+# Nets in the arms detour over the quadrants' M6 once routed: run 042's 42
+# slew misses at sign-off were such nets of 200 to 490 um, read within 8 ps
+# by the flow's own extraction. The ECO repairs slew on the extracted wires
+# with a tenth of the limit in hand, leaving the nets across a quadrant
+# (where no buffer may stand) to the spacing rule below.
+set eco_repair_design 1
+set eco_slew_margin   10
+set eco_repair_skip_across 1
 
 # Nets over the quadrants run unbuffered, since no top cell may stand there.
 # Sign-off's extraction keeps such a straight M7 run as one resistor with all
