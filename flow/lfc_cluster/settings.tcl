@@ -239,8 +239,9 @@ set eco_setup_moves  0
 # The chip link's registers on the north edge hang on a subtree that
 # arrived 42 to 59 ps before the mean (run 042: port skew 55.2 ps at SS,
 # every one of its 512 port registers early, so no pin move could help).
-# Such a subtree gets buffers ahead of its driver once the tree is built,
-# ahead of repair, and the ECO evens what is left.
+# Such a subtree gets buffers ahead of its driver. The tree stage looks for
+# one on its estimates (run 043 found none there), and the ECO on the
+# extracted wires, where run 042's subtree took three buffers.
 set cts_port_subtrees 1
 set eco_port_subtrees 1
 
