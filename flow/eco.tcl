@@ -64,6 +64,18 @@ eco_default eco_route_rounds 3
 eco_default eco_spaced_slew 0
 eco_default eco_spaced_rule {}
 
+# Rounds of the ECO's route in all: each round after the first extracts the
+# routed wires again, since the route moves other wires next to the long
+# nets, and spaces the nets that now reach eco_spaced_slew, repairs slew
+# where the level allows, and sizes the cells of paths short of setup with
+# the long nets lumped as sign-off models them
+eco_default eco_spaced_rounds 1
+eco_default eco_round_setup_margin $eco_setup_margin
+
+# Threshold swaps on the final wires, toward the same margin: a swap keeps
+# the footprint, so the route stands
+eco_default eco_final_vt_swap 0
+
 # -----------------------------------------------------------------------------
 # Helpers
 # -----------------------------------------------------------------------------
@@ -573,11 +585,13 @@ proc spaced_candidates {report} {
 # incremental route wires them anew; returns how many
 proc space_nets {candidates} {
   set block [ord::get_db_block]
-  create_ndr -name eco_spaced {*}$::eco_spaced_rule
+  if {[$block findNonDefaultRule eco_spaced] eq "NULL"} {
+    create_ndr -name eco_spaced {*}$::eco_spaced_rule
+  }
   set count 0
   foreach {name slew} $candidates {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
       continue
     }
     assign_ndr -ndr eco_spaced -net $name
@@ -588,6 +602,32 @@ proc space_nets {candidates} {
     incr count
   }
   return $count
+}
+
+# Slew repair on the current parasitics, the nets across blocks left out
+# where the level asks
+proc repair_slew {} {
+  set untouched {}
+  if {$::eco_repair_skip_across} {
+    uplevel #0 [list source $::lumped_nets_script]
+    foreach {net kind} [crossing_nets] {
+      if {$kind eq "across" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend untouched $net
+      }
+    }
+  }
+  if {$::eco_slew_margin > 0} {
+    repair_design -slew_margin $::eco_slew_margin
+  } else {
+    repair_design
+  }
+  foreach net $untouched {
+    $net setDoNotTouch 0
+  }
+  if {$::eco_repair_skip_across} {
+    puts "eco: slew repair on the extracted wires, [llength $untouched] nets across the quadrants left out"
+  }
 }
 
 proc destroy_unreachable {message} {
@@ -638,27 +678,7 @@ puts "eco: $port_moves port registers moved to another clock net"
 # Slew and capacitance on the extracted wires
 # -----------------------------------------------------------------------------
 if {$eco_repair_design} {
-  set untouched {}
-  if {$eco_repair_skip_across} {
-    source $lumped_nets_script
-    foreach {net kind} [crossing_nets] {
-      if {$kind eq "across" && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend untouched $net
-      }
-    }
-  }
-  if {$eco_slew_margin > 0} {
-    repair_design -slew_margin $eco_slew_margin
-  } else {
-    repair_design
-  }
-  foreach net $untouched {
-    $net setDoNotTouch 0
-  }
-  if {$eco_repair_skip_across} {
-    puts "eco: slew repair on the extracted wires, [llength $untouched] nets across the quadrants left out"
-  }
+  repair_slew
 }
 
 # -----------------------------------------------------------------------------
@@ -707,6 +727,44 @@ detailed_placement
 global_route -end_incremental
 route_changes $report_dir/6_eco_drc.rpt
 
+# -----------------------------------------------------------------------------
+# Later rounds
+# -----------------------------------------------------------------------------
+set later_spaced 0
+if {$eco_spaced_rounds > 1} {
+  source flow/reports.tcl
+}
+for {set round 2} {$round <= $eco_spaced_rounds} {incr round} {
+  extract_corners
+  uplevel #0 [list source $lumped_nets_script]
+  report_lumped_nets 6_eco_round$round func
+  set candidates [spaced_candidates $report_dir/6_eco_round${round}_func_lumped.rpt]
+  global_route -start_incremental
+  set spaced_now [space_nets $candidates]
+  incr later_spaced $spaced_now
+  if {$eco_repair_design} {
+    repair_slew
+  }
+  repair_timing -setup -setup_margin $eco_round_setup_margin -skip_buffering -skip_cell_moves
+  repair_timing -hold -hold_margin $eco_hold_margin
+  puts "eco: round $round: $spaced_now more long nets spaced, [eco_state] with the long nets lumped"
+  detailed_placement
+  global_route -end_incremental
+  route_changes $report_dir/6_eco_drc.rpt
+}
+
+set final_swaps ""
+if {$eco_final_vt_swap} {
+  extract_corners
+  if {$eco_spaced_rounds > 1} {
+    report_lumped_nets 6_eco_final func
+  }
+  set fast_before [lindex [vt_count] 1]
+  repair_timing -setup -setup_margin $eco_round_setup_margin -sequence vt_swap
+  set final_swaps [expr {[lindex [vt_count] 1] - $fast_before}]
+  puts "eco: $final_swaps threshold swaps on the routed wires, [eco_state]"
+}
+
 set after [eco_state]
 puts "eco: after the ECO, on estimates for the changed nets: $after"
 
@@ -715,7 +773,10 @@ puts $handle "routed database: $before"
 puts $handle "threshold swaps: $swapped, then $swapped_again after repair"
 puts $handle "clock pins moved: $port_moves port registers, $macro_moves macros earlier, $setup_moves registers that missed setup later"
 puts $handle "hold: [llength $short] data pins short of $eco_hold_margin ps after repair, $padded delay cells ($eco_delay_cell)"
-puts $handle "long nets routed again with their adjacent tracks free: $spaced"
+puts $handle "long nets routed again with their adjacent tracks free: $spaced, then $later_spaced in later rounds"
+if {$eco_final_vt_swap} {
+  puts $handle "threshold swaps on the routed wires: $final_swaps"
+}
 puts $handle "after the ECO, on estimates for the changed nets: $after"
 close $handle
 

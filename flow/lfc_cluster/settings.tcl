@@ -271,13 +271,30 @@ set crossing_track_cut 0.5
 set lumped_nets_script flow/lfc_cluster/crossing_nets.tcl
 
 # The ECO routes the crossing nets that the routed stage's lumped report
-# puts at 250 ps or more again, with one free track to each side on M6 and
+# puts at 220 ps or more again, with one free track to each side on M6 and
 # M7: a neighbour two tracks away couples a third as much as one on the next
 # track. Sign-off read 24 of run 041's 44 slew nets and its worst setup path
 # on such nets, each at 252 ps or more in that report, mostly with
 # neighbours on both adjacent tracks.
-set eco_spaced_slew 250
+set eco_spaced_slew 220
 set eco_spaced_rule {-spacing {M6 0.096 M7 0.096}}
+
+# The ECO's route moved other wires next to crossing nets: in run 043,
+# net3583 went from 153.8 to 314.6 ps in the lumped report, with wires on
+# both adjacent tracks where it had had one, and sign-off's worst setup path
+# (-19.5 ps) ran through net5563, at 247.3 ps just under the bar. A second
+# round reads the routed wires again, spaces the new offenders, repairs
+# slew and sizes the cells of late paths with the long nets lumped.
+set eco_spaced_rounds 2
+
+# Sign-off read run 043's late paths 10 to 20 ps worse than the flow's
+# timing with the long nets lumped, so the second round sizes cells to a
+# 15 ps margin
+set eco_round_setup_margin 15
+
+# That round's route took 15 ps of it back (run 043), so threshold swaps on
+# the final wires, which move no wire, aim at the same margin
+set eco_final_vt_swap 1
 set lumped_wire {
   M6 {resistance 11.88 coupling {0.1097 0.0349} ground {0.0327 0.0421} alone 0.0668}
   M7 {resistance 12.51 coupling {0.1122 0.0373} ground {0.0217 0.0385} alone 0.0639}
