@@ -78,8 +78,8 @@ module lfc_loader (
   logic        write_while_running;
   logic        ack_sync;
   logic        running_status;
-  logic        fold_reset_sync;
-  logic        fold_reset_taken;
+  logic [1:0]  fold_reset_sync;
+  logic [1:0]  fold_reset_taken;
 
   // Held request, no reset
   logic [3:0]  hold_quadrants;
@@ -109,8 +109,11 @@ module lfc_loader (
   logic        ack_launch;
   logic        error;
   logic        running_flag;
-  logic        fold_reset_event;
-  logic        fold_reset_taken_sync;
+  logic [1:0]  fold_reset_event;
+  logic [1:0]  fold_reset_taken_sync;
+  logic [1:0]  fold_reset_recorded;
+  logic        fold_reset_new;
+  logic        fold_reset_pending;
 
   // ===========================================================================
   // Configuration clock side
@@ -245,23 +248,23 @@ module lfc_loader (
 
   // A set in the cycle of a clear wins. The configuration reset clears what was
   // recorded, but a fold reset event that the fold domain still holds shows at
-  // once, so a read taken at the first edge after the reset sees it. A held
-  // event sets the bit only at the edge that records it, because the event
-  // takes further edges to fall after the record and would undo a clear.
+  // once, so a read taken at the first edge after the reset sees it. An event
+  // sets the bit only at the edge that records it, because it takes further
+  // edges to fall after the record and would undo a clear.
   always_ff @(posedge cclk) begin
     if (crst) begin
-      fold_reset_seen <= fold_reset_sync;
+      fold_reset_seen <= |fold_reset_sync;
       write_while_running <= 1'b0;
     end else begin
-      fold_reset_seen <= (fold_reset_sync && !fold_reset_taken) || (fold_reset_seen && !status_clear[0]);
+      fold_reset_seen <= |(fold_reset_sync & ~fold_reset_taken) || (fold_reset_seen && !status_clear[0]);
       write_while_running <= (done && error) || (write_while_running && !status_clear[1]);
     end
   end
 
-  // Returns the fold reset event once it is recorded
+  // Returns each fold reset event once it is recorded, and its fall once seen
   always_ff @(posedge cclk) begin
     if (crst) begin
-      fold_reset_taken <= 1'b0;
+      fold_reset_taken <= 2'b00;
     end else begin
       fold_reset_taken <= fold_reset_sync;
     end
@@ -283,12 +286,14 @@ module lfc_loader (
     .q   (running_status)
   );
 
-  lfc_sync u_fold_reset_sync (
-    .clk (cclk),
-    .rst (1'b0),
-    .d   (fold_reset_event),
-    .q   (fold_reset_sync)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_fold_reset_sync
+    lfc_sync u_fold_reset_sync (
+      .clk (cclk),
+      .rst (1'b0),
+      .d   (fold_reset_event[e]),
+      .q   (fold_reset_sync[e])
+    );
+  end
 
   // ===========================================================================
   // Fold clock side
@@ -433,22 +438,37 @@ module lfc_loader (
     end
   end
 
-  // The fold reset event stays set until the cclk side has recorded it, so that
-  // a fold reset that ends during a configuration reset (power-up) is still seen.
-  // As for the commands, the cclk side is heard only while crst_n is high.
+  // Each fold reset raises an event that stays set until the cclk side has
+  // recorded it and the fold reset has ended, so that a fold reset that ends
+  // during a configuration reset (power-up) is still seen. The two events take
+  // turns: an event that has fallen is free again only once the cclk side has
+  // seen it fall, and a fold reset that begins before then raises the other
+  // one, so that the cclk side sees a new rise for it. A fold reset that begins
+  // while neither is free is held pending until one is. Only one event is high
+  // at a time, and a fold reset that goes on while an event is high is carried
+  // by that event. As for the commands, the cclk side is heard only while
+  // crst_n is high, and a configuration reset hands a held second event to the
+  // first, which is recorded again after it.
+  assign fold_reset_recorded = fold_reset_taken_sync & {2{port_live}};
+  assign fold_reset_new = (frst || fold_reset_pending) && !(|fold_reset_event);
+
   always_ff @(posedge fclk) begin
-    if (frst) begin
-      fold_reset_event <= 1'b1;
-    end else if (fold_reset_taken_sync && port_live) begin
-      fold_reset_event <= 1'b0;
-    end
+    fold_reset_event[0] <= ((frst || fold_reset_pending) && !fold_reset_event[1] && !fold_reset_recorded[0])
+                           || (fold_reset_event[1] && !port_live)
+                           || (fold_reset_event[0] && (frst || !fold_reset_recorded[0]));
+    fold_reset_event[1] <= port_live
+                           && ((fold_reset_new && fold_reset_recorded[0] && !fold_reset_recorded[1])
+                               || (fold_reset_event[1] && (frst || !fold_reset_recorded[1])));
+    fold_reset_pending  <= fold_reset_new && fold_reset_recorded[0] && fold_reset_recorded[1];
   end
 
-  lfc_sync u_fold_reset_taken_sync (
-    .clk (fclk),
-    .rst (frst),
-    .d   (fold_reset_taken),
-    .q   (fold_reset_taken_sync)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_fold_reset_taken_sync
+    lfc_sync u_fold_reset_taken_sync (
+      .clk (fclk),
+      .rst (1'b0),
+      .d   (fold_reset_taken[e]),
+      .q   (fold_reset_taken_sync[e])
+    );
+  end
 
 endmodule
