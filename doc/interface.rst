@@ -193,17 +193,23 @@ Bit    Field                     Access  Function
 31:3   reserved                  RO      reads 0
 =====  ========================  ======  ==========================================================
 
-The fold domain holds the event of each fold reset until the ``cclk`` side has recorded it.
+The fold domain holds the event of each fold reset until the ``cclk`` side has recorded it, and drops it at
+the first ``fclk`` edge after both the record and the end of the fold reset.
 During normal running the ``cclk`` side records it at the third or fourth ``cclk`` edge after ``frst_n`` falls,
 and the fold reset sets ``fold_reset_seen`` at that edge only.
 A clear of the bit taken at that edge is lost, and one taken at any later edge takes.
 A fold reset that holds ``frst_n`` low for 4 ``cclk`` cycles or more is recorded while ``frst_n`` is still low.
 A clear taken after the record then takes although the fold reset goes on, and only a later fold reset sets
 the bit again.
-Two fold resets can be recorded as one, because a fold reset that begins before the ``cclk`` side has seen
-the previous event fall is merged into it.
-This happens only where ``frst_n`` is high for less than 3 ``cclk`` cycles between them (``fclk`` 833 ps,
-``cclk`` 5.0 ns).
+Every fold reset that begins after a clear sets the bit.
+The fold domain has two event lines and uses them in turn.
+A line is free again once the ``cclk`` side has seen its event fall, and a fold reset that begins before then
+raises the other line.
+A fold reset that begins while neither line is free is held, and raised on the first line to become free.
+A fold reset that begins before the previous one is recorded, or within one ``fclk`` cycle after that record,
+is carried by the previous event and shares its record.
+Low periods of ``frst_n`` count as one fold reset unless ``frst_n`` is high across at least 3 rising ``fclk``
+edges between them, because the fold domain does not leave its reset before then.
 After power-up ``fold_reset_seen`` reads 1 whichever reset ends first, because the held event is recorded
 once the configuration reset has ended.
 A write to STATUS clears each W1C bit written as 1 and has no other effect.

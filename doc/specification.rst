@@ -546,11 +546,13 @@ release both reach the logic on a clock edge as timed paths.
 ``scan_en`` holds the synchronous resets inactive.
 Every other register clears synchronously while its domain's reset is active.
 The exceptions take no reset: registers that drive SRAM pins or hold crossing data, the ``lfc_sync``
-synchronizers (except the output stage of the one that returns the recorded fold reset event, which takes
-the fold reset), the input pin registers of the chip link and neighbour tracks, the ``fuse_repair``
-registers, and the fold feed registers (``lfc_fold_feed``).
+synchronizers, the fold domain's two fold reset event lines and their pending flag, the input pin registers
+of the chip link and neighbour tracks, the ``fuse_repair`` registers, and the fold feed registers
+(``lfc_fold_feed``).
+The event lines take defined values within the power-up, while both resets are asserted,
+because the fold side reads the returned ``cclk`` levels only while the synchronized ``crst_n`` is high.
 The fold side's acknowledge clears only when the synchronized ``crst_n`` or the request is low, and
-STATUS.fold_reset_seen follows the fold domain's held reset event during the configuration reset.
+STATUS.fold_reset_seen follows the fold domain's held reset events during the configuration reset.
 A feed register copies a sequencer or loader register, so its valid bits are 0 from the 4th edge, and its
 data bits, like their sources, are used only with ``ld_valid``.
 The banks clear because the row clock gates are forced on during the fold reset while ``bank_load`` is 0.

@@ -1613,6 +1613,120 @@ module lfc_cluster_tb;
     race_sweep(RACE_FOLDS, 2, 22, 4);
     race_sweep(RACE_QUAD_LANE, 2, 22, 4);
     race_sweep(RACE_TOP_LANE, 2, 22, 4);
+    second_reset_sweep();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A second fold reset shortly after a STATUS clear
+  // ---------------------------------------------------------------------------
+  localparam int SECOND_PHASES = 3;
+
+  // STATUS request taken exactly at the given rising cclk edge, counted from the rise of crst_n
+  task automatic status_at_edge(int target, bit write, bit [31:0] data);
+    longint served;
+    rp_drain();
+    while (rp_edges < target - 1) begin
+      @(posedge cclk);
+      #(0.3);
+    end
+    served = rp_done;
+    rp_post(write, STATUS_ADDRESS, data);
+    wait (rp_done == served + 1);
+    if (rp_edges != target) begin
+      fail($sformatf("STATUS %s taken at cclk edge %0d, expected %0d", write ? "write" : "read", rp_edges, target));
+    end
+  endtask
+
+  // frst_n falls (phase + 0.6) / 3 of a cclk cycle after a rising edge and holds for 14 cclk
+  // cycles, then falls again gap fclk cycles after it rises and holds for 11. With lanes, lane 0
+  // is taken during the first fold reset and lanes 1 to 7 follow its acknowledge. They stay out
+  // of the model, because the second fold reset decides whether they complete the word.
+  task automatic second_reset(int phase, int gap, bit lanes, bit [255:0] word);
+    real cclk_period;
+    real fall_offset;
+    real fall_ns;
+    int  fall_edge;
+
+    cclk_period = cclk_high_ns + cclk_low_ns;
+    fall_offset = (phase + 0.6) * cclk_period / SECOND_PHASES;
+    fail_note = $sformatf("frst_n fell %0.2f ns after a cclk edge, again %0d fclk cycles after it rose", fall_offset, gap);
+    if (lanes) fail_note = {fail_note, ", lanes written"};
+
+    // First fold reset, cleared while it holds
+    @(posedge cclk);
+    fall_ns = $realtime + fall_offset;
+    #(0.1);
+    fall_edge = rp_edges;
+    frst_fall_ns = fall_ns;
+    status_at_edge(fall_edge + 5, 1'b0, 32'h0);
+    status_at_edge(fall_edge + 8, 1'b1, 32'h2);
+    status_at_edge(fall_edge + 10, 1'b0, 32'h0);
+    if (lanes) rp_post(1'b1, {7'(TOP_INDEX), 6'd0, 3'd0}, word[31:0], 1'b1);
+    #(fall_ns + 14.0 * cclk_period - $realtime);
+    frst_level = 1'b1;
+
+    // Second fold reset
+    @(posedge frst_n);
+    frst_fall_ns = $realtime + gap * fclk_period_ns;
+    @(negedge frst_n);
+    fall_edge = rp_edges;
+    fork
+      begin
+        fclk_cycles(11);
+        frst_level = 1'b1;
+      end
+    join_none
+
+    if (lanes) begin
+      rp_drain();
+      for (int lane = 1; lane < 8; lane++) rp_post(1'b1, {7'(TOP_INDEX), 6'd0, 3'(lane)}, word[32 * lane +: 32], 1'b1);
+      rp_drain();
+      rp_post(1'b0, STATUS_ADDRESS, 32'h0);
+      rp_drain();
+    end else begin
+      status_at_edge(fall_edge + 5, 1'b0, 32'h0);
+    end
+    wait (frst_n === 1'b1);
+    rp_write(STATUS_ADDRESS, 32'h2);
+    fail_note = "";
+  endtask
+
+  // Gaps of 4 to 12 fclk cycles with the lanes at every phase and once without, then top SRAM 0
+  // word 0 written again and run
+  task automatic second_reset_sweep();
+    bit [255:0] word;
+    int         count;
+    longint     from_cycle;
+
+    word = ~model.cfg.top_word[0][0];
+    count = 0;
+    from_cycle = fold_cycle;
+    for (int phase = 0; phase < SECOND_PHASES; phase++) begin
+      for (int gap = 4; gap <= 12; gap++) begin
+        second_reset(phase, gap, 1'b1, word);
+        count++;
+      end
+    end
+    for (int gap = 4; gap <= 12; gap++) begin
+      second_reset(gap % SECOND_PHASES, gap, 1'b0, word);
+      count++;
+    end
+    $display("second fold reset: %0d cases, %0d fold cycles", count, fold_cycle - from_cycle);
+
+    // Row 0 column 0 of quadrant 0 shows west row-end lanes 0, 2, 4 and 6 on link_out[3:0], so
+    // that the codes of the word reach the pins
+    for (int j = 0; j < 4; j++) begin
+      image.lut(0, 0, 0, 0, j, 16'hAAAA);
+      image.select(0, 0, 0, 0, 4 * j, 12 + j);
+    end
+    for (int lane = 0; lane < 8; lane++) image.put_top(0, 32 * lane, 32, word[32 * lane +: 32]);
+    load_image();
+    set_folds(1);
+    input_mode = INPUT_RANDOM;
+    run_sync();
+    fclk_cycles(40);
+    halt();
+    input_mode = INPUT_ZERO;
   endtask
 
   // ---------------------------------------------------------------------------
