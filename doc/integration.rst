@@ -19,28 +19,28 @@ Each figure names the run that made it, whose record is kept under ``runs/``.
 1.1 Revision A
 --------------
 
-The signal pins of revision A are listed below by edge and layer, as the abstract of run 042 places them.
+The signal pins of revision A are listed below by edge and layer, as the abstract of run 043 places them.
 Every signal pin is a shape of 0.024 x 0.084 um at the die edge, and spans are the range of pin centres
 along the edge, in um from the die's lower left corner.
 
 =====  =====  ========================  =====  ==================
 Edge   Layer  Pins                      Count  Span (um)
 =====  =====  ========================  =====  ==================
-North  M5     ``link_in``               256    x 158.22 to 411.18
-North  M5     ``link_out``              256    x 249.42 to 352.24
-West   M4     ``nbw_in``                128    y 218.99 to 234.73
-West   M4     ``nbw_out``               128    y 229.64 to 243.47
+North  M5     ``link_in``               256    x 155.53 to 415.02
+North  M5     ``link_out``              256    x 245.39 to 351.85
+West   M4     ``nbw_in``                128    y 218.99 to 233.77
+West   M4     ``nbw_out``               128    y 229.55 to 243.47
 East   M4     ``nbe_in``                128    y 218.99 to 231.18
 East   M4     ``nbe_out``               128    y 231.28 to 243.47
-South  M5     ``scan_in``               21     x 14.12 to 121.36
+South  M5     ``scan_in``               21     x 14.12 to 120.20
 South  M5     ``scan_en``               1      x 98.32
-South  M5     ``scan_out``              21     x 107.44 to 120.59
-South  M5     register port             83     x 109.26 to 120.20
-South  M5     ``cclk``                  1      x 110.70
-South  M5     ``frst_n``, ``crst_n``    2      x 121.45, 109.74
-South  M5     ``fsync_in``              1      x 112.81
+South  M5     ``scan_out``              21     x 106.28 to 119.44
+South  M5     register port             83     x 107.92 to 118.76
+South  M5     ``cclk``                  1      x 107.72
+South  M5     ``frst_n``, ``crst_n``    2      x 120.30, 110.32
+South  M5     ``fsync_in``              1      x 112.43
 South  M5     ``fclk``                  1      x 292.00
-South  M5     ``fuse_repair``           84     x 462.35 to 510.25
+South  M5     ``fuse_repair``           84     x 463.69 to 510.25
 =====  =====  ========================  =====  ==================
 
 The link pins lie within 160 um of the vertical arm's north end, which is at x = 292.0, and the neighbour
@@ -136,8 +136,8 @@ Clock      Port registers    SS          TT          FF          Spread (SS, TT,
 
 The stand-alone constraints of section 8 give each budget against a reference pin, the register clock
 pin nearest the mean arrival of its clock.
-On the flow's extraction at SS these are ``switch_reset[14]$_SDFF_PP0_/CLK`` at 551.8 ps for ``fclk``
-and ``u_loader.folds_shadow[3]$_DFFE_PP_/CLK`` at 148.1 ps for ``cclk`` (run 042).
+On the flow's extraction at SS these are ``u_link_port.port_reset[3]$_DFF_P_/CLK`` at 522.3 ps for
+``fclk`` and ``u_loader.hold_sram[0]$_DFFE_PP_/CLK`` at 142.8 ps for ``cclk`` (run 043).
 The ``fclk`` reference need not match the sign-off mean, because it is taken from the mean over all the
 top's rising-edge ``fclk`` registers on the flow's extraction, and the sign-off mean is over the port
 registers on the sign-off extraction.
@@ -147,16 +147,16 @@ arcs and declared at each clock pin as its clock tree path.
 OpenSTA takes that insertion out again where the clock at the pin is ideal, as in the read-back, so the
 figures below count from the port registers' own clock.
 With a propagated clock the insertion stays in; the latest clock to output at SS was then 725.5 ps in run
-039, and this was not measured on run 042.
+039, and this was not measured on run 043.
 Over every timed port of revision A, the read-back of ``make handoff-check`` gives them as follows (run
-042).
+043).
 
 ======  =====================  =====================  ======================
 Corner  Worst input setup      Worst input hold       Latest clock to output
 ======  =====================  =====================  ======================
-SS      223.1 ps               -152.9 ps              180.1 ps
-TT      145.7 ps               -121.4 ps              95.9 ps
-FF      107.6 ps               -104.3 ps              55.9 ps
+SS      222.6 ps               -158.5 ps              204.7 ps
+TT      144.7 ps               -122.5 ps              122.6 ps
+FF      107.1 ps               -102.5 ps              78.4 ps
 ======  =====================  =====================  ======================
 
 2.3 Resets
@@ -176,7 +176,7 @@ clock, and time no hold on them.
 
 ``VDD`` and ``VSS`` enter on M7 stripes 0.544 um wide that run north to south over the whole die.
 ``VDD`` stripes stand at x = 6.128 + 10.8k um and ``VSS`` stripes at x = 0.728 + 10.8k um, for k = 0 to
-53, so 54 of each (run 042).
+53, so 54 of each (run 043).
 The stripes above the keep-out (seven of ``VDD`` and six of ``VSS``) start at y = 67.842 um, and all others
 span the die.
 The chip mesh is assumed to feed every M7 stripe.
@@ -224,7 +224,7 @@ The southeast corner of the block, one eighth of the die width by one eighth of 
 the chip's fuse bank.
 It spans (511.002, 0) to (584.010, 67.770) um and holds no cell, no signal wire and no supply stripe of
 the block.
-The abstract of run 042 obstructs no layer inside it.
+The abstract of run 043 obstructs no layer inside it.
 
 The block routes on M1 to M7: the quadrants on M1 to M5, and the top's nets on M6 and M7 where they cross
 the quadrants.
@@ -310,7 +310,7 @@ and 3.
 ===============
 
 The block has 21 scan chains, each on one clock, shifted at 10 ns on both clocks with ``scan_en`` high.
-They are listed below with their flip-flops on the layouts of run 040 (quadrant) and run 042 (top).
+They are listed below with their flip-flops on the layouts of run 040 (quadrant) and run 043 (top).
 In a chain the falling-edge flops come first.
 
 =========  =========  ================================  ==========  ==============
@@ -320,9 +320,9 @@ Index      Clock      Chain                             Flip-flops  Falling edge
 4q + 1     ``fclk``   chain 1 of quadrant q             1,483       702
 4q + 2     ``fclk``   chain 2 of quadrant q             1,483       314
 4q + 3     ``fclk``   chain 3 of quadrant q             1,484       448
-16 to 18   ``fclk``   top fold-domain chains            1,204 each  0
-19         ``fclk``   top fold-domain chain             1,205       0
-20         ``cclk``   top configuration-domain chain    90          0
+16 to 18   ``fclk``   top fold-domain chains            1,205 each  0
+19         ``fclk``   top fold-domain chain             1,206       0
+20         ``cclk``   top configuration-domain chain    93          0
 =========  =========  ================================  ==========  ==============
 
 ``scan_en`` forces the clock gates on, holds both synchronous resets inactive and blocks SRAM writes.
@@ -339,7 +339,7 @@ The stuck-at coverage of the scan logic, with those cells and their cones exclud
 Level      Fault coverage  Test coverage  Run
 =========  ==============  =============  =====
 Quadrant   99.32%          100.00%        040
-Top        99.51%          100.00%        042
+Top        99.50%          100.00%        043
 =========  ==============  =============  =====
 
 The fabric itself (latches, LUTs, selects and switch boxes) is tested by configuration patterns loaded
@@ -367,10 +367,10 @@ judge the block around them only.
 ``make handoff`` writes the views below for each revision under ``build/handoff/a`` and
 ``build/handoff/b``, and ``make handoff-check`` reads each back as an integrator would.
 A revision whose database is missing fails with its name and path.
-Revision A's views and their read-back are those of run 042.
+Revision A's views and their read-back are those of run 043.
 
 ================  ==========================  ====================================================
-View              File                        Read back in run 042 (revision A)
+View              File                        Read back in run 043 (revision A)
 ================  ==========================  ====================================================
 GDS               ``lfc_cluster.gds``         one top cell, the four quadrants merged, SRAMs empty
 LEF abstract      ``lfc_cluster.lef``         outline, 1,550 pin shapes and 1,241 labels equal to
@@ -381,7 +381,8 @@ Netlist           ``lfc_cluster.v``           equal to the netlist written from 
 SPEF              ``lfc_cluster_ss.spef``,    no driver with a load unannotated (134 without a
                   ``_tt.spef``, ``_ff.spef``  load, none of them partly annotated)
 Constraints       ``lfc_cluster_func.sdc``,   read with no warning, every port constrained; in
-                  ``lfc_cluster_shift.sdc``   func mode setup +0.5 ps at SS and hold +10.4 ps at FF
+                  ``lfc_cluster_shift.sdc``   func mode setup +13.3 ps at SS and hold +11.3 ps
+                                              at FF
 ================  ==========================  ====================================================
 
 The timing views are written in functional mode, one corner a session and without driving cells.
