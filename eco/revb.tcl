@@ -24,6 +24,7 @@ set setup_margin       5
 set route_rounds       3
 set rc_models          {slow 0 fast 0}
 set leaf_sinks_min     8
+set leaf_height_step   4.0
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Trunks: revision A's buffer trees in the horizontal arm stay, and each link
@@ -34,6 +35,10 @@ set trunk_inverter     INVx11_ASAP7_75t_L
 set trunk_reach        300.0
 set local_reach        40.0
 set arm_bin            10.0
+
+# Run 042's route ended on a knot of M6 shorts beside the switch registers
+# at x 429 to 435 um, where trunk repeaters had taken the arm's fullest bins
+set arm_fill_limit     0.45
 
 # -----------------------------------------------------------------------------
 # Helpers
@@ -224,15 +229,20 @@ puts [format "revb: %d link pins on %s from %.3f to %.3f um, one in %.1f free tr
 # horizontal arm that feed only port registers move. Buffers north of the arm
 # on the registers' nets served revision A's north edge: its long hops and
 # the hold delay between pin and register, about seven buffers a pin. They
-# are taken out, and repair puts back what the new places need.
+# are taken out, and repair puts back what the new places need. The port
+# reset copies stay in the spine with the reset gates that they drive.
 set registers {}
+set link_registers 0
 foreach inst [$block getInsts] {
   if {[string match u_link_port.* [$inst getName]] && [is_register $inst]} {
-    lappend registers $inst
+    incr link_registers
+    if {[regexp {\.(to_switch|pin_out)\\?\[} [$inst getName]]} {
+      lappend registers $inst
+    }
   }
 }
-if {[llength $registers] != 520} {
-  error "revb: [llength $registers] chip link port registers, 520 expected"
+if {$link_registers != 520 || [llength $registers] != 512} {
+  error "revb: $link_registers chip link registers and [llength $registers] port registers, 520 and 512 expected"
 }
 set moved [dict create]
 foreach inst $registers {
@@ -262,9 +272,11 @@ foreach name $link_pins {
 
 # Cells that feed only moved cells, walked back from the registers' inputs
 # and from the output pins' buffers. Buffers go wherever they stand. The
-# first gate behind a data input moves with its register wherever it stands
-# (the output registers' reset gates stood by the switch registers in the
-# arm), and gates further back only from north of the arm.
+# first gate behind a data input stays unless it stands in the north band:
+# the output registers' reset gates stand in the arms by the switch, and a
+# trunk from each reaches its register (in run 042 the 256 of them moved
+# east, which cost as many moves and gained nothing). Gates further back
+# move only from north of the arm.
 set owner [dict create]
 set removed [dict create]
 set frontier {}
@@ -297,7 +309,7 @@ for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
     if {!$own} continue
     if {[master_kind $driver] eq "buffer"} {
       dict set removed [$driver getName] $driver
-    } elseif {$gates == 0 || [centre_y $driver] > $north_limit} {
+    } elseif {[centre_y $driver] > ($gates == 0 ? $nw_y2 : $north_limit)} {
       dict set moved [$driver getName] $driver
       dict set owner [$driver getName] $register
       incr gates
@@ -311,30 +323,29 @@ for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
   set frontier $next
 }
 
-# The registers' output trees: buffers and inverters north of the arm, and
-# every one on the port reset copies' trees, whose gates have all moved
+# The output registers' trees: buffers and inverters north of the arm
 set frontier {}
 foreach inst $registers {
   if {[string match *to_switch* [$inst getName]]} continue
-  lappend frontier [list [output_net $inst] $inst [string match *port_reset* [$inst getName]]]
+  lappend frontier [list [output_net $inst] $inst]
 }
 while {[llength $frontier]} {
   set next {}
   foreach item $frontier {
-    lassign $item net register anywhere
+    lassign $item net register
     if {![signal_net $net]} continue
     foreach load [loads_of $net] {
       set name [$load getName]
       if {[dict exists $moved $name] || [dict exists $removed $name]} continue
       if {[master_kind $load] eq "logic"} continue
-      if {!$anywhere && [centre_y $load] <= $north_limit} continue
+      if {[centre_y $load] <= $north_limit} continue
       if {[master_kind $load] eq "buffer"} {
         dict set removed $name $load
       } else {
         dict set moved $name $load
         dict set owner $name $register
       }
-      lappend next [list [output_net $load] $register $anywhere]
+      lappend next [list [output_net $load] $register]
     }
   }
   set frontier $next
@@ -360,8 +371,7 @@ proc register_pin {inst} {
   return ""
 }
 
-# Port registers in pin order over the stretch; the port reset copies
-# among the output registers of their group
+# Port registers in pin order over the stretch
 set ordered {}
 foreach inst $registers {
   set name [register_pin $inst]
@@ -373,17 +383,6 @@ set low_y  [tcl::mathfunc::min {*}[dict values $pin_y]]
 set high_y [tcl::mathfunc::max {*}[dict values $pin_y]]
 foreach item $ordered {
   lassign $item y inst
-  set y [expr {$register_low + ($y - $low_y) / max(1e-3, $high_y - $low_y) * $register_stretch}]
-  dict set target [$inst getName] [list [expr {$die_x2 - $register_inset}] $y]
-}
-foreach inst $registers {
-  if {[dict exists $target [$inst getName]]} continue
-  if {![regexp {port_reset\\?\[(\d+)\\?\]} [$inst getName] -> group]} {
-    error "revb: no pin for [$inst getName]"
-  }
-  set first [dict get $pin_y "link_out\[[expr {32 * $group}]\]"]
-  set last  [dict get $pin_y "link_out\[[expr {32 * $group + 31}]\]"]
-  set y [expr {($first + $last) / 2.0}]
   set y [expr {$register_low + ($y - $low_y) / max(1e-3, $high_y - $low_y) * $register_stretch}]
   dict set target [$inst getName] [list [expr {$die_x2 - $register_inset}] $y]
 }
@@ -424,7 +423,7 @@ dict for {name inst} $moved {
 # Clock leaves
 # -----------------------------------------------------------------------------
 # The registers join revision A's east band leaves, each the nearest leaf
-# with room, so that the leaves end near equal in sinks. Leaves that clock
+# with room, so that the leaves end near equal in arrival. Leaves that clock
 # only a stray register or two in the band sit on other branches, whose
 # latency differs by up to 75 ps, and are left alone. Taking the output
 # registers to the later leaves at the arm's east end, so that the input
@@ -456,6 +455,16 @@ foreach count [dict values $sinks] {
   incr total $count
 }
 set room [expr {int(ceil(double($total) / [llength $leaves])) + 2}]
+
+# A leaf further above the stretch reaches its registers over longer wires
+# and takes fewer of them: in run 042 the highest loaded leaf put 19 port
+# registers past the port skew limit at FF.
+set heights [lmap leaf $leaves { expr {max(0.0, [lindex $leaf 0] - $register_high)} }]
+set mean_height [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+set leaf_room [dict create]
+foreach leaf $leaves height $heights {
+  dict set leaf_room [[lindex $leaf 1] getName] [expr {$room + int(round(($mean_height - $height) / $leaf_height_step))}]
+}
 
 # Scan chain order through the port registers, so that neighbours in a
 # chain share a leaf: on leaves apart, their shift paths missed hold by the
@@ -493,23 +502,29 @@ if {[llength $chain_order] != [llength $registers]} {
   error "revb: the scan chains give [llength $chain_order] of [llength $registers] port registers"
 }
 
+proc leaf_full {net} {
+  return [expr {[dict get $::sinks [$net getName]] >= [dict get $::leaf_room [$net getName]]}]
+}
+
 set clock_moves {}
 set current ""
 foreach inst $chain_order {
   set y [lindex [dict get $target [$inst getName]] 1]
   set best ""
-  if {$current ne "" && [dict get $sinks [[lindex $current 1] getName]] < $room && \
-      abs([lindex $current 0] - $y) <= $register_stretch} {
+  if {$current ne "" && ![leaf_full [lindex $current 1]] && abs([lindex $current 0] - $y) <= $register_stretch} {
     set best $current
   }
   if {$best eq ""} {
     foreach leaf $leaves {
       lassign $leaf leaf_y net
-      if {[dict get $sinks [$net getName]] >= $room} continue
+      if {[leaf_full $net]} continue
       if {$best eq "" || abs($leaf_y - $y) < abs([lindex $best 0] - $y)} {
         set best $leaf
       }
     }
+  }
+  if {$best eq ""} {
+    error "revb: no east band leaf has room for [$inst getName]"
   }
   set current $best
   set net [lindex $best 1]
@@ -520,10 +535,11 @@ foreach inst $chain_order {
   dict incr sinks [$net getName]
   lappend clock_moves [list [$inst getName] [$old getName] [$net getName]]
 }
-puts "revb: [llength $clock_moves] registers joined [llength $leaves] east band leaves, at most $room sinks a leaf"
+puts "revb: [llength $clock_moves] registers joined [llength $leaves] east band leaves"
 foreach leaf $leaves {
   set name [[lindex $leaf 1] getName]
-  puts [format "revb: leaf %s at y %.1f um, %d sinks" $name [lindex $leaf 0] [dict get $sinks $name]]
+  puts [format "revb: leaf %s at y %.1f um, %d sinks, room %d" $name [lindex $leaf 0] [dict get $sinks $name] \
+    [dict get $leaf_room $name]]
 }
 
 # -----------------------------------------------------------------------------
@@ -692,9 +708,16 @@ for {set y [expr {$se_y1 + 20.0}]} {$y < $se_y2 - 2.0} {set y [expr {$y + 10.0}]
   lappend trunk_sites [list [expr {$die_x2 - $pin_buffer_inset - 2.0}] $y band]
   lappend trunk_sites [list $arm_centre_x $y spine]
 }
+set crowded 0
 for {set x [expr {$sw_x1 + 10.0}]} {$x < $se_x2 - 5.0} {set x [expr {$x + 10.0}]} {
+  set bin [expr {int($x / $arm_bin)}]
+  if {[dict exists $arm_fill $bin] && [dict get $arm_fill $bin] > $arm_fill_limit} {
+    incr crowded
+    continue
+  }
   lappend trunk_sites [list $x $arm_centre_y arm]
 }
+puts "revb: $crowded arm sites left out as fuller than $arm_fill_limit"
 
 proc site_cost {site} {
   global arm_fill arm_bin
@@ -791,15 +814,16 @@ foreach tree $input_trees {
   }
 }
 
-# Moved gates whose input comes from an unmoved cell out of reach: the output
-# registers' reset gates, fed by their switch registers in the arm
+# Moved gates and registers whose data input comes from an unmoved cell out
+# of reach: the output registers, fed by their reset gates in the arms
 set output_trunks 0
-dict for {name register} $owner {
-  set gate [$block findInst $name]
-  if {[master_kind $gate] ne "logic"} continue
+dict for {name inst} $moved {
+  if {[master_kind $inst] ne "logic"} continue
+  set gate $inst
   lassign [pin_xy [lindex [$gate getITerms] 0]] gate_x gate_y
   foreach iterm [$gate getITerms] {
     if {![$iterm isInputSignal]} continue
+    if {[is_register $gate] && [[$iterm getMTerm] getName] ne "D"} continue
     set net [$iterm getNet]
     if {![signal_net $net]} continue
     set driver [driver_of $net]
@@ -852,9 +876,36 @@ foreach inst [$block getInsts] {
     lappend held_cells [$inst getName]
   }
 }
+
+# Revision A's repeaters in the arm that carry the input registers on to the
+# switch were sized for a feed from the spine. In run 042 a BUFx8 of them
+# took 262 ps of the worst path, so setup repair may size them, and only
+# them, in place.
+set sizable [dict create]
+set frontier {}
+foreach tree $input_trees {
+  foreach item [lindex $tree 2] {
+    lappend frontier [[lindex $item 0] getInst]
+  }
+}
+for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+  set next {}
+  foreach inst $frontier {
+    set name [$inst getName]
+    if {[master_kind $inst] eq "logic" || [dict exists $sizable $name] || [dict exists $free_cells $name]} continue
+    dict set sizable $name $inst
+    set net [output_net $inst]
+    if {[signal_net $net]} {
+      lappend next {*}[loads_of $net]
+    }
+  }
+  set frontier $next
+}
+set held_cells [lmap name $held_cells { if {[dict exists $sizable $name]} continue ; set name }]
+
 set_dont_touch [get_nets $held_nets]
 set_dont_touch [get_cells $held_cells]
-puts "revb: repair free on [dict size $free_nets] nets and [dict size $free_cells] cells"
+puts "revb: repair free on [dict size $free_nets] nets and [dict size $free_cells] cells, [dict size $sizable] more to size"
 
 # The rest held while the moved and new cells are legalized
 set held {}
@@ -893,7 +944,7 @@ proc port_clock_text {} {
     set mean [::clock_arrival::mean $pins]
     set port {}
     dict for {pin time} $pins {
-      if {[string match u_link_port.* [get_full_name $pin]]} {
+      if {[regexp {^u_link_port\.(to_switch|pin_out)} [get_full_name $pin]]} {
         lappend port $time
       }
     }
@@ -955,9 +1006,24 @@ detailed_placement
 puts "revb: after rebuffering: [worst_text]; [eco_count]"
 
 # Setup repair sizes cells only: with buffers it spent 300 cells and more on
-# paths that the trunks' sizes mend
+# paths that the trunks' sizes mend. The arm's repeaters are freed for it
+# and legalized after, where a new size no longer fits.
+set masters [dict create]
+dict for {name inst} $sizable {
+  dict set masters $name [[$inst getMaster] getName]
+  $inst setPlacementStatus PLACED
+}
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_last_gasp
-puts "revb: after setup repair: [worst_text]; [eco_count]"
+set resized 0
+dict for {name inst} $sizable {
+  if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+    incr resized
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+puts "revb: after setup repair: [worst_text]; [eco_count]; $resized of revision A's repeaters in the arm resized"
 # Hold takes the kit's delay cells, which the flow keeps out elsewhere
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -1012,22 +1078,104 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 puts "revb: at global route: [worst_text]; [eco_count]"
 puts "revb: clock latency, [port_clock_text]"
+report_checks -path_delay max -through [get_pins revb_trunk_*/Y] -fields {slew cap fanout} -digits 1
+
+# Port registers' latest clock arrival on each east band leaf
+set leaf_of [dict create]
+foreach move $clock_moves {
+  dict set leaf_of [lindex $move 0] [lindex $move 2]
+}
+dict for {corner pins} [::clock_arrival::sinks fclk] {
+  set mean [::clock_arrival::mean $pins]
+  set latest [dict create]
+  dict for {pin time} $pins {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {![dict exists $leaf_of $name]} continue
+    set leaf [dict get $leaf_of $name]
+    if {![dict exists $latest $leaf] || $time - $mean > [dict get $latest $leaf]} {
+      dict set latest $leaf [expr {$time - $mean}]
+    }
+  }
+  puts "revb: $corner, latest port register on each leaf from the mean:[join [lmap {leaf time} $latest { format { %s %+.1f} [string map {clknet_leaf_ "" _fclk ""} $leaf] $time }] ,]"
+}
 save_stage 6_eco_groute
 if {[info exists ::env(REVB_STOP)] && $::env(REVB_STOP) eq "groute"} {
   exit
 }
 
 lassign [split $signal_layers -] bottom top
-set left 1e9
-for {set round 0} {$round < $route_rounds} {incr round} {
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $report_dir/revb_drc.rpt -verbose 1
-  set handle [open $report_dir/revb_drc.rpt]
-  set count [regexp -all {violation type} [read $handle]]
-  close $handle
-  if {$count == 0 || $count >= $left} break
-  set left $count
+proc route_rounds {} {
+  global bottom top report_dir route_rounds
+  set left 1e9
+  for {set round 0} {$round < $route_rounds} {incr round} {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}[pin_access_options] \
+      -output_drc $report_dir/revb_drc.rpt -verbose 1
+    set handle [open $report_dir/revb_drc.rpt]
+    set count [regexp -all {violation type} [read $handle]]
+    close $handle
+    if {$count == 0 || $count >= $left} break
+    set left $count
+  }
+  return $count
 }
+set count [route_rounds]
+puts "revb: after detailed route: $count router violations; [eco_count]"
+
+# Hold once more on the extracted wires, as the finish stage reads them, so
+# that the count of record holds every cell that a real miss needs. Ends
+# that meet the margin get no padding here: on run 042's revision A such
+# padding took 113 buffers and the finish stage still padded 33 more, where
+# without it the finish padded 75. Nets that the router left in violation
+# lose their wires in the same session and go back to the global router,
+# which spreads them over the gcells around the knot.
+extract_wires
+global_route -start_incremental
+set handle [open $report_dir/revb_drc.rpt]
+set knotted [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+close $handle
+set rewired 0
+foreach item $knotted {
+  set name [string range $item 4 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "revb: wires of $rewired nets in violation taken up"
+
+# Revision A's cells that still stand where they stood are held while the
+# new buffers are legalized: left free, 22 of them shifted by a site and
+# counted as moved. One that the repair resizes is let go.
+set pinned [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_places $name]} continue
+  if {[dict get $start_places $name] ne [$inst getLocation]} continue
+  $inst setPlacementStatus LOCKED
+  dict set pinned $name [list $inst [[$inst getMaster] getName]]
+}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+dict for {name item} $pinned {
+  lassign $item inst master
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+dict for {name item} $pinned {
+  [lindex $item 0] setPlacementStatus PLACED
+}
+global_route -end_incremental
+set count [route_rounds]
+set added [lmap inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]] || [[$inst getMaster] isFiller]} continue
+  set inst
+}]
+puts "revb: after hold on extracted wires: $count router violations; [worst_text]; [eco_count]"
 
 # -----------------------------------------------------------------------------
 # Record
