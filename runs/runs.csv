@@ -51,3 +51,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 041,2026-12-24,1467283,lfc_cluster,final database (committed flow on the run 040 quadrant; flow met; sign-off --only: setup -23.9 ps on 3 endpoints; slew at 89 pins; port skew 55.1 ps at SS),-23.9,-26.4,,,0,316627,14877,runs/041_top_relayout.rst
 042,2026-12-24,6ee8213,lfc_cluster,final database and whole sign-off (crossing nets at 250 ps or more routed with free adjacent tracks; SIGNOFF OPEN; setup -3.8 ps on 7 endpoints; slew at 42 pins; port skew 55.2 ps; drc clean),-3.8,-10.7,10.0,,0,316627,14877,runs/041_top_relayout.rst
 042,2026-12-24,6ee8213,lfc_cluster_revb,ECO on run 042's revision A (2882 added and moved by the ECO's count; 11 router violations at the final database; sign-off --only setup -103.2 ps on 128 endpoints),-103.2,-2789,,,11,316627,,runs/041_top_relayout.rst
+043,2026-12-25,4edf99f,lfc_cluster,trial (043a): final database with one ECO round (sign-off --only: setup -19.5 ps on 4 endpoints; slew at 7 pins; port skew 21.2 ps at SS),-19.5,,11.1,,0,316627,34806,runs/043_relayout.rst
+043,2026-12-25,39cb152,lfc_cluster,final database and whole sign-off (loader of commit 9e5ee43 from synthesis; ECO with a second round and threshold swaps on the final wires; setup and hold met; port skew 21.6 ps; slew at 11 pins; IR 0.954%; drc clean),3.9,0,11.1,27688,0,316627,34862,runs/043_relayout.rst
+043,2026-12-25,c3d1b3e,lfc_cluster_revb,ECO on run 043's revision A (2828 added and moved by sign-off; routed clean; sign-off --only: setup -119.9 ps on 97 endpoints; port skew 62.4 ps at FF; clock slew 194.7 ps; data slew at 397 pins),-119.9,-2357,6.8,,0,316627,,runs/043_relayout.rst
