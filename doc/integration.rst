@@ -68,18 +68,19 @@ The link pins run from the north, ``link_in[0]``, ``link_out[0]``, ``link_in[1]`
 ``link_out[255]``, so each input and output pair stands together.
 Their span runs from 2 um below the lowest ``nbe_`` pin down to 14 um above the keep-out, and the span's
 free M4 tracks are shared evenly, about one pin to 5.5 tracks (0.26 um).
-The 520 port registers of the link stand in the east band, in pin order, in the 40 um below the ``nbe_``
-window.
+The 512 port registers of the link stand in the east band, in pin order, in the 40 um below the ``nbe_``
+window, and the port reset copies stay with the reset gates that they drive.
 The outline, the clocks, the scan chain order, the supply pins and the keep-out stay as in revision A, and
 the link budgets become 417 ps each way (section 2.2).
 
-On the final database of run 042's ECO (on run 042's revision A) the port registers' clock arrivals at SS
-are 612.8 to 646.9 ps, within 19.3 ps of their mean of 632.0 ps, which is 64 ps after the mean over every
+On the final database of run 043's ECO (on run 043's revision A) the port registers' clock arrivals at SS
+are 592.5 to 639.2 ps, within 26.4 ps of their mean of 612.8 ps, which is 78.9 ps after the mean over every
 fold-clock register (own link check).
-By its own count that ECO adds 1,586 cells and moves 1,296, 2,882 together, and by the sign-off count
-2,957, against the 8% bound of 2,892;
-its final database keeps 11 router violations, it misses setup by 103.2 ps on 128 endpoints at sign-off, and changes 33
-cells of revision A's clock tree beyond the sinks it may move.
+That ECO adds and moves 2,828 cells by the sign-off count, against the 8% bound of 2,892, and its final
+database routes clean and is equivalent to the RTL.
+At sign-off it misses setup by 119.9 ps on 97 endpoints, the port skew bar (62.4 ps at FF against 41.65
+ps), the clock-pin slew limit (194.7 ps at TT against 60 ps) and the data slew limit at 397 pins, because
+its 512 link registers share the ten east band leaves of revision A.
 So revision B has no views and has not passed sign-off; its whole sign-off run was not made.
 
 
@@ -123,15 +124,14 @@ In scan shift every data port has 4.0 ns against the 10 ns clocks.
 
 The sign-off rule holds the spread of the port registers' clock arrivals within 30 ps of their mean (the
 specification, section 8).
-The means and spreads below are those that sign-off measured on revision A in run 042.
-The spread of ``fclk`` is over those 30 ps at every corner, and at SS also over the sign-off command's
-bar of 5% of the period (41.65 ps); this is an open item (section 9).
+The means and spreads below are those that sign-off measured on revision A in run 043.
+Both clocks are within those 30 ps at every corner.
 
 =========  ================  ==========  ==========  ==========  =========================
 Clock      Port registers    SS          TT          FF          Spread (SS, TT, FF)
 =========  ================  ==========  ==========  ==========  =========================
-``fclk``   1,025             565.8 ps    434.4 ps    359.7 ps    55.2, 40.2, 32.2 ps
-``cclk``   81                147.5 ps    114.8 ps    96.6 ps     0.6, 0.6, 0.8 ps
+``fclk``   1,025             537.7 ps    410.8 ps    338.8 ps    21.6, 15.6, 12.4 ps
+``cclk``   81                142.3 ps    109.9 ps    92.0 ps     1.0, 1.1, 1.2 ps
 =========  ================  ==========  ==========  ==========  =========================
 
 The stand-alone constraints of section 8 give each budget against a reference pin, the register clock
@@ -191,30 +191,26 @@ The static IR-drop limit of 3% of the supply per rail is shared between the leve
 and 1.2% in the top, because their drops add.
 Each SRAM counts 5 mW, which gives 460 mW of SRAM at R = 7.
 The drops below were computed by the sign-off command with an ideal supply at every pin shape of the
-level (M5 in the quadrant, M7 at the top), the top counting each quadrant copy with the quadrant's own
-185.1 mW: the quadrant on run 040 and the top on run 042.
+level (M5 in the quadrant, M7 at the top): the quadrant on run 040 with its own 185.1 mW, and the top on
+run 043 with its own 102.9 mW, the quadrants taken as blocks.
 
 =================  =======  ============================  ============================
 Level              Share    VDD                           VSS
 =================  =======  ============================  ============================
 Quadrant           1.8%     0.485%, 3.40 mV               1.056%, 7.39 mV
-Top                1.2%     4.843%, 33.9 mV               5.010%, 35.1 mV
-Block, summed      3.0%     5.328%                        6.066%
+Top                1.2%     0.954%, 6.68 mV               0.849%, 5.94 mV
+Block, summed      3.0%     1.439%                        1.905%
 =================  =======  ============================  ============================
 
-The sign-off command's figure for the top is not a fair one: it takes each quadrant copy's power in at
-one node of each of the copy's 51 M5 supply straps, on the copy's centre line, where the quadrant's cells
-draw along the straps' whole length, and its worst nodes lie on those centre lines.
-The project's own check (``make ir-joins``) spreads each copy's power over all 2,091 joins between its
-straps and the top's M6 straps, and reads 1.247% (8.73 mV) for VDD and 0.634% (4.44 mV) for VSS on run
-042, the worst at the SRAM clock buffers in the south band's clock gap; the joins themselves drop under
-1 mV.
-With the quadrant's own figures that sums to 1.732% for VDD and 1.690% for VSS, within 3%, but the VDD
-drop in the top is still over its 1.2% share.
+The top's figures leave the quadrants' current out of its grid.
+The project's own check (``make ir-joins``) also loads each quadrant copy's 185.07 mW, spread over all
+2,091 joins between its straps and the top's M6 straps, and reads 0.892% (6.24 mV) for VDD and 0.976%
+(6.83 mV) for VSS on run 043, both within the top's 1.2%; the worst lie at clock buffers on the east
+edge and in the south band's clock gap.
+With the quadrant's own figures that sums to 1.377% for VDD and 2.032% for VSS.
 
 The drop in the chip's own grid and bumps, down to the M7 stripes, is the chip's and adds to these
 figures.
-The top's VDD drop is an open item (section 9).
 
 
 4 Keep-out and layers
@@ -416,21 +412,15 @@ Quadrant skew                     60.7 ps rising and 63.9 ps falling against 60 
                                   (59.5 and 63.3 ps in flat timing)
 Quadrant neighbour skew           52.2 ps against 25 ps, 513 of 8,528 latch pairs      040
                                   (52.8 ps and 210 pairs in flat timing)
-Top setup at SS                   -3.8 ps on 7 of 12,683 endpoints (select registers   042
-                                  into the switch across a quadrant), met in the flow
-Top slew                          42 pins over 320 ps at SS, worst 509.3 ps (33 at     042
-                                  TT, 28 at FF), on long nets over the quadrants and
-                                  along the horizontal arm
-Top port skew                     55.2 ps at SS against 41.65 ps, 183 of 1,025 port    042
-                                  registers (40.2 ps at TT, 32.2 ps at FF; the
-                                  specification's 30 ps is missed at every corner)
-Top IR drop                       sign-off's figure 4.843% of VDD and 5.010% of VSS,   042
-                                  a 'tool:' item (section 3.2); own check 1.247% of
-                                  VDD against the top's 1.2%
-Die area goal                     316,627 um2 against 305,000 um2                      042
-Utilization at placement          54.8% against 57%                                    042
-Bench run time                    321 s for the quadrant's sign-off bench check        041
-                                  against 40 s, on a quiet machine
+Top slew                          11 pins over 320 ps at SS, worst 417.5 ps (7 at      043
+                                  TT and FF), on long nets across the quadrants and
+                                  in the arms
+Revision B's east band leaves     16.5 ps of latency shift under revision B's load     043
+                                  against 15 ps (ten leaves)
+Die area goal                     316,627 um2 against 305,000 um2                      043
+Utilization at placement          54.8% against 57%                                    043
+Bench run time                    919 s for the top's sign-off bench check against     043
+                                  40 s, on a loaded machine
 ================================  ===================================================  ==========
 
 The views have open items of their own.
