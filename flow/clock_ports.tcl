@@ -21,9 +21,8 @@ eco_default eco_static_ports {scan_en}
 eco_default eco_subtree_cell  BUFx2_ASAP7_75t_L
 eco_default eco_subtree_limit 4
 
-# Rising-edge arrival at a pin, midway between early and late, at the slow
-# corner
-# Clock and rising-edge arrival at a pin, as pin_arrival
+# Clock and rising-edge arrival at a pin, midway between early and late, at
+# the slow corner: {clock arrival}, or nothing where no clock reaches it
 proc pin_clock_arrival {name} {
   set scene {}
   if {[llength [sta::scenes]] > 1} {
@@ -39,17 +38,11 @@ proc pin_clock_arrival {name} {
 }
 
 proc pin_arrival {name} {
-  set scene {}
-  if {[llength [sta::scenes]] > 1} {
-    set scene [list -scene slow]
+  set found [pin_clock_arrival $name]
+  if {![llength $found]} {
+    return ""
   }
-  with_output_to_variable text {
-    report_arrival {*}$scene [get_pins $name]
-  }
-  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
+  return [lindex $found 1]
 }
 
 proc iterm_name {iterm} {
