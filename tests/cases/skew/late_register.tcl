@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # late_register.tcl
-# One top register moved 300 um from its clock leaf
+# One top register moved 480 um from its clock leaf
 # -----------------------------------------------------------------------------
 # level: lfc_cluster
 # stage: 4_cts
@@ -12,4 +12,4 @@ foreach inst [$block getInsts] {
 }
 $inst setPlacementStatus PLACED
 lassign [$inst getLocation] x y
-$inst setLocation $x [expr {$y - 300000}]
+$inst setLocation $x [expr {$y - 480000}]
