@@ -23,7 +23,7 @@ set pin_inverter       INVx8_ASAP7_75t_L
 set setup_margin       5
 set route_rounds       3
 set rc_models          {slow 0 fast 0}
-set leaf_sinks_min     8
+set leaf_sinks_min     6
 set leaf_height_step   4.0
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -4,9 +4,10 @@
 # -----------------------------------------------------------------------------
 # Revision B moves the 512 chip link registers into the east band beside the
 # SE quadrant and joins them to the leaves already there, with the tree
-# frozen. Each leaf buffer that clocks a register in that stretch is made at
-# least east_leaf_buffer now, so that the added load moves its latency and
-# slew little. Runs right after the tree is built, ahead of its repair.
+# frozen. The band's leaves are split until there are east_leaf_count of
+# them, and each is made at least east_leaf_buffer, so that the added load
+# moves latency and slew little. Runs right after the tree is built, ahead
+# of its repair.
 
 source $level_dir/geometry.tcl
 
@@ -22,24 +23,81 @@ set drive_order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx1
 set wanted [lsearch $drive_order [lindex [split $east_leaf_buffer _] 0]]
 set leaf_master [[ord::get_db] findMaster $east_leaf_buffer]
 
-set resized 0
-set leaves 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-  set driver "NULL"
-  set in_reserve 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      set box [[$iterm getInst] getBBox]
-      if {[$box xMin] >= $reserve_x1 && [$box xMax] <= $reserve_x2 && \
-          [$box yMin] >= $reserve_y1 && [$box yMax] <= $reserve_y2} {
-        set in_reserve 1
+# Band leaves: net, driver and the clock pins in the band
+proc band_leaves {} {
+  global block reserve_x1 reserve_y1 reserve_x2 reserve_y2
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver "NULL"
+    set in_reserve 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set box [[$iterm getInst] getBBox]
+        if {[$box xMin] >= $reserve_x1 && [$box xMax] <= $reserve_x2 && \
+            [$box yMin] >= $reserve_y1 && [$box yMax] <= $reserve_y2} {
+          incr in_reserve
+        }
       }
     }
+    if {!$in_reserve || $driver eq "NULL"} continue
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    lappend found [list $net $driver $in_reserve]
   }
-  if {!$in_reserve || $driver eq "NULL"} continue
+  return $found
+}
+
+# Split: the leaf with the most band sinks gives the upper half of its clock
+# pins to a new leaf on the same parent. Run 043's tree had ten leaves here,
+# about 52 link registers a leaf under revision B. Both halves stand at the
+# foot of their pins, since revision B's registers gather below the band's
+# pin registers, and its leaves drove them over 40 to 65 um.
+set split_count 0
+while {1} {
+  set leaves [band_leaves]
+  if {[llength $leaves] >= $east_leaf_count} break
+  set largest [lindex [lsort -integer -decreasing -index 2 $leaves] 0]
+  lassign $largest net driver in_reserve
+  if {$in_reserve < 2 * $east_leaf_sinks_min} break
+
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $iterm $x $y]
+  }
+  set pins [lsort -integer -index 2 $pins]
+  set upper [lrange $pins [expr {[llength $pins] / 2}] end]
+
+  regexp {_([^_]+)$} [$net getName] -> clock
+  set name "east_${split_count}_$clock"
+  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_leaf_$name"]
+  set new_net [odb::dbNet_create $block "clknet_leaf_$name"]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $new_net
+  set lower [lrange $pins 0 [expr {[llength $pins] / 2 - 1}]]
+  foreach pin $upper {
+    [lindex $pin 0] disconnect
+    [lindex $pin 0] connect $new_net
+  }
+  foreach half [list $lower $upper] inst [list $driver $buffer] {
+    set sum_x 0
+    foreach pin $half {
+      incr sum_x [lindex $pin 1]
+    }
+    $inst setLocation [expr {$sum_x / [llength $half]}] [lindex $half 0 2]
+    $inst setPlacementStatus PLACED
+  }
+  incr split_count
+}
+
+set resized 0
+set leaves 0
+foreach leaf [band_leaves] {
+  lassign $leaf net driver in_reserve
   set kind [lindex [split [[$driver getMaster] getName] _] 0]
   if {[lsearch $drive_order $kind] < 0} continue
   incr leaves
@@ -48,4 +106,4 @@ foreach net [$block getNets] {
     incr resized
   }
 }
-puts "clock_leaves: $leaves leaves clock the east band beside the SE quadrant, $resized made $east_leaf_buffer"
+puts "clock_leaves: $leaves leaves clock the east band beside the SE quadrant, $split_count of them split off, $resized made $east_leaf_buffer"

@@ -208,9 +208,13 @@ set sram_clock_buffer  BUFx8_ASAP7_75t_L
 set sram_clock_lead_levels 4
 set clock_sink_masters {^(SDF[HL]|DFF|DHL|DLL)}
 
-# Leaves in the east band beside the keep-out, sized for revision B's 512
-# more link registers
-set east_leaf_buffer   BUFx12f_ASAP7_75t_L
+# Leaves in the east band beside the keep-out, sized and split for revision
+# B's 512 more link registers: with 24 leaves each takes about 22 of them.
+# A half keeps at least six of the band's registers, which revision B counts
+# as a leaf of the band.
+set east_leaf_buffer    BUFx12f_ASAP7_75t_L
+set east_leaf_count     24
+set east_leaf_sinks_min 6
 
 # -----------------------------------------------------------------------------
 # Routing
