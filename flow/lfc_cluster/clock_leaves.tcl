@@ -49,8 +49,40 @@ proc band_leaves {} {
   return $found
 }
 
+# The new leaves hang on a copy of their leaf's parent, which the parent's
+# own driver feeds: on the parent itself they took its load from 11 leaves
+# to 25, and the band's registers arrived 40 ps after the mean (run 044)
+set parent_clones [dict create]
+proc parent_clone {net} {
+  global block parent_clones
+  if {[dict exists $parent_clones [$net getName]]} {
+    return [dict get $parent_clones [$net getName]]
+  }
+  if {[lsearch [dict values $parent_clones] $net] >= 0} {
+    return $net
+  }
+  set parent "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  set index [dict size $parent_clones]
+  regexp {_([^_]+)$} [$net getName] -> clock
+  set clone [odb::dbInst_create $block [$parent getMaster] "clkbuf_east_parent_${index}_$clock"]
+  set clone_net [odb::dbNet_create $block "clknet_east_parent_${index}_$clock"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$parent findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  lassign [$parent getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  dict set parent_clones [$net getName] $clone_net
+  return $clone_net
+}
+
 # Split: the leaf with the most band sinks gives the upper half of its clock
-# pins to a new leaf on the same parent. Run 043's tree had ten leaves here,
+# pins to a new leaf beside it. Run 043's tree had ten leaves here,
 # about 52 link registers a leaf under revision B. Both halves stand at the
 # foot of their pins, since revision B's registers gather below the band's
 # pin registers, and its leaves drove them over 40 to 65 um.
@@ -76,7 +108,7 @@ while {1} {
   set buffer [odb::dbInst_create $block $leaf_master "clkbuf_leaf_$name"]
   set new_net [odb::dbNet_create $block "clknet_leaf_$name"]
   $new_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm A] connect [parent_clone [[$driver findITerm A] getNet]]
   [$buffer findITerm Y] connect $new_net
   set lower [lrange $pins 0 [expr {[llength $pins] / 2 - 1}]]
   foreach pin $upper {
