@@ -19,7 +19,7 @@ Each figure names the run that made it, whose record is kept under ``runs/``.
 1.1 Revision A
 --------------
 
-The signal pins of revision A are listed below by edge and layer, as the abstract of run 043 places them.
+The signal pins of revision A are listed below by edge and layer, as the abstract of run 044 places them.
 Every signal pin is a shape of 0.024 x 0.084 um at the die edge, and spans are the range of pin centres
 along the edge, in um from the die's lower left corner.
 
@@ -73,14 +73,16 @@ window, and the port reset copies stay with the reset gates that they drive.
 The outline, the clocks, the scan chain order, the supply pins and the keep-out stay as in revision A, and
 the link budgets become 417 ps each way (section 2.2).
 
-On the final database of run 043's ECO (on run 043's revision A) the port registers' clock arrivals at SS
-are 592.5 to 639.2 ps, within 26.4 ps of their mean of 612.8 ps, which is 78.9 ps after the mean over every
+Revision A's tree has 24 leaves in the east band, each a BUFx12f clocking 3 to 15 of the band's pin
+registers, and revision B joins the link registers to 23 of them (those with at least six band registers).
+On the final database of run 044's ECO (on run 044's revision A) the port registers' clock arrivals at SS
+are 574.5 to 591.9 ps, within 8.9 ps of their mean of 583.4 ps, which is 52.7 ps after the mean over every
 fold-clock register (own link check).
-That ECO adds and moves 2,828 cells by the sign-off count, against the 8% bound of 2,892, and its final
+That ECO adds and moves 2,640 cells by the sign-off count, against the 8% bound of 2,892, and its final
 database routes clean and is equivalent to the RTL.
-At sign-off it misses setup by 119.9 ps on 97 endpoints, the port skew bar (62.4 ps at FF against 41.65
-ps), the clock-pin slew limit (194.7 ps at TT against 60 ps) and the data slew limit at 397 pins, because
-its 512 link registers share the ten east band leaves of revision A.
+At sign-off its port skew is within 41.65 ps at every corner, and it misses setup by 102.4 ps on 65
+endpoints, the clock-pin slew limit (85.1 ps at TT against 60 ps, at 237 pins) and the data slew limit at 416
+pins (worst 715.7 ps), on the link nets from the east edge to the switch at the centre.
 So revision B has no views and has not passed sign-off; its whole sign-off run was not made.
 
 
@@ -124,20 +126,20 @@ In scan shift every data port has 4.0 ns against the 10 ns clocks.
 
 The sign-off rule holds the spread of the port registers' clock arrivals within 30 ps of their mean (the
 specification, section 8).
-The means and spreads below are those that sign-off measured on revision A in run 043.
+The means and spreads below are those that sign-off measured on revision A in run 044.
 Both clocks are within those 30 ps at every corner.
 
 =========  ================  ==========  ==========  ==========  =========================
 Clock      Port registers    SS          TT          FF          Spread (SS, TT, FF)
 =========  ================  ==========  ==========  ==========  =========================
-``fclk``   1,025             537.7 ps    410.8 ps    338.8 ps    21.6, 15.6, 12.4 ps
-``cclk``   81                142.3 ps    109.9 ps    92.0 ps     1.0, 1.1, 1.2 ps
+``fclk``   1,025             537.5 ps    410.2 ps    338.1 ps    18.1, 12.4, 9.3 ps
+``cclk``   81                143.8 ps    111.1 ps    92.9 ps     1.3, 1.3, 1.4 ps
 =========  ================  ==========  ==========  ==========  =========================
 
 The stand-alone constraints of section 8 give each budget against a reference pin, the register clock
 pin nearest the mean arrival of its clock.
-On the flow's extraction at SS these are ``u_link_port.port_reset[3]$_DFF_P_/CLK`` at 522.3 ps for
-``fclk`` and ``u_loader.hold_sram[0]$_DFFE_PP_/CLK`` at 142.8 ps for ``cclk`` (run 043).
+On the flow's extraction at SS these are ``g_feed[4].u_feed.ld_data[12]$_DFF_P_/CLK`` at 523.0 ps for
+``fclk`` and ``u_loader.hold_data[20]$_DFFE_PP_/CLK`` at 143.6 ps for ``cclk`` (run 044).
 The ``fclk`` reference need not match the sign-off mean, because it is taken from the mean over all the
 top's rising-edge ``fclk`` registers on the flow's extraction, and the sign-off mean is over the port
 registers on the sign-off extraction.
@@ -147,16 +149,16 @@ arcs and declared at each clock pin as its clock tree path.
 OpenSTA takes that insertion out again where the clock at the pin is ideal, as in the read-back, so the
 figures below count from the port registers' own clock.
 With a propagated clock the insertion stays in; the latest clock to output at SS was then 725.5 ps in run
-039, and this was not measured on run 043.
+039, and this was not measured on run 044.
 Over every timed port of revision A, the read-back of ``make handoff-check`` gives them as follows (run
-043).
+044).
 
 ======  =====================  =====================  ======================
 Corner  Worst input setup      Worst input hold       Latest clock to output
 ======  =====================  =====================  ======================
-SS      222.6 ps               -158.5 ps              204.7 ps
-TT      144.7 ps               -122.5 ps              122.6 ps
-FF      107.1 ps               -102.5 ps              78.4 ps
+SS      219.5 ps               -158.4 ps              207.1 ps
+TT      140.9 ps               -126.2 ps              127.1 ps
+FF      102.7 ps               -103.3 ps              82.0 ps
 ======  =====================  =====================  ======================
 
 2.3 Resets
@@ -176,7 +178,7 @@ clock, and time no hold on them.
 
 ``VDD`` and ``VSS`` enter on M7 stripes 0.544 um wide that run north to south over the whole die.
 ``VDD`` stripes stand at x = 6.128 + 10.8k um and ``VSS`` stripes at x = 0.728 + 10.8k um, for k = 0 to
-53, so 54 of each (run 043).
+53, so 54 of each (run 044).
 The stripes above the keep-out (seven of ``VDD`` and six of ``VSS``) start at y = 67.842 um, and all others
 span the die.
 The chip mesh is assumed to feed every M7 stripe.
@@ -190,24 +192,25 @@ The chip connects to the M7 stripes only.
 The static IR-drop limit of 3% of the supply per rail is shared between the levels, 1.8% in a quadrant
 and 1.2% in the top, because their drops add.
 Each SRAM counts 5 mW, which gives 460 mW of SRAM at R = 7.
-The drops below were computed by the sign-off command with an ideal supply at every pin shape of the
-level (M5 in the quadrant, M7 at the top): the quadrant on run 040 with its own 185.1 mW, and the top on
-run 043 with its own 102.9 mW, the quadrants taken as blocks.
+The quadrant's drops below were computed by the sign-off command with an ideal supply at every M5 pin
+shape and its own 185.1 mW (run 040, signed off again in run 044).
+For the top, the sign-off check of run 044 counts each quadrant copy's recorded 185.07 mW but takes it in
+near the copy's centre line, and reads 4.843% for VDD and 5.010% for VSS there (an open item with a
+'tool:' reason, section 9).
+The project's own check (``make ir-joins``) feeds the grid over M7 as that check does, spreads each copy's
+power over all 2,091 joins between its straps and the top's M6 straps, and loads the top's own cells and
+SRAMs; its figures stand for the top below.
 
 =================  =======  ============================  ============================
 Level              Share    VDD                           VSS
 =================  =======  ============================  ============================
 Quadrant           1.8%     0.485%, 3.40 mV               1.056%, 7.39 mV
-Top                1.2%     0.954%, 6.68 mV               0.849%, 5.94 mV
-Block, summed      3.0%     1.439%                        1.905%
+Top (own check)    1.2%     0.794%, 5.56 mV               1.049%, 7.34 mV
+Block, summed      3.0%     1.279%                        2.105%
 =================  =======  ============================  ============================
 
-The top's figures leave the quadrants' current out of its grid.
-The project's own check (``make ir-joins``) also loads each quadrant copy's 185.07 mW, spread over all
-2,091 joins between its straps and the top's M6 straps, and reads 0.892% (6.24 mV) for VDD and 0.976%
-(6.83 mV) for VSS on run 043, both within the top's 1.2%; the worst lie at clock buffers on the east
-edge and in the south band's clock gap.
-With the quadrant's own figures that sums to 1.377% for VDD and 2.032% for VSS.
+The top's worst nodes in the own check lie at SRAM clock buffers in the south band (``sram_clkbuf_6`` for
+VDD, ``sram_clkbuf_4`` for VSS).
 
 The drop in the chip's own grid and bumps, down to the M7 stripes, is the chip's and adds to these
 figures.
@@ -220,7 +223,7 @@ The southeast corner of the block, one eighth of the die width by one eighth of 
 the chip's fuse bank.
 It spans (511.002, 0) to (584.010, 67.770) um and holds no cell, no signal wire and no supply stripe of
 the block.
-The abstract of run 043 obstructs no layer inside it.
+The abstract of run 044 obstructs no layer inside it.
 
 The block routes on M1 to M7: the quadrants on M1 to M5, and the top's nets on M6 and M7 where they cross
 the quadrants.
@@ -306,7 +309,7 @@ and 3.
 ===============
 
 The block has 21 scan chains, each on one clock, shifted at 10 ns on both clocks with ``scan_en`` high.
-They are listed below with their flip-flops on the layouts of run 040 (quadrant) and run 043 (top).
+They are listed below with their flip-flops on the layouts of run 040 (quadrant) and run 044 (top).
 In a chain the falling-edge flops come first.
 
 =========  =========  ================================  ==========  ==============
@@ -335,7 +338,7 @@ The stuck-at coverage of the scan logic, with those cells and their cones exclud
 Level      Fault coverage  Test coverage  Run
 =========  ==============  =============  =====
 Quadrant   99.32%          100.00%        040
-Top        99.50%          100.00%        043
+Top        99.52%          100.00%        044
 =========  ==============  =============  =====
 
 The fabric itself (latches, LUTs, selects and switch boxes) is tested by configuration patterns loaded
@@ -363,10 +366,10 @@ judge the block around them only.
 ``make handoff`` writes the views below for each revision under ``build/handoff/a`` and
 ``build/handoff/b``, and ``make handoff-check`` reads each back as an integrator would.
 A revision whose database is missing fails with its name and path.
-Revision A's views and their read-back are those of run 043.
+Revision A's views and their read-back are those of run 044.
 
 ================  ==========================  ====================================================
-View              File                        Read back in run 043 (revision A)
+View              File                        Read back in run 044 (revision A)
 ================  ==========================  ====================================================
 GDS               ``lfc_cluster.gds``         one top cell, the four quadrants merged, SRAMs empty
 LEF abstract      ``lfc_cluster.lef``         outline, 1,550 pin shapes and 1,241 labels equal to
@@ -377,8 +380,8 @@ Netlist           ``lfc_cluster.v``           equal to the netlist written from 
 SPEF              ``lfc_cluster_ss.spef``,    no driver with a load unannotated (134 without a
                   ``_tt.spef``, ``_ff.spef``  load, none of them partly annotated)
 Constraints       ``lfc_cluster_func.sdc``,   read with no warning, every port constrained; in
-                  ``lfc_cluster_shift.sdc``   func mode setup +13.3 ps at SS and hold +11.3 ps
-                                              at FF
+                  ``lfc_cluster_shift.sdc``   func mode setup +9.9 ps at SS and hold +11.1 ps at
+                                              FF
 ================  ==========================  ====================================================
 
 The timing views are written in functional mode, one corner a session and without driving cells.
@@ -412,15 +415,19 @@ Quadrant skew                     60.7 ps rising and 63.9 ps falling against 60 
                                   (59.5 and 63.3 ps in flat timing)
 Quadrant neighbour skew           52.2 ps against 25 ps, 513 of 8,528 latch pairs      040
                                   (52.8 ps and 210 pairs in flat timing)
-Top slew                          11 pins over 320 ps at SS, worst 417.5 ps (7 at      043
-                                  TT and FF), on long nets across the quadrants and
-                                  in the arms
-Revision B's east band leaves     16.5 ps of latency shift under revision B's load     043
-                                  against 15 ps (ten leaves)
-Die area goal                     316,627 um2 against 305,000 um2                      043
-Utilization at placement          54.8% against 57%                                    043
-Bench run time                    919 s for the top's sign-off bench check against     043
-                                  40 s, on a loaded machine
+Top slew                          5 pins over 320 ps at SS, worst 353.5 ps (3 at TT    044
+                                  and 2 at FF)
+Top flat timing in scan shift     setup -95.2 ps at SS on one path, from               044
+                                  ``scan_in[7]`` to a falling-edge scan flop in
+                                  ``u_quad_ne``
+Top IR at sign-off                4.843% VDD and 5.010% VSS by the sign-off check,     044
+                                  which loads each quadrant near its centre line; the
+                                  own check with every join loaded reads 0.794% and
+                                  1.049% ('tool:' item)
+Die area goal                     316,627 um2 against 305,000 um2                      044
+Utilization at placement          54.8% against 57%                                    044
+Bench run time                    the runs of the top's sign-off bench check took 678  044
+                                  s in all against 40 s, on a loaded machine
 ================================  ===================================================  ==========
 
 The views have open items of their own.

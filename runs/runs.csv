@@ -54,3 +54,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cell
 043,2026-12-25,4edf99f,lfc_cluster,trial (043a): final database with one ECO round (sign-off --only: setup -19.5 ps on 4 endpoints; slew at 7 pins; port skew 21.2 ps at SS),-19.5,,11.1,,0,316627,34806,runs/043_relayout.rst
 043,2026-12-25,39cb152,lfc_cluster,final database and whole sign-off (loader of commit 9e5ee43 from synthesis; ECO with a second round and threshold swaps on the final wires; setup and hold met; port skew 21.6 ps; slew at 11 pins; IR 0.954%; drc clean),3.9,0,11.1,27688,0,316627,34862,runs/043_relayout.rst
 043,2026-12-25,c3d1b3e,lfc_cluster_revb,ECO on run 043's revision A (2828 added and moved by sign-off; routed clean; sign-off --only: setup -119.9 ps on 97 endpoints; port skew 62.4 ps at FF; clock slew 194.7 ps; data slew at 397 pins),-119.9,-2357,6.8,,0,316627,,runs/043_relayout.rst
+044,2026-12-25,a7290a3,lfc_quadrant,rebuilt from an empty build folder (bit-identical to run 040 through final.def) and whole sign-off SIGNOFF PASS (27 checks),0,0,8.8,,0,61698,50029,runs/044_relayout.rst
+044,2026-12-25,0780704,lfc_cluster,trial (044a): east band leaves split on their parent (band 25 ps later; flow setup -8.5 ps at the final database),-8.5,-8.5,11.1,,0,316627,34241,runs/044_relayout.rst
+044,2026-12-25,0780704,lfc_cluster,trial (044b): as 044a with buffering in the ECO's second round (flow setup -24.7 ps; not adopted),-24.7,-124.9,11.1,,0,316627,34600,runs/044_relayout.rst
+044,2026-12-25,4b59ab2,lfc_cluster,final database and whole sign-off (24 east band leaves on a copy of their parent; setup +1.1 ps and hold +11.0 ps at sign-off; port skew 18.1 ps; slew at 5 pins; drc clean; ir 'tool:' item),1.1,0,11.0,14288,0,316627,35662,runs/044_relayout.rst
+044,2026-12-25,4b59ab2,lfc_cluster_revb,ECO on run 044's revision A (2640 added and moved by sign-off; routed clean; sign-off --only: setup -102.4 ps on 65 endpoints; port skew 24.4 ps at FF; clock slew 85.1 ps; data slew at 416 pins),-102.4,-2225,9.1,,0,316627,,runs/044_relayout.rst
