@@ -426,8 +426,9 @@ Top IR at sign-off                4.843% VDD and 5.010% VSS by the sign-off chec
                                   1.049% ('tool:' item)
 Die area goal                     316,627 um2 against 305,000 um2                      044
 Utilization at placement          54.8% against 57%                                    044
-Bench run time                    the runs of the top's sign-off bench check took 678  044
-                                  s in all against 40 s, on a loaded machine
+Bench run time                    the top's sign-off bench check ended 363 s into its  044
+                                  run, its runs 391 s in all, against 40 s, on a
+                                  machine running nothing else
 ================================  ===================================================  ==========
 
 The views have open items of their own.

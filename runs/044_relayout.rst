@@ -82,7 +82,7 @@ IR, VDD and VSS             0.485% and 1.056%
 LVS, routing, drc           pass (drc on 129 of 644 windows)
 Mutants                     28 of 30, control 20 of 20
 Coverage                    lines 98.3%, branches 98.2%
-Bench                       566 s of runs, check 3,083 s (loaded)
+Bench                       runs 566 s in all (loaded)
 ==========================  ========================================
 
 Top sign-off
@@ -192,21 +192,31 @@ Revision B setup at SS         -73.9 ps (037)       -103.2 ps            -119.9 
 Revision B routing             clean (037)          10 rules, 8 shorts   clean                clean
 Revision B port skew at FF     not listed           42.1 ps              62.4 ps              24.4 ps
 Revision B frozen clock tree   not run              33 changes           34 ('tool:')         34 ('tool:')
-Bench runs, sign-off           171.9 s check (026)  321 s check (041)    530.6 s runs,        678 s runs, loaded
-                                                                         loaded
+Bench check, sign-off          171.9 s (026)        321 s quiet (041)    919 s loaded         363 s quiet, runs
+                                                                                              391 s
 =============================  ===================  ===================  ===================  ===================
 
 The top's three figures are past their values before the mends, its port
 skew within the specification's 30 ps, and revision B's routing and port
 skew are met. Revision B's setup is better than in runs 042 and 043 but not
-back at -73.9 ps, its frozen item keeps its 'tool:' reason, and the bench's
-time was not measured on a quiet machine.
+back at -73.9 ps, its frozen item keeps its 'tool:' reason, and the bench
+check (363 s quiet) is slower than its 171.9 s of run 026.
 
 Not run
 =======
 
-Revision B's whole sign-off run was not made. CI was not timed on a machine
-running nothing else, and the bench's time was not measured on a quiet
-one: every run of this record shared the machine with another layout or
-sign-off run. The sign-off's bench check counts the runs at 566 s (the
-quadrant's run) and 678 s (the top's) in all, against 40 s.
+Revision B's whole sign-off run was not made, and CI was not timed on a
+machine running nothing else.
+
+Bench time
+==========
+
+``signoff run signoff/lfc_cluster.toml -j 8 --only lock,design,bench`` at
+commit fb8ffe3, with nothing else on the machine (13:49 UTC)::
+
+  PASS  design       14 of 14 items passed, 74 s
+  PASS  bench        16 of 16 items passed, 363 s
+          note: the runs took 391 s in all; over 40 s makes gatesim and mutants slow
+
+The command took 368 s from start to end. In the whole runs, beside other
+work, the runs took 566 s (quadrant) and 678 s (top) in all.
