@@ -51,7 +51,8 @@ proc band_leaves {} {
 
 # The new leaves hang on a copy of their leaf's parent, which the parent's
 # own driver feeds: on the parent itself they took its load from 11 leaves
-# to 25, and the band's registers arrived 40 ps after the mean (run 044)
+# to 25, and the band's registers arrived at 583 to 597 ps at the tree
+# stage, against 565 to 573 ps on the copy (run 044)
 set parent_clones [dict create]
 proc parent_clone {net} {
   global block parent_clones
